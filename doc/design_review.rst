@@ -1,0 +1,154 @@
+Antares-FBC design review
+=========================
+
+The plan was reviewed before design work by reviewers who had no part in it
+and were given only the requirements and the plan. A second review of the
+plan and requirements added the cases R2-1 to R2-5. Each row gives the failing
+case, its severity, the fix now in the specification (or the reason for none),
+and the bench run or flow run that covers it. Bench runs are named by their
+``+test=`` argument (``tb/fbc_tb.sv``), and flow runs by their record in
+``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - DR-1
+     - At the DAB spacing of 67 and 68 cycles, a history write started in
+       the gap between slots collided with the sweep of the next slot on the
+       single-port banks.
+     - moderate
+     - The sweep and correlation run in cycles 3 to 50, a write decided
+       before cycle 0 completes by cycle 2, and the slot write moved to
+       cycle 51 (see also R2-1).
+     - ``dab_spacing``, with the transmit phase stepped across every edge of
+       the gap, against the model
+   * - DR-2
+     - At five lanes the probe register, the history packing and the
+       floorplan had no room for lane 4.
+     - moderate
+     - The probe register holds 2 + 48 ``LANES`` symbols. Five lanes would
+       need a split history field, a third tap bank and a floorplan band.
+       The first synthesis chose ``LANES`` (see Antares-FBC implementation,
+       Lane count).
+     - first synthesis cell counts; ``workload`` adapts every lane
+   * - DR-3
+     - History write staging sat on the pinless side of both history banks,
+       so about 200 row-shift nets looped round 784 um banks.
+     - minor
+     - Each bank's write staging sits at its own pin edge. Every north-south
+       connection uses the west and east channels.
+     - placed layout picture and global-route congestion map
+   * - DR-4
+     - The first AHB transfer after ``hresetn`` rose was lost behind a
+       two-flop synchronizer.
+     - serious
+     - The fabric domain uses ``hresetn`` directly, timed by recovery and
+       removal with the AHB input budget.
+     - ``fabric_reset`` (write and read in the first cycle after release)
+   * - DR-5
+     - After a reset of one domain alone, toggle handshakes gave results
+       that depended on the parity of earlier writes.
+     - serious
+     - Both ends of every handshake are held in reset while either domain
+       is, the configuration is sent again after either reset, and a
+       readback with the core not ready gets ERROR.
+     - ``core_reset`` and ``fabric_reset``, each after an even and an odd
+       number of writes
+   * - DR-6
+     - Receive without transmit froze the history, and the taps integrated
+       a constant offset against fixed signs until they saturated.
+     - serious
+     - Zero samples with null symbols advance the history once transmit has
+       stopped for 128 cycles, null symbols are not integrated, and a slot
+       with no write since its estimate's snapshot skips correlation.
+     - ``tx_stop`` (two windows without transmit), against the model
+   * - DR-7
+     - The first received sample after a receive gap was cancelled with a
+       stale estimate.
+     - minor
+     - A sample whose estimate's snapshot is more than two writes old is
+       sent uncancelled and counted.
+     - ``rx_gap``
+   * - DR-8
+     - An asynchronous core reset cleared the output ports between clock
+       edges.
+     - minor
+     - The output registers clear on a clock edge from the synchronized
+       reset (see also R2-3).
+     - ``reset_edges`` and ``core_reset``
+   * - DR-9
+     - A single-cycle 12x16 multiply with its carry-propagate adder left no
+       slack at the slow corner.
+     - moderate
+     - The multiply stage ends in carry-save registers and the final add is
+       merged into the accumulate stage.
+     - placed timing at the slow corner with scan, OCV and uncertainty
+       (``runs/``)
+   * - DR-10
+     - The locked limits leave out the 2.7 ns insertion-delay cap, and the
+       sign-off latency figure leaves out SRAM clock pins.
+     - moderate
+     - No change to the limits. The project's own script measures insertion
+       delay over every core-clock sink.
+     - insertion-delay script after clock tree synthesis
+   * - DR-11
+     - SRAM input hold at the slow corner (0.7 to 1.2 ns) fails on about 700
+       pins against 0.3 ns of flop clock-to-output.
+     - moderate
+     - Each SRAM clock pin leads its flops by about 0.8 ns at the slow
+       corner.
+     - hold at both corners after the clock tree, with the count of hold
+       buffers at SRAM pins
+   * - DR-12
+     - The root gates were placed both after the clock port and at the die
+       centre.
+     - minor
+     - One trunk runs from the ``core_clk`` pin to the centre of the sinks,
+       with the root gates together at its end.
+     - idle-power ratio and insertion-delay script
+   * - R2-1
+     - Strobe jitter of one cycle at the DAB rate moved every tap by one lag
+       in about one slot in seven, because the newest history sample
+       depended on whether a write began before cycle 0.
+     - serious
+     - Exactly one write decision per slot, at cycle 51, from a four-entry
+       transmit queue, so the transmit and receive indices stay locked
+       whatever the jitter.
+     - ``dab_spacing`` with the transmit phase stepped across the gap, and
+       the model's lock rule
+   * - R2-2
+     - A tap readback with the strobes stopped, or across a core reset,
+       never completed and could hang the AHB.
+     - serious
+     - Readback is polled through STATUS with zero-wait transfers, served
+       within four cycles in receive idle, and ends with ``rb_error`` when
+       the core resets.
+     - ``registers`` (readback with strobes stopped) and ``core_reset``
+   * - R2-3
+     - An asynchronous reset assertion was sampled by the running output
+       and handshake flops.
+     - serious
+     - The core reset is synchronized on assertion: output registers clear
+       first, on an edge, and the internal reset follows two edges later.
+       Cross-domain handshake ends are cleared synchronously.
+     - ``reset_edges`` and ``core_reset``
+   * - R2-4
+     - After hot standby the canceller subtracted echoes of samples sent
+       before the standby.
+     - moderate
+     - In receive idle the history is flushed with 192 zero writes, and the
+       first estimate after standby is stale, so it is not used.
+     - ``rx_gap`` (standby and flush)
+   * - R2-5
+     - A fabric reset alone left the registers and the core with different
+       configurations.
+     - moderate
+     - The register file sends its whole configuration after ``hresetn`` is
+       released, and the core applies it at the next slot start.
+     - ``fabric_reset``

@@ -1,0 +1,210 @@
+Antares-FBC interface
+=====================
+
+This is what you see at the ports and registers of ``fbc``. The behaviour
+behind them (slots, history writes, estimate, correlation and tap update) is
+given in the Antares-FBC specification, which this description relies on for
+every cycle rule of the sample streams.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Edge
+     - Clock
+     - Meaning
+   * - ``cnv_rx_valid``, ``cnv_rx_i[11:0]``, ``cnv_rx_q[11:0]``
+     - in
+     - west
+     - ``core_clk``
+     - received sample from the down-converter
+   * - ``cnv_tx_valid``, ``cnv_tx_i[11:0]``, ``cnv_tx_q[11:0]``
+     - out
+     - west
+     - ``core_clk``
+     - transmitted sample to the up-converter
+   * - ``rpt_rx_valid``, ``rpt_rx_i[11:0]``, ``rpt_rx_q[11:0]``
+     - out
+     - east
+     - ``core_clk``
+     - cancelled received sample to the repeater core
+   * - ``rpt_tx_valid``, ``rpt_tx_i[11:0]``, ``rpt_tx_q[11:0]``
+     - in
+     - east
+     - ``core_clk``
+     - sample to transmit, from the repeater core
+   * - ``ahb_hsel``, ``ahb_haddr[11:0]``, ``ahb_htrans[1:0]``,
+       ``ahb_hwrite``, ``ahb_hsize[2:0]``, ``ahb_hburst[2:0]``,
+       ``ahb_hprot[3:0]``, ``ahb_hwdata[31:0]``, ``ahb_hready``
+     - in
+     - north
+     - ``hclk``
+     - AHB-Lite slave inputs
+   * - ``ahb_hrdata[31:0]``, ``ahb_hreadyout``, ``ahb_hresp``
+     - out
+     - north
+     - ``hclk``
+     - AHB-Lite slave outputs
+   * - ``core_clk``, ``core_rst_n``
+     - in
+     - north
+     - n/a
+     - core clock (137.5 MHz) and its active-low reset
+   * - ``hclk``, ``hresetn``
+     - in
+     - north
+     - n/a
+     - fabric clock (50 MHz) and its active-low reset
+   * - ``scan_en``, ``test_mode``, ``scan_in[8:0]``
+     - in
+     - north
+     - shift clocks
+     - scan control and chain inputs
+   * - ``scan_out[8:0]``
+     - out
+     - north
+     - shift clocks
+     - chain outputs, low in functional mode
+
+The sample data are two's complement. A ``valid`` is a one-cycle strobe, at
+most once every 64 core cycles, with no back-pressure. The output data ports
+are zero whenever their ``valid`` is low. ``scan_en`` and ``test_mode`` must
+be low in functional operation.
+
+Sample streams
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Receive strobe, core ready, 64 or more cycles after the last accepted
+       one
+     - accepted, output three cycles later (edge t + 2 loads the port)
+   * - Receive strobe sooner
+     - ignored, ``rx_overrun`` counts
+   * - Transmit strobe, core ready, 64 or more cycles after the last accepted
+       one
+     - accepted, output two cycles later (edge t + 1 loads the port)
+   * - Transmit strobe sooner
+     - ignored, ``tx_overrun`` counts
+   * - Either strobe while the core is in reset, clearing its memories or
+       waiting for its configuration
+     - ignored, not counted
+   * - Receive and transmit strobes at the same edge
+     - both accepted, independently. Their order is free.
+   * - ``core_rst_n`` asserted while outputs are active
+     - output valids and data clear on the third ``core_clk`` edge that
+       samples the reset low, never between edges
+
+Registers
+---------
+
+The slave decodes ``ahb_haddr[4:2]`` within its select. Every register is 32
+bits wide and is accessed as a word.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x00
+     - ID
+     - RO
+     - 0x4642_4301
+     - identification
+   * - 0x04
+     - CTRL
+     - RW
+     - 0
+     - [0] ``cancel_en``, [1] ``adapt_en``, [2] ``probe_en``
+   * - 0x08
+     - PROBE_LEVEL
+     - RW
+     - 10
+     - [3:0] k, probe amplitude 2^(11-k), legal 4 to 10
+   * - 0x0C
+     - WINDOW
+     - RW
+     - 10
+     - [4:0] W, window of 2^W slots, legal 10 to 16
+   * - 0x10
+     - SHIFT
+     - RW
+     - 12
+     - [4:0] s, tap update shift, 0 to 31
+   * - 0x14
+     - STATUS
+     - RO
+     - 0
+     - [0] ``core_ready``, [1] ``cfg_busy``, [2] ``rb_busy``,
+       [3] ``rb_error``
+   * - 0x18
+     - RB_ADDR
+     - RW
+     - 0
+     - [8:0] readback address; a write starts a readback
+   * - 0x1C
+     - RB_DATA
+     - RO
+     - 0
+     - data of the last completed readback
+
+Unused bits read as zero and are ignored on write. The readback addresses are
+given in the specification (taps 0 to 48 ``LANES`` - 1, counters 256 to 261).
+
+AHB transfers
+-------------
+
+Every OKAY transfer completes with no wait state. An ERROR response takes the
+two cycles that AHB-Lite prescribes: ``ahb_hreadyout`` low with ``ahb_hresp``
+high, then both high. A transfer that is refused changes nothing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Transfer
+     - Response
+   * - IDLE or BUSY, or ``ahb_hsel`` low
+     - OKAY, no effect
+   * - Read or write of a mapped register, word size, aligned
+     - OKAY
+   * - Any size other than word, or ``ahb_haddr[1:0]`` not zero
+     - ERROR
+   * - Offset 0x20 or above
+     - ERROR
+   * - Write to ID, STATUS or RB_DATA
+     - ERROR
+   * - Write to PROBE_LEVEL or WINDOW outside its legal range
+     - ERROR
+   * - Write to RB_ADDR while ``core_ready`` is low, while ``rb_busy`` is
+       set, or with an address that is neither a tap nor a counter
+     - ERROR
+   * - Write to CTRL, PROBE_LEVEL, WINDOW or SHIFT while ``cfg_busy`` is set
+     - OKAY. The register changes at once and its value is sent when the
+       crossing in progress ends.
+   * - Read of RB_DATA while ``rb_busy`` is set
+     - OKAY, returns the previous readback's data
+
+A readback is started by a write of RB_ADDR. ``rb_busy`` is set from the next
+cycle until the data arrive in RB_DATA. ``rb_error`` is set when the core
+entered reset before it served the readback, and is cleared by the next
+readback's start. ``cfg_busy`` is set while a configuration crossing is in
+progress or pending.
+
+Resets at the AHB port
+----------------------
+
+While ``hresetn`` is low, ``ahb_hreadyout`` is high and ``ahb_hresp`` low, and
+no transfer is taken. A transfer whose address phase is in the first cycle
+after ``hresetn`` rises is served normally. A core reset alone does not stop
+the slave: registers stay readable and writable, ``core_ready`` reads 0, and
+RB_ADDR writes get ERROR until the core is ready again.

@@ -1,0 +1,333 @@
+Antares-FBC specification
+=========================
+
+Antares-FBC removes the transmitter's own echo from the receive stream of a
+single-channel DAB gap filler. A low-level QPSK probe is added to every
+transmitted sample. The block keeps the last 192 transmitted samples and 192
+complex taps in SRAM, forms an echo estimate for every received sample, and
+subtracts it three cycles after the sample arrives. A correlator integrates the
+residual against the probe, one lane of 48 lags per window, and at each window
+end the taps of that lane are corrected by the scaled correlation.
+
+The block is hardened flat as the level ``fbc`` on IHP SG13G2. Sample
+processing runs on ``core_clk`` at 137.5 MHz. Configuration and readback use an
+AHB-Lite slave on ``hclk`` at 50 MHz, which is asynchronous to the core.
+Ports and registers are listed in the interface description (Antares-FBC
+interface). This document gives the behaviour that the reference model
+(``model/fbc_model.py``) implements bit for bit and that the testbench checks.
+
+Sizes and arithmetic
+--------------------
+
+``LANES`` is the top-level parameter that sets the number of MAC lanes. Every
+lane covers 48 lags, so the canceller spans lags 2 to 1 + 48 ``LANES``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Lanes
+     - ``LANES`` = 4 (3 to 5 accepted), so 192 taps and lags 2 to 193
+   * - Sample
+     - 12-bit I and Q, two's complement
+   * - Tap
+     - 16-bit I and Q, two's complement, 14 fraction bits
+   * - Product term
+     - hI xI - hQ xQ and hI xQ + hQ xI, 29 bits each
+   * - Estimate sum
+     - 36 bits (192 x 2 x 2^11 x 2^15 < 2^35, so no sum can overflow)
+   * - Estimate
+     - (sum + 2^13) >>> 14, saturated to 12 bits
+   * - Residual
+     - rx - estimate, saturated to 12 bits
+   * - Probe
+     - plus or minus 2^(11-k) on I and on Q, k = 4 to 10
+   * - Transmit out
+     - tx + probe, saturated to 12 bits
+   * - Correlation term
+     - eI sI + eQ sQ and eQ sI - eI sQ
+   * - Accumulators
+     - 32-bit I and Q per lag (2^16 x 2^13 < 2^31, so they cannot overflow)
+   * - Window
+     - 2^W slots, W = 10 to 16
+   * - Tap update
+     - tap + ((acc + 2^(s-1)) >>> s), saturated to 16 bits, s = 0 to 31
+       (s = 0 adds acc unrounded)
+   * - Probe register
+     - 2 + 48 ``LANES`` symbols (194 at four lanes)
+
+Saturation to n bits clamps to the range -2^(n-1) to 2^(n-1) - 1. The shift
+``>>>`` is arithmetic, and every sum is formed wide enough that it cannot wrap
+before the saturation.
+
+Clocks and cycles
+-----------------
+
+All rules below count rising edges of ``core_clk``. An input strobe "at edge
+t" is a ``valid`` that is high when edge t samples it. A register that "loads
+at edge t" drives its new value from edge t until edge t + 1.
+
+Readiness
+---------
+
+After its reset ends, the core clears its six memories (256 cycles) and then
+waits for a configuration from the register file. The core is *ready* from the
+edge at which it applies its first configuration after the clear. While the
+core is not ready every strobe is ignored and not counted, the output valids
+are low, and a readback is refused.
+
+Receive stream and slots
+------------------------
+
+A receive strobe at edge t is *accepted* when the core is ready and no receive
+strobe was accepted at edges t - 63 to t - 1. A strobe that is not accepted for
+the spacing rule is counted in ``rx_overrun`` and produces no output. An
+accepted strobe starts a *slot*: edge t is cycle 0 of the slot and edge t + 63
+its last cycle.
+
+The receive path has three register stages: the input register loads the
+sample at edge t, the residual register at edge t + 1, and the output register
+at edge t + 2. ``rpt_rx_valid`` is therefore high for exactly the cycle that
+follows edge t + 2, with the residual on ``rpt_rx_i`` and ``rpt_rx_q``. The
+port-to-port latency is three cycles. Both data outputs are zero whenever
+``rpt_rx_valid`` is low.
+
+The residual is rx - estimate, saturated, when all of these hold:
+
+* ``cancel_en`` is set in the configuration that the slot applied,
+* an estimate is held, and
+* the estimate is fresh: at most two history writes were decided since its
+  snapshot (see `Estimate`_).
+
+Otherwise the residual is the received sample unchanged. A sample sent
+unchanged while ``cancel_en`` is set is counted in ``rx_uncancelled``.
+
+Transmit stream
+---------------
+
+A transmit strobe at edge t is accepted when the core is ready and no transmit
+strobe was accepted at edges t - 63 to t - 1. A strobe refused for the spacing
+rule is counted in ``tx_overrun``. The transmit path has two register stages:
+the input register loads at edge t and the output register at edge t + 1, so
+``cnv_tx_valid`` is high for the cycle after edge t + 1 and carries tx + probe,
+saturated. The data outputs are zero whenever ``cnv_tx_valid`` is low.
+
+Probe
+-----
+
+The probe symbol comes from a 23-bit LFSR with the polynomial x^23 + x^18 + 1.
+Its reset value is all ones. One step computes ``b = s[22] ^ s[17]`` and then
+``s = {s[21:0], b}``. A symbol takes two steps: the first new bit gives the I
+sign and the second the Q sign, where 1 means negative. When ``probe_en`` is
+set, every accepted transmit sample takes the current symbol, the probe is
+plus or minus 2^(11-k) on each component, and the LFSR then advances two steps.
+When ``probe_en`` is clear the probe is zero, the LFSR holds, and the symbol
+is *null*.
+
+Transmit queue and history writes
+---------------------------------
+
+Every accepted transmit sample, as transmitted (tx + probe, saturated), enters
+a four-entry queue together with its symbol. A sample accepted at edge t can be
+written into the history at a decision edge of t + 2 or later. A sample that
+arrives while the queue holds four is transmitted but not queued, and is
+counted in ``tx_dropped``.
+
+The history advances only at *write decisions*. A write decision takes the
+oldest queued sample and its symbol, or writes a zero sample with a null
+symbol. There are two kinds:
+
+Slot write
+   At cycle 51 of every slot. If the queue is not empty, the oldest entry is
+   written. Otherwise, if no transmit strobe was accepted at edges e - 127 to
+   e and the zero run is below 192, a zero sample is written. Otherwise
+   nothing is written.
+
+Idle write
+   At any edge e in receive idle, which holds when no receive strobe was
+   accepted at edges e - 127 to e. The last write decision must have been at
+   e - 4 or earlier. If the queue is not empty, the oldest entry is written.
+   Otherwise, if no transmit strobe was accepted at edges e - 127 to e, the
+   zero run is below 192 and the last write decision was at e - 64 or
+   earlier, a zero sample is written.
+
+The *zero run* counts zero writes since the last write of a transmitted
+sample. At 192 the history holds only zeros and every symbol is null, so
+nothing more is written until a transmit sample arrives.
+
+The one slot write per slot keeps the transmit and receive indices locked
+while both streams run at the same rate, whatever the jitter between their
+strobes. A transmit sample that misses cycle 51 of one slot is written at
+cycle 51 of the next, and the queue then keeps one sample in reserve. The
+offset between the two indices can only change when the queue runs empty or
+overflows, when the receive stream stops for 128 cycles, or at reset.
+
+Between cycle 64 of a slot and receive idle (cycles 64 to 127 after the last
+accepted strobe) no write is decided. A write decided before cycle 0 of a slot
+completes before the slot's sweep starts at cycle 3.
+
+History and probe register
+--------------------------
+
+The history holds the last 48 ``LANES`` written samples. History position p
+(0 is the newest) is sample M - p, where M is the newest written sample. The
+probe register holds 2 + 48 ``LANES`` symbols, P[0] being the symbol of the
+newest write, and shifts by one at every write decision that writes. After
+the core's reset every history sample is zero, every symbol null, the zero run
+is 192 and no write decision is remembered, so an idle core makes no write
+until a transmit sample arrives.
+
+Estimate
+--------
+
+Each slot sweeps the history and the taps during cycles 3 to 50. The sweep's
+*snapshot* is the history as left by every write decided before cycle 0 of
+that slot. The estimate formed from it is
+
+    sum = sum over lanes j and indices i of tap(j, i) x[48 j + i]
+
+where x[p] is history position p of the snapshot, taken as a complex product,
+followed by the rounding and saturation of `Sizes and arithmetic`_. Tap (j, i)
+therefore acts on lag 2 + 48 j + i. The estimate is registered before the next
+slot can start, and is used by the next accepted receive sample.
+
+An estimate carries the count d of write decisions that wrote, from cycle 0 of
+the slot that made it until the next slot's cycle 0. It is fresh while d is at
+most 2. At the DAB rate d is 1 in every slot. After a reset no estimate is
+held.
+
+Correlation
+-----------
+
+The residual of a slot is correlated when all of these hold: ``adapt_en`` is
+set, the residual was cancelled with a fresh estimate, and d is at least 1.
+Otherwise, while ``adapt_en`` is set, the slot is counted in
+``corr_skipped``. The requirement d >= 1 stops a frozen history from
+integrating one residual offset against one fixed sign.
+
+The correlation uses the lane L of the current window. For each index i from
+0 to 47 the symbol is s = P[d + 48 L + i], taken at the slot's cycle 0. A null
+symbol adds nothing. Otherwise
+
+    accI[48 L + i] += eI sI + eQ sQ
+    accQ[48 L + i] += eQ sI - eI sQ
+
+with sI and sQ equal to +1 or -1 and e the residual.
+
+Windows and tap update
+----------------------
+
+The window counter counts the slots that apply ``adapt_en`` = 1. When the
+count reaches 2^W (W from the slot's configuration, so a shorter W set in
+mid-window ends the window at the next counted slot), the window of lane L
+ends in that slot: the counter clears, the window moves to lane
+(L + 1) mod ``LANES``, and ``windows_done`` counts one. Lane 0 has the first
+window after a reset.
+
+The tap update of lane L starts in the next slot. It updates four tap rows per
+slot, rows 4k to 4k + 3 in the k-th slot after the window ended (k = 0 to
+11), in the slot's maintenance cycles after that slot's sweep. Each row i
+takes
+
+    tapI(L, i) = sat16(tapI(L, i) + round(accI[48 L + i], s))
+    tapQ(L, i) = sat16(tapQ(L, i) + round(accQ[48 L + i], s))
+
+and then clears both accumulators of that lag. Here round(a, s) is a for s = 0
+and (a + 2^(s-1)) >>> s otherwise, and s is the shift of the slot that updates
+the row. The sweep of any later slot sees the new taps. The update proceeds
+only in slots, and continues once started whatever ``adapt_en`` does.
+
+Configuration
+-------------
+
+The configuration (``cancel_en``, ``adapt_en``, ``probe_en``, the probe level
+k, the window W and the shift s) crosses from the register file as one word.
+A configuration that has crossed is *applied* at the next slot start, where it
+governs that slot from cycle 0 and every transmit sample from that edge, or
+within two cycles while the core is in receive idle or not yet ready. The
+register file sends its whole configuration after every write to a
+configuration register, after ``hresetn`` is released, and when the core
+leaves reset. A write made while a crossing is in progress is sent when that
+crossing ends, with the register values of that moment, so the last write
+always reaches the core.
+
+A crossing takes at most 8 ``hclk`` cycles plus 4 ``core_clk`` cycles from the
+end of the AHB data phase.
+
+Readback and counters
+---------------------
+
+A readback reads one tap or one counter in the core. It is served at cycle 51
+to 63 of a slot, or within four cycles in receive idle, so it completes within
+128 core cycles while the core is ready. A tap read in the same slot as that
+row's update returns the value from before the update.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Readback address
+     - Returns
+   * - 0 to 48 ``LANES`` - 1
+     - tap (a / 48, a mod 48) as {tapQ, tapI}
+   * - 256
+     - ``rx_overrun``
+   * - 257
+     - ``tx_overrun``
+   * - 258
+     - ``rx_uncancelled``
+   * - 259
+     - ``corr_skipped``
+   * - 260
+     - ``tx_dropped``
+   * - 261
+     - ``windows_done``
+
+Counters are 32 bits, wrap, and are cleared by the core's reset only.
+
+Resets
+------
+
+``core_rst_n`` is synchronized into the core clock domain on assertion and on
+release, so the clock must run while it is low. A two-flop synchronizer
+samples the pin. On the third edge that samples it low, every output valid and
+data register clears, and it stays clear while the reset lasts. Two edges
+later the core's internal registers are reset. On release the internal reset
+ends on the second edge that samples the pin high, and the memory clear
+starts. The output ports therefore change only on ``core_clk`` edges, and a
+reset never cuts a sample in half. In scan test mode (``test_mode`` = 1) the
+pin resets the core directly.
+
+``hresetn`` resets the fabric domain directly, as the AHB protocol allows,
+because it is released on an ``hclk`` edge. The first transfer after its
+release is served normally.
+
+Each domain's reset is synchronized into the other. While either domain is in
+reset, both ends of every handshake are held in reset, by a synchronous clear
+in the domain that keeps running. The effects are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Effect
+   * - ``core_rst_n`` alone
+     - Core state, counters, taps and history clear. STATUS.core_ready falls.
+       A pending readback ends with ``rb_error``. After the memory clear the
+       register file sends its whole configuration again, and the core is
+       ready once it applies it.
+   * - ``hresetn`` alone
+     - Registers return to their reset values, and a pending readback is
+       abandoned. The core keeps running with its applied configuration until
+       the reset values, sent after the release, are applied at the next slot
+       start. Registers and core therefore agree again within one slot.
+
+Standby
+-------
+
+When both streams stop, idle writes advance the history with zero samples,
+one every 64 cycles from 128 cycles after the last transmit strobe, until 192
+zeros have been written. The first received sample after the standby then has
+an estimate whose snapshot is more than two writes old, so it is sent
+unchanged, and the next slot's sweep works on the zeroed history. With
+strobes stopped and the history flushed, the core's root clock gates close.
