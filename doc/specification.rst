@@ -101,7 +101,8 @@ The residual is rx - estimate, saturated, when all of these hold:
   snapshot (see `Estimate`_).
 
 Otherwise the residual is the received sample unchanged. A sample sent
-unchanged while ``cancel_en`` is set is counted in ``rx_uncancelled``.
+unchanged while ``cancel_en`` is set is counted in ``rx_uncancelled``, and
+this includes the first sample after a reset, which has no estimate.
 
 Transmit stream
 ---------------
@@ -119,8 +120,10 @@ Probe
 The probe symbol comes from a 23-bit LFSR with the polynomial x^23 + x^18 + 1.
 Its reset value is all ones. One step computes ``b = s[22] ^ s[17]`` and then
 ``s = {s[21:0], b}``. A symbol takes two steps: the first new bit gives the I
-sign and the second the Q sign, where 1 means negative. When ``probe_en`` is
-set, every accepted transmit sample takes the current symbol, the probe is
+sign and the second the Q sign, where 1 means negative. The current symbol is
+the one that the next two steps produce, so the first symbols after reset are
+(+, +) nine times and then (-, -). When ``probe_en`` is set, every accepted
+transmit sample takes the current symbol, the probe is
 plus or minus 2^(11-k) on each component, and the LFSR then advances two steps.
 When ``probe_en`` is clear the probe is zero, the LFSR holds, and the symbol
 is *null*.
@@ -132,7 +135,8 @@ Every accepted transmit sample, as transmitted (tx + probe, saturated), enters
 a four-entry queue together with its symbol. A sample accepted at edge t can be
 written into the history at a decision edge of t + 2 or later. A sample that
 arrives while the queue holds four is transmitted but not queued, and is
-counted in ``tx_dropped``.
+counted in ``tx_dropped``. A write decision at the edge that accepts a sample
+is made first, so it frees an entry for that sample.
 
 The history advances only at *write decisions*. A write decision takes the
 oldest queued sample and its symbol, or writes a zero sample with a null
@@ -152,9 +156,11 @@ Idle write
    zero run is below 192 and the last write decision was at e - 64 or
    earlier, a zero sample is written.
 
-The *zero run* counts zero writes since the last write of a transmitted
-sample. At 192 the history holds only zeros and every symbol is null, so
-nothing more is written until a transmit sample arrives.
+In these rules the queue is not empty when its oldest entry can be written,
+and "the last write decision" is the last one that wrote. The *zero run*
+counts zero writes since the last write of a transmitted sample. At 192 the
+history holds only zeros and every symbol is null, so nothing more is written
+until a transmit sample arrives.
 
 The one slot write per slot keeps the transmit and receive indices locked
 while both streams run at the same rate, whatever the jitter between their
@@ -221,7 +227,8 @@ Windows and tap update
 The window counter counts the slots that apply ``adapt_en`` = 1. When the
 count reaches 2^W (W from the slot's configuration, so a shorter W set in
 mid-window ends the window at the next counted slot), the window of lane L
-ends in that slot: the counter clears, the window moves to lane
+ends in that slot, after the slot's own correlation into lane L: the counter
+clears, the window moves to lane
 (L + 1) mod ``LANES``, and ``windows_done`` counts one. Lane 0 has the first
 window after a reset.
 
@@ -244,7 +251,8 @@ Configuration
 The configuration (``cancel_en``, ``adapt_en``, ``probe_en``, the probe level
 k, the window W and the shift s) crosses from the register file as one word.
 A configuration that has crossed is *applied* at the next slot start, where it
-governs that slot from cycle 0 and every transmit sample from that edge, or
+governs that slot from cycle 0 and every transmit sample from that edge
+(a transmit strobe at the same edge included), or
 within two cycles while the core is in receive idle or not yet ready. The
 register file sends its whole configuration after every write to a
 configuration register, after ``hresetn`` is released, and when the core
