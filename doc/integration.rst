@@ -44,10 +44,10 @@ Resets
 ------
 
 ``core_rst_n`` is synchronized inside the block on assertion and release,
-so ``core_clk`` must run while it is asserted, for at least six cycles. The
-output ports clear on a clock edge. ``hresetn`` follows the AHB rule: it may
-assert at any time and must be released on an ``hclk`` edge, with the AHB
-input budget. Either reset may be applied alone.
+so ``core_clk`` must run while it is asserted, which must last at least
+100 ns. The output ports clear on a clock edge. ``hresetn`` follows the AHB
+rule: it may assert at any time and must be released on an ``hclk`` edge,
+with the AHB input budget. Either reset may be applied alone.
 
 Timing budgets at the ports
 ---------------------------

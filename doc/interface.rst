@@ -164,9 +164,13 @@ given in the specification (taps 0 to 48 ``LANES`` - 1, counters 256 to 261).
 AHB transfers
 -------------
 
-Every OKAY transfer completes with no wait state. An ERROR response takes the
-two cycles that AHB-Lite prescribes: ``ahb_hreadyout`` low with ``ahb_hresp``
-high, then both high. A transfer that is refused changes nothing.
+Every OKAY transfer completes with no wait state, except a write to
+PROBE_LEVEL, WINDOW or RB_ADDR, which takes exactly one wait state
+(``ahb_hreadyout`` low with ``ahb_hresp`` low) so that the written value is
+registered before it is judged. An ERROR response takes the two cycles that
+AHB-Lite prescribes: ``ahb_hreadyout`` low with ``ahb_hresp`` high, then both
+high. It follows the wait state where there is one. A transfer that is refused
+changes nothing.
 
 .. list-table::
    :header-rows: 1
@@ -202,6 +206,10 @@ progress or pending.
 
 Resets at the AHB port
 ----------------------
+
+``core_rst_n`` must stay low for at least 100 ns with both clocks running, so
+that the fabric domain sees the core reset. A shorter pulse resets the core,
+but the configuration is then not sent again until the next register write.
 
 While ``hresetn`` is low, ``ahb_hreadyout`` is high and ``ahb_hresp`` low, and
 no transfer is taken. A transfer whose address phase is in the first cycle
