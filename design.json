@@ -15,6 +15,8 @@
     "rtl/fbc_estimate.sv",
     "rtl/fbc_correlator.sv",
     "rtl/fbc_tap_update.sv",
+    "rtl/fbc_config.sv",
+    "rtl/fbc_counters.sv",
     "rtl/fbc_slot_ctrl.sv",
     "rtl/fbc_core.sv",
     "rtl/fbc_ahb_regs.sv",
@@ -23,16 +25,38 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 7.2727, "target_ns": 7.2727},
-    {"port": "hclk", "period_ns": 20.0, "target_ns": 20.0}
+    {
+      "port": "core_clk",
+      "period_ns": 7.2727,
+      "target_ns": 7.2727
+    },
+    {
+      "port": "hclk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "hresetn", "active": "low", "sync": false}],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "fbc_tb",
-    "files": ["tb/fbc_tb.sv"],
+    "files": [
+      "tb/fbc_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
@@ -52,9 +76,23 @@
   },
   "spec": "doc/specification.rst",
   "model": "model/fbc_model.py",
-  "macros": ["RM_IHPSG13_1P_64x64_c2_bm_bist", "RM_IHPSG13_2P_256x32_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_64x64_c2_bm_bist",
+    "RM_IHPSG13_2P_256x32_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "Makefile", "sdc": ["flow/constraints/fbc_func.sdc"]},
-  "goal": {"figure": "bench_slot_cycles", "claimed": 64},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "flow/constraints/fbc_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_slot_cycles",
+    "claimed": 64
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -136,7 +136,7 @@ a four-entry queue together with its symbol. A sample accepted at edge t can be
 written into the history at a decision edge of t + 2 or later. A sample that
 arrives while the queue holds four is transmitted but not queued, and is
 counted in ``tx_dropped``. A write decision at the edge that accepts a sample
-is made first, so it frees an entry for that sample.
+frees no entry for that sample.
 
 The history advances only at *write decisions*. A write decision takes the
 oldest queued sample and its symbol, or writes a zero sample with a null
@@ -159,8 +159,9 @@ Idle write
 In these rules the queue is not empty when its oldest entry can be written,
 and "the last write decision" is the last one that wrote. The *zero run*
 counts zero writes since the last write of a transmitted sample. At 192 the
-history holds only zeros and every symbol is null, so nothing more is written
-until a transmit sample arrives.
+history holds only zeros, every probe position that the correlator can
+select for a zero sample is null, and nothing more is written until a
+transmit sample arrives.
 
 The one slot write per slot keeps the transmit and receive indices locked
 while both streams run at the same rate, whatever the jitter between their
@@ -300,9 +301,9 @@ Resets
 release, so the clock must run while it is low. A two-flop synchronizer
 samples the pin. On the third edge that samples it low, every output valid and
 data register clears, and it stays clear while the reset lasts. Two edges
-later the core's internal registers are reset. On release the internal reset
-ends on the second edge that samples the pin high, and the memory clear
-starts. The output ports therefore change only on ``core_clk`` edges, and a
+later the core's internal registers are reset. On release the port clear
+ends on the second edge that samples the pin high and the internal reset on
+the third, and the memory clear starts. The output ports therefore change only on ``core_clk`` edges, and a
 reset never cuts a sample in half. In scan test mode (``test_mode`` = 1) the
 pin resets the core directly.
 

@@ -261,7 +261,7 @@ class FbcModel:
                     self.ambiguous.append(("tx_dropped", edge - 1))
                 self.drop_check = None
             if tx_accept:
-                self._transmit(edge, tx, popped and full_before)
+                self._transmit(edge, tx, full_before)
 
         if pending:
             raise ModelError(f"write at edge {pending[0][0]} never applied by the end edge")
@@ -272,7 +272,7 @@ class FbcModel:
             raise ModelError("receive is not idle at the end edge")
         return self
 
-    def _transmit(self, edge, sample, popped_when_full):
+    def _transmit(self, edge, sample, full_before):
         config = self.config
         if config.probe:
             symbol, self.lfsr = probe_symbol(self.lfsr)
@@ -291,14 +291,12 @@ class FbcModel:
         self.tx_out.append((edge + 1, out[0], out[1]))
         self.tx_symbols.append(symbol)
 
-        # Queue or drop; flag arrivals whose outcome depends on the order of
-        # a write decision at this edge or the next against the queue push
-        if len(self.queue) == QUEUE_DEPTH:
+        # Queue or drop; a write at this edge frees no entry for the sample,
+        # and a drop next to a write decision is flagged for the generator
+        if full_before:
             self.counters["tx_dropped"] += 1
             self.drop_check = edge
         else:
-            if popped_when_full:
-                self.ambiguous.append(("tx_queued", edge))
             self.queue.append((edge + 2, out, symbol))
 
     def _decide(self, edge, idle):

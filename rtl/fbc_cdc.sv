@@ -46,6 +46,7 @@ module fbc_cdc (
   logic        rb_acknowledge_hclk;
   logic        rb_acknowledge_delayed;
 
+  logic        fabric_running;
   logic        hresetn_core;
   logic        fabric_reset_core;
   logic        cfg_request_core;
@@ -80,10 +81,20 @@ module fbc_cdc (
   );
 
   // Fabric reset into the core domain
+  // A register on hclk carries the reset across, because hresetn arrives late in the hclk
+  // period (AHB budget) and would leave no time for the crossing bound.
+  always_ff @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) begin
+      fabric_running <= 1'b0;
+    end else begin
+      fabric_running <= 1'b1;
+    end
+  end
+
   fbc_sync u_fabric_reset_sync (
     .clk     (core_clk),
     .reset_n (core_reset_n),
-    .d       (hresetn),
+    .d       (fabric_running),
     .q       (hresetn_core)
   );
 

@@ -8,46 +8,38 @@ module fbc_reset_sync (
   output logic reset_n
 );
 
-  // The pin is sampled by two separate chains, one for the port clear and one for the internal
-  // reset, because each output must follow the second stage of its own chain to end on the
-  // second edge that samples the pin high. Neither chain has an asynchronous clear, so the
-  // output ports only change on clock edges.
-  logic clear_stage1_reg;
-  logic clear_stage2_reg;
-  logic clear_delay_reg;
-  logic reset_armed_reg;
-  logic reset_stage1_reg;
-  logic reset_stage2_reg;
+  // No register here has an asynchronous clear, so both the port clear and the internal reset
+  // change only on clock edges, on assertion as well as on release.
+  logic stage1;
+  logic stage2;
+  logic clear_delay1;
+  logic clear_delay2;
+  logic reset_reg;
 
-  // Port clear chain
+  // Synchronize the pin
   always_ff @(posedge clk) begin
-    clear_stage1_reg <= reset_pin_n;
+    stage1 <= reset_pin_n;
   end
 
   always_ff @(posedge clk) begin
-    clear_stage2_reg <= clear_stage1_reg;
+    stage2 <= stage1;
   end
 
-  // Arm the internal reset two edges after the port clear
+  // Delay the internal reset behind the port clear
   always_ff @(posedge clk) begin
-    clear_delay_reg <= ~clear_stage2_reg;
-  end
-
-  always_ff @(posedge clk) begin
-    reset_armed_reg <= clear_delay_reg & ~clear_stage2_reg;
-  end
-
-  // Internal reset chain
-  always_ff @(posedge clk) begin
-    reset_stage1_reg <= reset_pin_n;
+    clear_delay1 <= ~stage2;
   end
 
   always_ff @(posedge clk) begin
-    reset_stage2_reg <= reset_stage1_reg | ~reset_armed_reg;
+    clear_delay2 <= clear_delay1 & ~stage2;
   end
 
-  // Scan bypass
-  assign port_clear = test_mode ? ~reset_pin_n : ~clear_stage2_reg;
-  assign reset_n = test_mode ? reset_pin_n : reset_stage2_reg;
+  always_ff @(posedge clk) begin
+    reset_reg <= stage2 | ~clear_delay2;
+  end
+
+  // Bypass for scan
+  assign port_clear = test_mode ? ~reset_pin_n : ~stage2;
+  assign reset_n = test_mode ? reset_pin_n : reset_reg;
 
 endmodule

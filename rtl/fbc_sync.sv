@@ -7,25 +7,25 @@ module fbc_sync (
   output logic q
 );
 
-  logic stage1_reg;
-  logic stage2_reg;
+  logic stage1;
+  logic stage2;
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
-      stage1_reg <= 1'b0;
+      stage1 <= 1'b0;
     end else begin
-      stage1_reg <= d;
+      stage1 <= d;
     end
   end
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
-      stage2_reg <= 1'b0;
+      stage2 <= 1'b0;
     end else begin
-      stage2_reg <= stage1_reg;
+      stage2 <= stage1;
     end
   end
 
-  assign q = stage2_reg;
+  assign q = stage2;
 
 endmodule

@@ -1,0 +1,34 @@
+// Single-port 64x64 SRAM
+
+module fbc_sram_1p64x64 (
+  input  logic        clk,
+  input  logic        memory_enable,
+  input  logic        write_enable,
+  input  logic        read_enable,
+  input  logic [5:0]  address,
+  input  logic [63:0] write_data,
+  input  logic [63:0] bit_mask,
+  output logic [63:0] read_data
+);
+
+  RM_IHPSG13_1P_64x64_c2_bm_bist u_macro (
+    .A_CLK       (clk),
+    .A_MEN       (memory_enable),
+    .A_WEN       (write_enable),
+    .A_REN       (read_enable),
+    .A_ADDR      (address),
+    .A_DIN       (write_data),
+    .A_DLY       (1'b1),
+    .A_DOUT      (read_data),
+    .A_BM        (bit_mask),
+    .A_BIST_CLK  (1'b0),
+    .A_BIST_EN   (1'b0),
+    .A_BIST_MEN  (1'b0),
+    .A_BIST_WEN  (1'b0),
+    .A_BIST_REN  (1'b0),
+    .A_BIST_ADDR (6'd0),
+    .A_BIST_DIN  (64'd0),
+    .A_BIST_BM   (64'd0)
+  );
+
+endmodule
