@@ -1,0 +1,144 @@
+# Antares-FBC implementation flow
+
+DESIGN := fbc
+BUILD ?= build/$(DESIGN)
+THREADS ?= 4
+
+SHELL := bash
+.SHELLFLAGS := -eu -o pipefail -c
+.ONESHELL:
+.DELETE_ON_ERROR:
+
+export TMPDIR ?= /tmp
+
+ifeq ($(FLOW_HOME),)
+  $(error FLOW_HOME is not set: it must point to the ORFS flow folder)
+endif
+ifeq ($(PDK_ROOT),)
+  $(error PDK_ROOT is not set: it must hold ihp-sg13g2)
+endif
+
+# Tools
+YOSYS ?= yosys
+OPENROAD ?= openroad
+OPENROAD_TCL = $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS)
+OPENROAD_PYTHON = $(OPENROAD) -python -no_splash -exit
+PYTHON_EXE ?= python3
+
+# Sources
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+MACROS ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["macros"]))')
+FUNC_SDC := flow/constraints/fbc_func.sdc
+SHIFT_SDC := flow/constraints/fbc_shift.sdc
+
+# Kit views
+# Cells and macro abstracts come from the ORFS platform, as sign-off reads
+# them, and the two-port macro from the kit. Macro Liberty comes from the kit,
+# because the platform's copy of the 64x64 view gives DOUT a max_capacitance
+# of 6.4e-14 pF.
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+KIT_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+CORNER_slow := slow_1p08V_125C
+CORNER_fast := fast_1p32V_m40C
+CORNER_typ := typ_1p20V_25C
+MACRO_CORNER_fast := fast_1p32V_m55C
+view = $(firstword $(wildcard $(PLATFORM_DIR)/$(1) $(KIT_DIR)/sg13g2_sram/$(1)))
+kit_view = $(wildcard $(KIT_DIR)/sg13g2_sram/$(1))
+
+export DESIGN
+export SYNTH_LIB := $(KIT_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell_$(CORNER_slow).lib
+export TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+export CELL_LEF := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+export SLOW_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(CORNER_slow).lib
+export FAST_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(CORNER_fast).lib
+export TYP_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(CORNER_typ).lib
+export MACRO_LEFS := $(foreach macro,$(MACROS),$(call view,lef/$(macro).lef))
+export MACRO_SLOW_LIBS := $(foreach macro,$(MACROS),$(call kit_view,lib/$(macro)_$(CORNER_slow).lib))
+export MACRO_FAST_LIBS := $(foreach macro,$(MACROS),$(call kit_view,lib/$(macro)_$(MACRO_CORNER_fast).lib))
+export MACRO_TYP_LIBS := $(foreach macro,$(MACROS),$(call kit_view,lib/$(macro)_$(CORNER_typ).lib))
+export PLATFORM_DIR RTL_FILES FUNC_SDC SHIFT_SDC THREADS
+ifneq ($(words $(MACROS) $(MACROS) $(MACROS) $(MACROS)),$(words $(MACRO_LEFS) $(MACRO_SLOW_LIBS) $(MACRO_FAST_LIBS) $(MACRO_TYP_LIBS)))
+  $(error a view of the macros $(MACROS) is missing)
+endif
+
+# Settings by stage
+export DONT_USE_CELLS := sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
+export CLOCK_GATE_MIN_FLOPS ?= 4
+export ABC_PERIOD_PS ?= 7273
+export CORE_UTILIZATION ?= 54
+export CORE_MARGIN ?= 10
+export PLACE_DENSITY ?= 0.65
+export SCAN_CORE_CHAINS ?= 8
+export GPL_TIMING_DRIVEN ?= 0
+
+# Folders
+export BUILD_DIR := $(BUILD)
+export REPORTS_DIR := $(BUILD)/reports
+export LOGS_DIR := $(BUILD)/logs
+export OBJECTS_DIR := $(BUILD)/objects
+STAMPS := $(BUILD)/stamps
+
+SYNTH_INPUTS = $(RTL_FILES) flow/synth.tcl $(SYNTH_LIB) $(MACRO_SLOW_LIBS)
+SYNTH_SETTINGS = $(DONT_USE_CELLS) $(CLOCK_GATE_MIN_FLOPS) $(ABC_PERIOD_PS)
+FLOORPLAN_INPUTS = $(BUILD)/1_synth.v $(FUNC_SDC) flow/load.tcl flow/floorplan.tcl \
+  flow/place_macros.py flow/place_pins.py flow/scan_replace.py flow/pdn.tcl
+FLOORPLAN_SETTINGS = $(CORE_UTILIZATION) $(CORE_MARGIN)
+PLACE_INPUTS = $(BUILD)/2_floorplan.odb $(FUNC_SDC) $(SHIFT_SDC) flow/load.tcl flow/global_place.tcl \
+  flow/place.tcl flow/place_slices.py flow/stitch_scan.py flow/save_image.py
+PLACE_SETTINGS = $(PLACE_DENSITY) $(SCAN_CORE_CHAINS) $(GPL_TIMING_DRIVEN)
+
+.PHONY: synth floorplan place clean-flow FORCE
+
+synth: $(BUILD)/1_synth.v
+floorplan: $(BUILD)/2_floorplan.odb
+place: $(BUILD)/3_place.odb
+
+# Stage stamps
+# A stamp holds a hash of its stage's input files and settings, and is
+# rewritten only when that hash changes, so a stage reruns on a change of
+# content and never on a date alone.
+define stamp
+	@mkdir -p $(STAMPS) $(REPORTS_DIR) $(LOGS_DIR) $(OBJECTS_DIR)
+	{ echo '$(2)'; sha256sum $(1); } | sha256sum > $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
+endef
+
+$(STAMPS)/synth.sha: FORCE
+	$(call stamp,$(SYNTH_INPUTS),$(SYNTH_SETTINGS))
+
+$(STAMPS)/floorplan.sha: $(BUILD)/1_synth.v FORCE
+	$(call stamp,$(FLOORPLAN_INPUTS),$(FLOORPLAN_SETTINGS))
+
+$(STAMPS)/place.sha: $(BUILD)/2_floorplan.odb FORCE
+	$(call stamp,$(PLACE_INPUTS),$(PLACE_SETTINGS))
+
+# Synthesis
+$(BUILD)/1_synth.v: $(STAMPS)/synth.sha
+	start=$$(date +%s)
+	$(YOSYS) -q -l $(LOGS_DIR)/1_synth.log -c flow/synth.tcl
+	echo "synth $$(( $$(date +%s) - start )) s" | tee $(REPORTS_DIR)/1_synth_runtime.txt
+
+# Floorplan, macros, pins, scan flops and power grid
+$(BUILD)/2_floorplan.odb: $(STAMPS)/floorplan.sha
+	start=$$(date +%s)
+	$(OPENROAD_TCL) flow/floorplan.tcl 2>&1 | tee $(LOGS_DIR)/2_1_floorplan.log
+	$(OPENROAD_PYTHON) flow/place_macros.py $(OBJECTS_DIR)/2_1_floorplan.odb $(OBJECTS_DIR)/2_2_macros.odb 2>&1 | tee $(LOGS_DIR)/2_2_macros.log
+	$(OPENROAD_PYTHON) flow/place_pins.py $(OBJECTS_DIR)/2_2_macros.odb $(OBJECTS_DIR)/2_3_pins.odb 2>&1 | tee $(LOGS_DIR)/2_3_pins.log
+	$(OPENROAD_PYTHON) flow/scan_replace.py $(OBJECTS_DIR)/2_3_pins.odb $(OBJECTS_DIR)/2_4_scan.odb 2>&1 | tee $(LOGS_DIR)/2_4_scan.log
+	$(OPENROAD_TCL) flow/pdn.tcl 2>&1 | tee $(LOGS_DIR)/2_5_pdn.log
+	echo "floorplan $$(( $$(date +%s) - start )) s" | tee $(REPORTS_DIR)/2_floorplan_runtime.txt
+
+# Placement, scan chains and the first timing
+$(BUILD)/3_place.odb: $(STAMPS)/place.sha
+	start=$$(date +%s)
+	$(OPENROAD_PYTHON) flow/place_slices.py $(BUILD)/2_floorplan.odb $(OBJECTS_DIR)/3_1_slices.odb \
+	  $(REPORTS_DIR)/slice_sites.csv 2>&1 | tee $(LOGS_DIR)/3_1_slices.log
+	$(OPENROAD_TCL) flow/global_place.tcl 2>&1 | tee $(LOGS_DIR)/3_2_global_place.log
+	$(OPENROAD_PYTHON) flow/stitch_scan.py $(OBJECTS_DIR)/3_2_global_place.odb $(OBJECTS_DIR)/3_3_scan.odb \
+	  $(REPORTS_DIR)/scan_chains.csv 2>&1 | tee $(LOGS_DIR)/3_3_scan.log
+	$(OPENROAD_TCL) flow/place.tcl 2>&1 | tee $(LOGS_DIR)/3_4_place.log
+	$(PYTHON_EXE) flow/save_image.py $(OBJECTS_DIR)/3_place.def $(REPORTS_DIR)/3_place.png
+	echo "place $$(( $$(date +%s) - start )) s" | tee $(REPORTS_DIR)/3_place_runtime.txt
+
+clean-flow:
+	rm -rf $(BUILD)
