@@ -167,7 +167,7 @@ module fbc_ahb_regs #(
 
   // A readback handshake left unsettled by a core reset too short to be seen here also
   // refuses, so that a stale acknowledge is never taken for new data.
-  assign refused_early = (data_active & data_error) | (check_readback & (rb_busy | ~rb_idle | ~core_ready_hclk));
+  assign refused_early = data_active & data_error;
 
   assign value_wait = (check_probe_level | check_window | check_readback) & ~refused_early;
 
@@ -179,7 +179,7 @@ module fbc_ahb_regs #(
       value_stage <= value_wait;
       value_illegal <= (check_probe_level & level_illegal)
                      | (check_window & window_illegal)
-                     | (check_readback & readback_illegal);
+                     | (check_readback & (readback_illegal | rb_busy | ~rb_idle | ~core_ready_hclk));
     end
   end
 

@@ -76,7 +76,7 @@ module fbc_core #(
   logic        cancel_enable;
   logic        adapt_enable;
   logic        probe_enable;
-  logic [3:0]  probe_level;
+  logic [7:0]  probe_amplitude;
   logic [4:0]  window_log;
   logic [4:0]  shift;
 
@@ -214,7 +214,7 @@ module fbc_core #(
     .cancel_enable (cancel_enable),
     .adapt_enable  (adapt_enable),
     .probe_enable  (probe_enable),
-    .probe_level   (probe_level),
+    .probe_amplitude (probe_amplitude),
     .window_log    (window_log),
     .shift         (shift)
   );
@@ -252,7 +252,7 @@ module fbc_core #(
     .queue_push        (queue_push),
     .queue_write_index (queue_write_index),
     .probe_enable      (probe_enable),
-    .probe_level       (probe_level),
+    .probe_amplitude   (probe_amplitude),
     .probe_sign_i      (probe_sign_i),
     .probe_sign_q      (probe_sign_q),
     .queue_read_index  (queue_read_index),

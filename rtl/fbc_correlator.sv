@@ -99,14 +99,8 @@ module fbc_correlator #(
   end
 
   // Probe symbol of the lag
-  always_comb begin
-    symbol_selected = 3'b100;
-    for (int index = 0; index < LENGTH; index++) begin
-      if (position == 8'(index)) begin
-        symbol_selected = probe_symbols[3*index +: 3];
-      end
-    end
-  end
+  // The position never exceeds 1 + 48 LANES, so the indexed select stays inside the register.
+  assign symbol_selected = probe_symbols[3*position +: 3];
 
   // Residual times the conjugate probe sign
   assign signed_i_by_i = symbol[1] ? -{residual_i[11], residual_i} : {residual_i[11], residual_i};

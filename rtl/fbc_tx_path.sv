@@ -13,7 +13,7 @@ module fbc_tx_path (
   input  logic [1:0]  queue_write_index,
 
   input  logic        probe_enable,
-  input  logic [3:0]  probe_level,
+  input  logic [7:0]  probe_amplitude,
   input  logic        probe_sign_i,
   input  logic        probe_sign_q,
 
@@ -33,11 +33,12 @@ module fbc_tx_path (
   logic [11:0] in_q;
   logic        in_push;
   logic [1:0]  in_index;
-  logic [12:0] amplitude;
-  logic [12:0] probe_i;
-  logic [12:0] probe_q;
-  logic [13:0] sum_i;
-  logic [13:0] sum_q;
+  logic [12:0] plus_i;
+  logic [12:0] plus_q;
+  logic [12:0] minus_i;
+  logic [12:0] minus_q;
+  logic [12:0] sum_i;
+  logic [12:0] sum_q;
   logic [11:0] sent_i;
   logic [11:0] sent_q;
   logic [2:0]  symbol;
@@ -64,21 +65,23 @@ module fbc_tx_path (
   end
 
   // Probe add and saturate
-  assign amplitude = 13'd2048 >> probe_level;
-  assign probe_i = !probe_enable ? 13'd0 : (probe_sign_i ? -amplitude : amplitude);
-  assign probe_q = !probe_enable ? 13'd0 : (probe_sign_q ? -amplitude : amplitude);
-  assign sum_i = {{2{in_i[11]}}, in_i} + {probe_i[12], probe_i};
-  assign sum_q = {{2{in_q[11]}}, in_q} + {probe_q[12], probe_q};
+  // Both signs are formed in parallel and selected, to keep one adder on the path.
+  assign plus_i = {in_i[11], in_i} + {5'd0, probe_amplitude};
+  assign plus_q = {in_q[11], in_q} + {5'd0, probe_amplitude};
+  assign minus_i = {in_i[11], in_i} - {5'd0, probe_amplitude};
+  assign minus_q = {in_q[11], in_q} - {5'd0, probe_amplitude};
+  assign sum_i = probe_sign_i ? minus_i : plus_i;
+  assign sum_q = probe_sign_q ? minus_q : plus_q;
   assign symbol = {~probe_enable, probe_enable & probe_sign_i, probe_enable & probe_sign_q};
 
   always_comb begin
-    if (sum_i[13:11] != {3{sum_i[13]}}) begin
-      sent_i = {sum_i[13], {11{~sum_i[13]}}};
+    if (sum_i[12] != sum_i[11]) begin
+      sent_i = {sum_i[12], {11{~sum_i[12]}}};
     end else begin
       sent_i = sum_i[11:0];
     end
-    if (sum_q[13:11] != {3{sum_q[13]}}) begin
-      sent_q = {sum_q[13], {11{~sum_q[13]}}};
+    if (sum_q[12] != sum_q[11]) begin
+      sent_q = {sum_q[12], {11{~sum_q[12]}}};
     end else begin
       sent_q = sum_q[11:0];
     end

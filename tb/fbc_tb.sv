@@ -144,7 +144,7 @@ module fbc_tb;
       note("all checks passed");
       $display("BENCH PASS");
     end else begin
-      if (wait_state_misses > 3) note($sformatf("%0d OKAY transfers had a wait state", wait_state_misses));
+      if (wait_state_misses > 3) note($sformatf("%0d transfers had the wrong number of wait states", wait_state_misses));
       note($sformatf("%0d mismatches", errors));
       $display("BENCH FAIL");
     end
@@ -193,7 +193,8 @@ module fbc_tb;
     logic [31:0] rdata;
     logic        err;
     logic        first_err;
-    logic        waited;
+    logic [7:0]  waits;
+    logic        in_reset;
     logic        bad;
   } xfer_t;
 
@@ -242,6 +243,43 @@ module fbc_tb;
                      xs[index].trans, xs[index].sel);
   endfunction
 
+  // One wait state for a taken word write to PROBE_LEVEL, WINDOW or RB_ADDR, none for anything else
+  function automatic int expected_waits(input int index);
+    if (!xs[index].sel || !xs[index].trans[1] || !xs[index].write || xs[index].in_reset) return 0;
+    if (xs[index].size != 3'd2) return 0;
+    if (xs[index].addr == PROBE_LEVEL || xs[index].addr == WINDOW || xs[index].addr == RB_ADDR) return 1;
+    return 0;
+  endfunction
+
+  function automatic string response_text(input int waits, input bit err);
+    string outcome;
+    if (err) outcome = "ERROR";
+    else outcome = "OKAY";
+    if (waits == 1) return {"1 wait state then ", outcome};
+    return $sformatf("%0d wait states then %s", waits, outcome);
+  endfunction
+
+  // Judge the response of xs[index] against the expected one and the wait state rule
+  task automatic judge(input int index, input bit error_expected, input string what);
+    int waits;
+    waits = expected_waits(index);
+    if (xs[index].bad) begin
+      fail($sformatf("%s%s: response waveform is not AHB-Lite (ERROR without its two cycles, or a wait state after its first cycle)",
+                     what, xfer_text(index)));
+    end else if (xs[index].err != error_expected) begin
+      fail($sformatf("%s%s: got %s, expected %s", what, xfer_text(index), response_text(xs[index].waits, xs[index].err),
+                     response_text(waits, error_expected)));
+    end else if (xs[index].waits != waits) begin
+      // Reported a few times only, so that other mismatches still show
+      wait_state_misses = wait_state_misses + 1;
+      if (wait_state_misses <= 3)
+        fail($sformatf("%s%s: got %s, expected %s (only writes to PROBE_LEVEL, WINDOW and RB_ADDR take one)", what,
+                       xfer_text(index), response_text(xs[index].waits, xs[index].err),
+                       response_text(waits, error_expected)));
+      else errors = errors + 1;
+    end
+  endtask
+
   // Run xs[0..count-1] back to back, address phase of one in the data phase of the last
   task automatic ahb_exec(input int count);
     int addr_index, data_index, guard;
@@ -251,7 +289,8 @@ module fbc_tb;
       xs[i].rdata = 32'h0;
       xs[i].err = 1'b0;
       xs[i].first_err = 1'b0;
-      xs[i].waited = 1'b0;
+      xs[i].waits = 8'd0;
+      xs[i].in_reset = 1'b0;
       xs[i].bad = 1'b0;
     end
     if ($realtime != hclk_rise_time) @(posedge hclk);
@@ -282,25 +321,22 @@ module fbc_tb;
       @(posedge hclk);
       if (data_index >= 0) begin
         if (ready !== 1'b1) begin
-          // Wait states may come only before an ERROR, which has exactly one low cycle with hresp high
-          if (resp === 1'b1) begin
-            if (xs[data_index].first_err) xs[data_index].bad = 1'b1;
-            xs[data_index].first_err = 1'b1;
-          end else begin
-            if (xs[data_index].first_err) xs[data_index].bad = 1'b1;
-            xs[data_index].waited = 1'b1;
-          end
+          // Wait states come first, and an ERROR then has exactly one low cycle with hresp high
+          if (xs[data_index].first_err) xs[data_index].bad = 1'b1;
+          if (resp === 1'b1) xs[data_index].first_err = 1'b1;
+          else if (resp === 1'b0) xs[data_index].waits = xs[data_index].waits + 8'd1;
+          else xs[data_index].bad = 1'b1;
         end else begin
           xs[data_index].rdata = rdata;
           xs[data_index].err = resp;
           if (resp !== xs[data_index].first_err) xs[data_index].bad = 1'b1;
-          if (resp !== 1'b1 && xs[data_index].waited) xs[data_index].bad = 1'b1;
           data_index = -1;
         end
       end else if (hresetn && (ready !== 1'b1 || resp !== 1'b0)) begin
         fail($sformatf("response hreadyout=%b hresp=%b with no transfer in its data phase", ready, resp));
       end
       if (ready === 1'b1 && addr_index < count) begin
+        xs[addr_index].in_reset = !hresetn;
         data_index = addr_index;
         addr_index = addr_index + 1;
       end
@@ -321,6 +357,7 @@ module fbc_tb;
   localparam int OP_WAIT_READY = 5;
   localparam int OP_WAIT_CFG = 6;
   localparam int OP_WAIT_RB = 7;
+  localparam int OP_WAITS = 8;
 
   int          op_code = 0, op_count = 0, op_limit = 0;
   bit          op_write = 0, op_error = 0;
@@ -354,19 +391,7 @@ module fbc_tb;
                         input logic [2:0] size, input bit error_expected, input string what);
     set_xfer(0, write, addr, value, size);
     ahb_exec(1);
-    if (xs[0].bad && xs[0].waited && !xs[0].err) begin
-      // Reported a few times only, so that other mismatches still show
-      wait_state_misses = wait_state_misses + 1;
-      if (wait_state_misses <= 3)
-        fail($sformatf("%s%s: OKAY after a wait state (every OKAY must complete with no wait state)", what,
-                       xfer_text(0)));
-      else errors = errors + 1;
-    end else if (xs[0].bad)
-      fail($sformatf("%s%s: response waveform is not AHB-Lite (OKAY with a wait state, or ERROR without its two cycles)",
-                     what, xfer_text(0)));
-    else if (xs[0].err != error_expected)
-      fail($sformatf("%s%s: got %s, expected %s", what, xfer_text(0), xs[0].err ? "ERROR" : "OKAY",
-                     error_expected ? "ERROR" : "OKAY"));
+    judge(0, error_expected, what);
   endtask
 
   task automatic poll_status(input int bit_index, input bit until_value, input int limit, input string what);
@@ -414,6 +439,16 @@ module fbc_tb;
         OP_WAIT_READY: poll_status(0, 1'b1, op_limit, "core ready with configuration idle");
         OP_WAIT_CFG: poll_status(1, 1'b0, op_limit, "cfg_busy clear");
         OP_WAIT_RB: poll_status(2, 1'b0, op_limit, "rb_busy clear");
+        OP_WAITS: begin
+          set_xfer(0, op_write, op_addr, op_value);
+          ahb_exec(1);
+          op_result = xs[0].rdata;
+          if (xs[0].bad)
+            fail($sformatf("%s, %s: response waveform is not AHB-Lite", op_what, xfer_text(0)));
+          else if (xs[0].waits != op_limit || xs[0].err != op_error)
+            fail($sformatf("%s, %s: got %s, expected %s", op_what, xfer_text(0),
+                           response_text(xs[0].waits, xs[0].err), response_text(op_limit, op_error)));
+        end
         default: ;
       endcase
       op_done = op_seq;
@@ -460,6 +495,12 @@ module fbc_tb;
     request(OP_CHECK_READBACK, 1'b0, address[11:0], expected, 1'b0, what);
   endtask
 
+  // Check the exact wait state count and response of one word transfer
+  task automatic check_waits(input bit write, input logic [11:0] addr, input logic [31:0] value,
+                             input bit error_expected, input int waits, input string what);
+    request(OP_WAITS, write, addr, value, error_expected, what, waits);
+  endtask
+
   task automatic expect_error_write(input logic [11:0] addr, input logic [31:0] value, input logic [2:0] size,
                                     input string what);
     request(OP_SINGLE, 1'b1, addr, value, 1'b1, {what, ": "}, 0, size);
@@ -471,10 +512,21 @@ module fbc_tb;
 
   // Check the response of xs[index] after ahb_run: 1 for ERROR, 0 for OKAY
   task automatic expect_resp(input int index, input bit error_expected);
-    if (xs[index].bad || xs[index].err != error_expected)
-      fail($sformatf("%s: got %s%s, expected %s", xfer_text(index), xs[index].err ? "ERROR" : "OKAY",
-                     xs[index].bad ? " with a waveform that is not AHB-Lite" : "", error_expected ? "ERROR" : "OKAY"));
+    judge(index, error_expected, "");
   endtask
+
+  function automatic string reg_name(input int index);
+    case (index)
+      0: return "ID";
+      1: return "CTRL";
+      2: return "PROBE_LEVEL";
+      3: return "WINDOW";
+      4: return "SHIFT";
+      5: return "STATUS";
+      6: return "RB_ADDR";
+      default: return "RB_DATA";
+    endcase
+  endfunction
 
   function automatic string counter_name(input int index);
     case (index)
@@ -824,9 +876,19 @@ module fbc_tb;
     shots.delete();
   endtask
 
+  // Core reset pulses shorter than 100 ns are not seen by the fabric domain
+  realtime core_reset_at = 0.0;
+
+  always @(posedge core_rst_n) begin
+    if ($realtime - core_reset_at < 100.0)
+      fail($sformatf("bench drove a core_rst_n pulse of %0.1f ns, below the 100 ns minimum",
+                     $realtime - core_reset_at));
+  end
+
   // Both resets asserted, then released on their own clock edges
   task automatic reset_both(input bit release_fabric = 1'b1);
     core_rst_n = 1'b0;
+    core_reset_at = $realtime;
     hresetn = 1'b0;
     quiet_inputs();
     repeat (8) @(posedge hclk);
@@ -846,6 +908,7 @@ module fbc_tb;
     before_edge = core_edges;
     #(offset_ns);
     core_rst_n = 1'b0;
+    core_reset_at = $realtime;
     expect_accept = 0;
     // The strobe already driven for the next edge meets a reset in progress
     rx_hist_x[int'((before_edge + 1) % 256)] = 0;
@@ -1179,6 +1242,24 @@ module fbc_tb;
     expect_resp(3, 1'b0);
     if (xs[1].rdata !== 32'h9 || xs[3].rdata !== 32'h7)
       fail($sformatf("reads after ERROR responses: SHIFT 0x%08h, PROBE_LEVEL 0x%08h", xs[1].rdata, xs[3].rdata));
+
+    note("phase wait states");
+    // One wait state before OKAY or ERROR for PROBE_LEVEL, WINDOW and RB_ADDR writes
+    check_waits(1'b1, PROBE_LEVEL, 32'd7, 1'b0, 1, "legal PROBE_LEVEL write");
+    check_waits(1'b1, PROBE_LEVEL, 32'd3, 1'b1, 1, "illegal PROBE_LEVEL write");
+    check_waits(1'b1, WINDOW, 32'd12, 1'b0, 1, "legal WINDOW write");
+    check_waits(1'b1, WINDOW, 32'd17, 1'b1, 1, "illegal WINDOW write");
+    check_waits(1'b1, RB_ADDR, 32'd262, 1'b1, 1, "illegal RB_ADDR write");
+    check_waits(1'b1, RB_ADDR, 32'd260, 1'b0, 1, "legal RB_ADDR write");
+    wait_rb_done(status);
+    if (status[3]) fail("readback of tx_dropped ended with rb_error");
+    check_reg(RB_DATA, 32'd0, "RB_DATA of tx_dropped before any traffic");
+
+    // No wait state for CTRL and SHIFT writes and for reads
+    check_waits(1'b1, CTRL, 32'd3, 1'b0, 0, "CTRL write");
+    check_waits(1'b1, SHIFT, 32'd9, 1'b0, 0, "SHIFT write");
+    for (int a = 0; a < 8; a++) check_waits(1'b0, 12'(4 * a), 32'h0, 1'b0, 0, $sformatf("read of %s", reg_name(a)));
+    check_all_regs(3, 7, 12, 9, "after the wait state checks");
 
     note("phase IDLE, BUSY and unselected transfers");
     set_xfer(0, 1'b1, CTRL, 32'h4, 3'd2, IDLE);
@@ -1573,8 +1654,7 @@ module fbc_tb;
       assert_core_reset(offset, before_edge);
       note($sformatf("episode %0d: core_rst_n asserted %0.2f ns after edge %0d with %s valid", j + 1, offset,
                      before_edge, tx_active ? "cnv_tx" : "rpt_rx"));
-      wait_edges(12);
-      @(posedge core_clk);
+      while ($realtime - core_reset_at < 100.0) @(posedge core_clk);
       release_edge = core_edges + 1;
       #1 core_rst_n = 1'b1;
       quiet_to = release_edge + 256;
