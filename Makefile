@@ -142,3 +142,8 @@ $(BUILD)/3_place.odb: $(STAMPS)/place.sha
 
 clean-flow:
 	rm -rf $(BUILD)
+
+# Own Tcl scripts with the flow's settings (make run-tcl SCRIPT=file.tcl)
+.PHONY: run-tcl
+run-tcl:
+	$(OPENROAD_TCL) $(SCRIPT)

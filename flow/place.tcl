@@ -32,6 +32,10 @@ estimate_parasitics -placement
 repair_design -verbose
 set_case_analysis 0 $test_inputs
 
+# Setup repair at the slow corner
+estimate_parasitics -placement
+repair_timing -setup -verbose
+
 # Legalize
 global_connect
 set_placement_padding -global -left 0 -right 0
