@@ -48,6 +48,7 @@ module fbc_correlator #(
   logic [12:0] signed_q_by_i;
   logic [12:0] signed_i_by_q;
   logic [2:0]  symbol_selected;
+  logic [767:0] candidates;
   logic        correlation_read;
   logic        update_read;
   logic        correlation_write;
@@ -99,8 +100,17 @@ module fbc_correlator #(
   end
 
   // Probe symbol of the lag
-  // The position never exceeds 1 + 48 LANES, so the indexed select stays inside the register.
-  assign symbol_selected = probe_symbols[3*position +: 3];
+  // A balanced tree over the position bits, each level halving the candidates in place, keeps
+  // the select to eight mux levels and one mux per candidate pair.
+  always_comb begin
+    candidates = {{(256 - LENGTH){3'b100}}, probe_symbols};
+    for (int level = 0; level < 8; level++) begin
+      for (int index = 0; index < (128 >> level); index++) begin
+        candidates[3*index +: 3] = position[level] ? candidates[3*(2*index+1) +: 3] : candidates[3*(2*index) +: 3];
+      end
+    end
+    symbol_selected = candidates[2:0];
+  end
 
   // Residual times the conjugate probe sign
   assign signed_i_by_i = symbol[1] ? -{residual_i[11], residual_i} : {residual_i[11], residual_i};
