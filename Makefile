@@ -64,7 +64,7 @@ endif
 # Settings by stage
 export DONT_USE_CELLS := sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
 export CLOCK_GATE_MIN_FLOPS ?= 4
-export ABC_PERIOD_PS ?= 7273
+export ABC_PERIOD_PS ?= 5500
 export CORE_UTILIZATION ?= 54
 export CORE_MARGIN ?= 10
 export PLACE_DENSITY ?= 0.65

@@ -66,9 +66,11 @@ puts $channel "set_driving_cell sg13g2_buf_4"
 puts $channel "set_load 6.0"
 close $channel
 # The script maps for delay without buffering, because the placer buffers
-# after placement and ABC's buffers only get in its way.
+# after placement and ABC's buffers only get in its way. The delay target is
+# 5.5 ns of the 7.27 ns period, leaving room for wires, fanout and OCV that
+# ABC does not see, so that logic off the critical paths is mapped for area.
 abc -liberty $liberty {*}$dont_use -constr $constraints -D $::env(ABC_PERIOD_PS) \
-  -script "+strash;dch;map,-B,0.9;topo;stime,-c;upsize,-c;dnsize,-c"
+  -script "+strash;dch;map,{D},-B,0.9;topo;stime,-c;upsize,-c;dnsize,-c"
 splitnets
 opt_clean -purge
 
