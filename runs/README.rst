@@ -38,3 +38,12 @@ first column.
      - not run
      - not run
      - see record
+   * - ``place_03.rst``
+     - ``7ba2e39``
+     - placement
+     - -0.177
+     - -1.520
+     - -0.673
+     - not run
+     - not run
+     - 536,900

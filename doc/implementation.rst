@@ -1,0 +1,247 @@
+Antares-FBC implementation
+==========================
+
+This is the plan of the hardened ``fbc``: how the behaviour of the
+Antares-FBC specification is built, and how its sizes, budgets, floorplan,
+clocking and power grid were derived. Figures name the run in ``runs/`` that
+produced them.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Contents
+   * - Receive path
+     - ``fbc_rx_path``
+     - input register at the west pins, residual register (subtract and
+       saturate), output register at the east pins
+   * - Transmit path
+     - ``fbc_tx_path``
+     - input register at the east pins, probe add with saturation, output
+       register at the west pins, the four queue entries
+   * - Probe
+     - ``fbc_probe``
+     - LFSR and the probe register of 2 + 48 ``LANES`` symbols
+   * - History
+     - ``fbc_history``
+     - two 1P 64x64 banks, the row-shift write
+   * - Taps
+     - ``fbc_taps``
+     - two 1P 64x64 banks, masked update writes, readback
+   * - MAC lane
+     - ``fbc_mac_lane`` (``LANES`` copies)
+     - capture, operand, carry-save product and accumulator registers
+   * - Estimate
+     - ``fbc_estimate``
+     - sum of the lane sums, rounding, saturation
+   * - Correlator
+     - ``fbc_correlator``
+     - residual times the conjugate probe sign, read-add-write of the two
+       2P 256x32 accumulators, window counting
+   * - Tap update
+     - ``fbc_tap_update``
+     - four rows a slot, round, add and saturate, accumulator clear
+   * - Slot sequencer
+     - ``fbc_slot_ctrl``
+     - strobe acceptance, slot counter, write decisions, memory clear,
+       readback service, configuration apply, readiness
+   * - Applied configuration and counters
+     - ``fbc_config``, ``fbc_counters``
+     - the configuration in force, and the six event counters
+   * - Registers
+     - ``fbc_ahb_regs``
+     - AHB-Lite slave and register file on ``hclk``
+   * - Crossings
+     - ``fbc_cdc``, ``fbc_sync``, ``fbc_reset_sync``
+     - toggle handshakes, synchronizers, the core reset synchronizer
+
+The memories, clock gates and synchronizers sit behind the wrappers
+``fbc_sram_1p64x64``, ``fbc_sram_2p256x32``, ``fbc_clock_gate`` and
+``fbc_sync``. The macros are ``u_hist_bank0``, ``u_hist_bank1``,
+``u_tap_bank0``, ``u_tap_bank1`` (``RM_IHPSG13_1P_64x64_c2_bm_bist``) and
+``u_acc_i``, ``u_acc_q`` (``RM_IHPSG13_2P_256x32_c2_bm_bist``). Their BIST
+inputs are tied inactive, and ``A_DLY`` and ``B_DLY`` are tied to 1 as the
+datasheet asks.
+
+Lane count
+----------
+
+``LANES`` was chosen at the first synthesis, to come nearest the planned
+31,000 cells. Five lanes would need a split history field, a third tap bank
+and another floorplan band, which the RTL does not provide.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``LANES``
+     - Cells
+     - Logic cells
+     - Flops
+     - Run
+   * - 4
+     - 30,303
+     - 26,584
+     - 3,651
+     - ``runs/place_01.rst``
+
+Four lanes are the nearest. The cell count moves with the mapping: once the
+correlator's priority chain was replaced (``runs/place_02.rst``), ABC's
+delay-oriented mapping had a shorter critical path to work to and duplicated
+more logic, and the count rose.
+
+Clock domain crossings
+----------------------
+
+The configuration word and the readback cross between ``hclk`` and
+``core_clk`` on two-phase toggle handshakes. The register file loads the word
+or readback address into a hold register and flips a request toggle on the
+same ``hclk`` edge. The toggle crosses through a two-flop synchronizer and
+one more register, and when it differs from the core side's copy, the core
+side loads the held data and raises ``cfg_valid`` or ``rb_request`` for one
+cycle. The acknowledge returns the same way, flipped at once for a
+configuration and when ``rb_done`` arrives for a readback. A write made
+during a crossing sets a pending flag, and the latest values are sent when the
+acknowledge returns.
+
+Each domain's reset reaches the other through a two-flop synchronizer. The
+fabric reset crosses from an ``hclk`` register that ``hresetn`` clears,
+because ``hresetn`` itself arrives 9 ns into the ``hclk`` period and would
+leave no time within the crossing bound. The side that keeps running clears
+its end of every handshake synchronously, so a reset is never taken for a
+request.
+
+Timing budgets
+--------------
+
+The core period is 7.2727 ns. At the slow corner (1.08 V, 125 C) the setup
+uncertainty is 0.218 ns, and cell and net delays carry 5% derates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Budget
+     - How it is met
+   * - SRAM read to capture flop
+     - CLK to DOUT is 5.15 to 5.45 ns, 5.4 to 5.7 ns derated, which leaves
+       about 1.1 ns for setup, uncertainty, wire and skew
+     - no logic after DOUT, the capture flop beside its pin, and the SRAM
+       clock leading its flops by about 0.8 ns
+   * - SRAM inputs
+     - hold of 0.5 to 1.2 ns at the slow corner
+     - every input comes straight from a flop, and the same clock lead covers
+       the hold
+   * - Multiply
+     - 7.05 ns less clock-to-output, fanout and setup, about 5.9 ns of cells
+     - Booth selection and 3:2 compression only, ending in carry-save
+       registers, with the carry-propagate add in the accumulate stage
+   * - Converter ports
+     - 3.3 ns outside, 3.97 ns inside
+     - port registers beside the west pins
+   * - Repeater-core ports
+     - 3.6 ns outside, 3.67 ns inside
+     - port registers beside the east pins
+   * - AHB ports
+     - 9 ns outside, 11 ns inside for one register stage
+     - every path from ``ahb_hwdata`` to the response is registered, so writes
+       whose legality depends on the value take one wait state
+   * - Crossings
+     - 7.2727 ns, hold not checked
+     - synchronizers and held data behind toggles
+
+Floorplan
+---------
+
+Utilization counts cells plus macros over the core, as
+``initialize_floorplan -utilization`` does. The macros take 0.395 mm2
+(four 784.48 x 64.36 um and two 702.83 x 136.97 um). With the synthesized
+cells at 54%, the first placement's core came out at 1002.7 x 1500.7 um
+(``runs/place_01.rst``), a 3:2 outline with the west and east edges long.
+
+Every macro is R0 or MX, so that its pin edge, which holds all its signal
+pins, faces the logic it feeds. From north to south:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Band
+     - Contents
+   * - north
+     - AHB slave, registers, crossings, reset and scan control, with the AHB,
+       clock, reset and scan pins
+   * - accumulator I
+     - ``u_acc_i``, R0, pins facing south
+   * - correlator
+     - correlator, probe register, tap update
+   * - accumulator Q
+     - ``u_acc_q``, MX, pins facing north
+   * - tap bank 0
+     - ``u_tap_bank0``, R0, pins facing south
+   * - lanes 0 and 1
+     - lane 0 under the low-half pins, lane 1 under the high half, with the
+       history write staging of bank 0 at its pin edge
+   * - history bank 0
+     - ``u_hist_bank0``, MX, pins facing north
+   * - centre
+     - estimate, receive and transmit paths, with the stream pins
+   * - history bank 1
+     - ``u_hist_bank1``, R0, pins facing south
+   * - lanes 2 and 3
+     - as lanes 0 and 1
+   * - tap bank 1
+     - ``u_tap_bank1``, MX, pins facing north
+
+The band heights are whole rows, derived from the core height by
+``flow/place_macros.py``. Each macro has a 2 um hard halo and a 12 um soft
+keep-out at its pin edge. The 784 um banks leave channels of about 110 um at
+the west and east, which carry every north-south connection, because the
+macros block Metal1 to Metal4.
+
+The slice script ``flow/place_slices.py`` finds each lane's registers by
+name and places them with status FIRM: capture flops beside the DOUT pins
+that feed them, and operand, product and accumulator registers in bit-ordered
+rows between the banks, lanes in the order of the banks' data pins. It writes
+every site to ``slice_sites.csv``, against which the routed database is held
+within 5 um.
+
+Clocking
+--------
+
+One trunk runs from the ``core_clk`` pin to the centre of the core-clock
+sinks, and the four root clock gates (``sg13g2_slgcp_1``, test enable from
+``scan_en``) sit together at its end: one for the MAC lanes with the history
+and tap banks, one for the correlator with the accumulators, probe and tap
+update, one for the stream paths and counters, and one for the applied
+configuration. Only the slot sequencer, the strobe detectors, the
+synchronizers and the reset logic are clocked always. Synthesis adds fine
+gates for enabled registers of four or more flops. Each SRAM clock pin is
+planned to lead its flops by about 0.8 ns at the slow corner, within the
+2.7 ns insertion-delay cap.
+
+Power grid
+----------
+
+Metal1 follow-pin rails join TopMetal1 straps, 4 um wide at a 60 um pitch,
+which are also the block's supply pins. Each SRAM has a macro grid of Metal5
+straps across its Metal4 supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``),
+joined to the TopMetal1 straps. Nothing is drawn on TopMetal2.
+
+The plan had Metal5 straps over the logic as well. Where they lay beside the
+TopMetal1 straps, the grid generator could not join the Metal1 rails to
+TopMetal1 (PDN-0178 and PDN-0179), so Metal5 carries power only over the
+macros and stays free for signals elsewhere. The static drop is checked by
+sign-off against 3% a rail.
+
+Scan
+----
+
+Every flop is replaced by its scan twin before the power grid is built, and
+the chains are stitched by location after global placement: eight chains on
+``core_clk`` of about 440 flops each and one on ``hclk`` of about 110, since
+the nine chain ports fix the count. No chain ends on a synchronizer's first
+stage, and the SRAMs stay out of the chains. ``scan_en`` drives every scan
+enable and the test enable of every clock gate.
