@@ -63,12 +63,13 @@ endif
 
 # Settings by stage
 export DONT_USE_CELLS := sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
+export SYNTH_PARAMETERS ?=
 export CLOCK_GATE_MIN_FLOPS ?= 4
 export ABC_PERIOD_PS ?= 5500
 export CORE_UTILIZATION ?= 54
 export CORE_MARGIN ?= 10
 export PLACE_DENSITY ?= 0.65
-export SCAN_CORE_CHAINS ?= 8
+export SCAN_CORE_CHAINS ?= 12
 export GPL_TIMING_DRIVEN ?= 0
 
 # Folders
@@ -79,12 +80,12 @@ export OBJECTS_DIR := $(BUILD)/objects
 STAMPS := $(BUILD)/stamps
 
 SYNTH_INPUTS = $(RTL_FILES) flow/synth.tcl $(SYNTH_LIB) $(MACRO_SLOW_LIBS)
-SYNTH_SETTINGS = $(DONT_USE_CELLS) $(CLOCK_GATE_MIN_FLOPS) $(ABC_PERIOD_PS)
+SYNTH_SETTINGS = $(DONT_USE_CELLS) $(CLOCK_GATE_MIN_FLOPS) $(ABC_PERIOD_PS) $(SYNTH_PARAMETERS)
 FLOORPLAN_INPUTS = $(BUILD)/1_synth.v $(FUNC_SDC) flow/load.tcl flow/floorplan.tcl \
   flow/place_macros.py flow/place_pins.py flow/scan_replace.py flow/pdn.tcl
 FLOORPLAN_SETTINGS = $(CORE_UTILIZATION) $(CORE_MARGIN)
 PLACE_INPUTS = $(BUILD)/2_floorplan.odb $(FUNC_SDC) $(SHIFT_SDC) flow/load.tcl flow/global_place.tcl \
-  flow/place.tcl flow/place_slices.py flow/stitch_scan.py flow/save_image.py
+  flow/place.tcl flow/place_slices.py flow/stitch_scan.py
 PLACE_SETTINGS = $(PLACE_DENSITY) $(SCAN_CORE_CHAINS) $(GPL_TIMING_DRIVEN)
 
 .PHONY: synth floorplan place clean-flow FORCE
@@ -137,8 +138,26 @@ $(BUILD)/3_place.odb: $(STAMPS)/place.sha
 	$(OPENROAD_PYTHON) flow/stitch_scan.py $(OBJECTS_DIR)/3_2_global_place.odb $(OBJECTS_DIR)/3_3_scan.odb \
 	  $(REPORTS_DIR)/scan_chains.csv 2>&1 | tee $(LOGS_DIR)/3_3_scan.log
 	$(OPENROAD_TCL) flow/place.tcl 2>&1 | tee $(LOGS_DIR)/3_4_place.log
-	$(PYTHON_EXE) flow/save_image.py $(OBJECTS_DIR)/3_place.def $(REPORTS_DIR)/3_place.png
+	$(OPENROAD_PYTHON) flow/save_image.py $(BUILD)/3_place.odb $(REPORTS_DIR)/3_place.png 2>&1 | tee $(LOGS_DIR)/3_5_image.log
 	echo "place $$(( $$(date +%s) - start )) s" | tee $(REPORTS_DIR)/3_place_runtime.txt
+
+# Layout pictures
+# The picture script is no input of the place stage, so that a change of
+# drawing never reruns placement. The small copy is the README's
+# doc/fbc_layout.png. Any stage's database can be drawn
+# (make picture PICTURE_DB=build/fbc/5_route.odb), and the congestion map
+# needs one after global routing.
+PICTURE_DB ?= $(BUILD)/3_place.odb
+CONGESTION_DB ?= $(BUILD)/5_1_grt.odb
+.PHONY: picture congestion
+
+picture: $(PICTURE_DB)
+	$(OPENROAD_PYTHON) flow/save_image.py $(PICTURE_DB) $(REPORTS_DIR)/$(basename $(notdir $(PICTURE_DB))).png \
+	  doc/fbc_layout.png 2>&1 | tee $(LOGS_DIR)/picture.log
+
+congestion:
+	$(OPENROAD_PYTHON) flow/save_congestion.py $(CONGESTION_DB) \
+	  $(REPORTS_DIR)/$(basename $(notdir $(CONGESTION_DB)))_congestion.png 2>&1 | tee $(LOGS_DIR)/congestion.log
 
 clean-flow:
 	rm -rf $(BUILD)
@@ -147,3 +166,34 @@ clean-flow:
 .PHONY: run-tcl
 run-tcl:
 	$(OPENROAD_TCL) $(SCRIPT)
+
+# Continuous integration
+# Each step prints its own verdict, and the closing line counts the steps.
+CI_OUT := build/ci
+CI_STEPS := ci-model ci-function ci-place ci-early ci-floorplan
+.PHONY: ci $(CI_STEPS)
+
+ci:
+	@mkdir -p $(CI_OUT)
+	passed=0
+	failed=0
+	for step in $(CI_STEPS); do
+	  echo "== $$step"
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "== $$step failed"; fi
+	done
+	echo "ci: $$passed passed, $$failed failed"
+	test $$failed -eq 0
+
+ci-model:
+	python3 -m pytest -q tests/model
+
+ci-function:
+	signoff run signoff/fbc.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/function
+
+ci-place: place
+
+ci-early: place
+	signoff run signoff/fbc.toml --early $(BUILD)/3_place.odb --out $(CI_OUT)/early
+
+ci-floorplan: place
+	$(MAKE) --no-print-directory -f checks/checks.mk check-floorplan FBC_BUILD=$(BUILD)

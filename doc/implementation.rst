@@ -87,11 +87,23 @@ and another floorplan band, which the RTL does not provide.
      - 26,584
      - 3,651
      - ``runs/place_01.rst``
+   * - 4
+     - 34,009
+     - 30,327
+     - 3,608
+     - ``runs/place_03.rst``
+   * - 3
+     - 26,973
+     - 23,779
+     - 3,120
+     - ``make synth SYNTH_PARAMETERS="-G LANES=3"`` at commit ``7ba2e39``
 
-Four lanes are the nearest. The cell count moves with the mapping: once the
-correlator's priority chain was replaced (``runs/place_02.rst``), ABC's
-delay-oriented mapping had a shorter critical path to work to and duplicated
-more logic, and the count rose.
+Four lanes are the nearest, 3,000 cells above the plan with the final
+mapping against 4,000 below it with three. The count moves with the mapping:
+once the correlator's priority chain was replaced (``runs/place_02.rst``),
+ABC's delay-oriented mapping had a shorter critical path to work to and
+duplicated more logic, which the 5.5 ns delay target of
+``runs/place_03.rst`` partly undid.
 
 Clock domain crossings
 ----------------------
@@ -240,8 +252,10 @@ Scan
 ----
 
 Every flop is replaced by its scan twin before the power grid is built, and
-the chains are stitched by location after global placement: eight chains on
-``core_clk`` of about 440 flops each and one on ``hclk`` of about 110, since
-the nine chain ports fix the count. No chain ends on a synchronizer's first
+the chains are stitched by location after global placement: twelve chains
+on ``core_clk`` of about 290 flops each and one on ``hclk`` of about 110.
+The first placement had eight core chains of 437 flops, because synthesis
+gave 3,500 core-clock flops where the plan had counted 2,700, so four chains
+were added to keep the shift time near that of 300-flop chains. No chain ends on a synchronizer's first
 stage, and the SRAMs stay out of the chains. ``scan_en`` drives every scan
 enable and the test enable of every clock gate.

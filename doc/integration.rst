@@ -79,8 +79,9 @@ Test
 ----
 
 Scan shift needs ``test_mode`` and ``scan_en`` high, with both clocks at 40 ns
-or slower. Nine chains are stitched: ``scan_in[7:0]`` to ``scan_out[7:0]`` on
-``core_clk`` and ``scan_in[8]`` to ``scan_out[8]`` on ``hclk``. The SRAMs are
+or slower. Thirteen chains are stitched: ``scan_in[11:0]`` to
+``scan_out[11:0]`` on ``core_clk`` and ``scan_in[12]`` to ``scan_out[12]`` on
+``hclk``. The SRAMs are
 not in the chains, and their BIST ports are tied inactive inside the block.
 Keep ``scan_en`` and ``test_mode`` low in functional operation.
 

@@ -59,12 +59,12 @@ Ports
      - north
      - n/a
      - fabric clock (50 MHz) and its active-low reset
-   * - ``scan_en``, ``test_mode``, ``scan_in[8:0]``
+   * - ``scan_en``, ``test_mode``, ``scan_in[12:0]``
      - in
      - north
      - shift clocks
      - scan control and chain inputs
-   * - ``scan_out[8:0]``
+   * - ``scan_out[12:0]``
      - out
      - north
      - shift clocks

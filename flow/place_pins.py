@@ -88,8 +88,8 @@ ahb = (["hclk", "hresetn", "ahb_hsel"] + bus("ahb_haddr", 12) + bus("ahb_htrans"
        + bus("ahb_hsize", 3) + bus("ahb_hburst", 3) + bus("ahb_hprot", 4) + ["ahb_hready"]
        + bus("ahb_hwdata", 32) + bus("ahb_hrdata", 32) + ["ahb_hreadyout", "ahb_hresp"])
 core = ["core_rst_n", "core_clk"]
-scan = (["scan_en", "test_mode"] + [f"scan_in[{chain}]" for chain in range(9)]
-        + [f"scan_out[{chain}]" for chain in range(9)])
+scan = (["scan_en", "test_mode"] + [f"scan_in[{chain}]" for chain in range(13)]
+        + [f"scan_out[{chain}]" for chain in range(13)])
 groups = [(ahb, 0.30), (core, 0.50), (scan, 0.75)]
 track = tech.findLayer("Metal4").getPitchX()
 pitch = dbu(NORTH_PITCH) // track * track

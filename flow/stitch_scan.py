@@ -8,7 +8,8 @@ import sys
 import odb
 
 # Chains by clock domain, numbered as the scan_in and scan_out ports
-DOMAINS = {"core_clk": range(0, 8), "hclk": range(8, 9)}
+CORE_CHAINS = int(os.environ["SCAN_CORE_CHAINS"])
+DOMAINS = {"core_clk": range(0, CORE_CHAINS), "hclk": range(CORE_CHAINS, CORE_CHAINS + 1)}
 SYNCHRONIZER_FIRST_STAGE = re.compile(r"stage1")
 
 source, target, report = sys.argv[1:4]

@@ -23,7 +23,7 @@ foreach lib $::env(MACRO_SLOW_LIBS) {
 }
 
 # Read the RTL
-read_slang -D SYNTHESIS --top $::env(DESIGN) --keep-hierarchy --ignore-assertions {*}$::env(RTL_FILES)
+read_slang -D SYNTHESIS --top $::env(DESIGN) --keep-hierarchy --ignore-assertions {*}$::env(SYNTH_PARAMETERS) {*}$::env(RTL_FILES)
 setattr -unset init
 hierarchy -check -top $::env(DESIGN)
 

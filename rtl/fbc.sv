@@ -50,9 +50,9 @@ module fbc #(
   input  logic        test_mode,
   // The scan chains are stitched by the flow
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [8:0]  scan_in,
+  input  logic [12:0] scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
-  output logic [8:0]  scan_out
+  output logic [12:0] scan_out
 );
 
   logic        port_clear;
@@ -77,7 +77,7 @@ module fbc #(
   logic        core_ready_hclk;
   logic        core_reset_hclk;
 
-  assign scan_out = 9'd0;
+  assign scan_out = 13'd0;
 
   fbc_reset_sync u_core_reset (
     .clk         (core_clk),

@@ -32,16 +32,16 @@ set core_outside [at_mean_arrival core_clk]
 set fabric_outside [at_mean_arrival hclk]
 
 # Core-clock ports and chains 0 to 7
-set core_inputs [get_ports {cnv_rx_* rpt_tx_* core_rst_n scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set core_outputs [get_ports {cnv_tx_* rpt_rx_* scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set core_inputs [get_ports {cnv_rx_* rpt_tx_* core_rst_n scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11]}]
+set core_outputs [get_ports {cnv_tx_* rpt_rx_* scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11]}]
 set_input_delay {*}$core_outside -max 10.0 $core_inputs
 set_input_delay {*}$core_outside -min 0.0 $core_inputs
 set_output_delay {*}$core_outside -max 10.0 $core_outputs
 set_output_delay {*}$core_outside -min 0.0 $core_outputs
 
 # Fabric-clock ports and chain 8
-set fabric_inputs [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hburst[*] ahb_hprot[*] ahb_hwdata[*] ahb_hready hresetn scan_in[8]}]
-set fabric_outputs [get_ports {ahb_hrdata[*] ahb_hreadyout ahb_hresp scan_out[8]}]
+set fabric_inputs [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hburst[*] ahb_hprot[*] ahb_hwdata[*] ahb_hready hresetn scan_in[12]}]
+set fabric_outputs [get_ports {ahb_hrdata[*] ahb_hreadyout ahb_hresp scan_out[12]}]
 set_input_delay {*}$fabric_outside -max 10.0 $fabric_inputs
 set_input_delay {*}$fabric_outside -min 0.0 $fabric_inputs
 set_output_delay {*}$fabric_outside -max 10.0 $fabric_outputs

@@ -1,0 +1,93 @@
+# Own checks of Antares-FBC
+
+FBC_BUILD ?= build/fbc
+CHECKS_BUILD ?= build/checks
+CHECKS_THREADS ?= 4
+FUNC_SDC ?= flow/constraints/fbc_func.sdc
+OPENROAD_PYTHON = openroad -python -no_splash -exit
+
+PLACED_DB ?= $(FBC_BUILD)/3_place.odb
+CTS_DB ?= $(FBC_BUILD)/4_cts.odb
+FINAL_DB ?= $(FBC_BUILD)/6_final.odb
+FINAL_NETLIST ?= $(FBC_BUILD)/6_final.v
+FINAL_SPEF ?= $(FBC_BUILD)/6_final_slow.spef
+SLICE_SITES ?= $(FBC_BUILD)/reports/slice_sites.csv
+CHAIN_LIST ?= $(FBC_BUILD)/reports/scan_chains.csv
+FLOW_SETTINGS ?= $(wildcard Makefile) flow/floorplan.tcl flow/route.tcl flow/eco.tcl
+
+.PHONY: check-floorplan check-slices check-insertion-delay check-insertion-delay-final check-idle-power \
+	check-four-state check-four-state-netlist check-scan-shift checks-final \
+	fail-floorplan fail-slices fail-insertion-delay fail-idle-power fail-four-state fail-scan-shift checks-fail
+
+# Floorplan, pins, layers and chains of the placed database (CI)
+check-floorplan:
+	$(OPENROAD_PYTHON) checks/check_floorplan.py $(PLACED_DB) --synth $(FBC_BUILD)/1_synth.v --require-scan \
+		--settings $(FLOW_SETTINGS)
+
+# Slice registers against their sites
+check-slices:
+	$(OPENROAD_PYTHON) checks/check_slices.py $(FINAL_DB) --sites $(SLICE_SITES)
+
+# Insertion delay after the tree, and on the final database
+check-insertion-delay:
+	checks/insertion_delay.tcl $(CTS_DB) -sdc $(FUNC_SDC)
+
+check-insertion-delay-final:
+	checks/insertion_delay.tcl $(FINAL_DB) -spef $(FINAL_SPEF) -sdc $(FUNC_SDC)
+
+# Idle power against the workload
+check-idle-power:
+	python3 checks/idle_power.py --database $(FINAL_DB) --spef $(FINAL_SPEF) --sdc $(FUNC_SDC) \
+		--threads $(CHECKS_THREADS)
+
+# Four-state run after reset
+check-four-state:
+	checks/four_state.sh
+
+check-four-state-netlist:
+	checks/four_state.sh --netlist $(FINAL_NETLIST) --work $(CHECKS_BUILD)/four_state_netlist
+
+# Scan shift through every chain
+check-scan-shift:
+	python3 checks/scan_shift.py $(FINAL_DB) --netlist $(FINAL_NETLIST) --chain-list $(CHAIN_LIST) --threads $(CHECKS_THREADS)
+
+checks-final: check-floorplan check-slices check-insertion-delay-final check-idle-power check-four-state \
+	check-four-state-netlist check-scan-shift
+
+# Each check on a bad input must fail
+# A recipe passes only when the check prints FAIL and exits non-zero.
+expect_fail = $(1) > $(CHECKS_BUILD)/fail/$(2).log 2>&1; status=$$?; tail -n 4 $(CHECKS_BUILD)/fail/$(2).log; \
+	if [ $$status -ne 0 ] && tail -n 1 $(CHECKS_BUILD)/fail/$(2).log | grep -q FAIL; then \
+	echo "$(2): failed as it should"; else echo "$(2): did not fail"; exit 1; fi
+
+$(CHECKS_BUILD)/fail:
+	mkdir -p $@
+
+fail-floorplan: | $(CHECKS_BUILD)/fail
+	openroad -no_init -no_splash -exit tests/cases/checks/flip_macro.tcl
+	@$(call expect_fail,$(OPENROAD_PYTHON) checks/check_floorplan.py $(CHECKS_BUILD)/fail/flipped_macro.odb \
+		--synth $(FBC_BUILD)/1_synth.v,floorplan)
+
+fail-slices: | $(CHECKS_BUILD)/fail
+	python3 tests/cases/checks/shift_site.py $(SLICE_SITES) $(CHECKS_BUILD)/fail/slice_sites.csv
+	@$(call expect_fail,$(OPENROAD_PYTHON) checks/check_slices.py $(FINAL_DB) --sites $(CHECKS_BUILD)/fail/slice_sites.csv,slices)
+
+fail-insertion-delay: | $(CHECKS_BUILD)/fail
+	@$(call expect_fail,checks/insertion_delay.tcl $(CTS_DB) -sdc $(FUNC_SDC) -limit 0.5,insertion_delay)
+
+fail-idle-power: | $(CHECKS_BUILD)/fail
+	@$(call expect_fail,python3 checks/idle_power.py --netlist $(CHECKS_BUILD)/idle_power/netlist.v \
+		--database $(CHECKS_BUILD)/idle_power/design.odb --spef $(FINAL_SPEF) --sdc $(FUNC_SDC) --limit 0.5 \
+		--reuse $(CHECKS_BUILD)/idle_power \
+		--work $(CHECKS_BUILD)/fail/idle_power,idle_power)
+
+fail-four-state: | $(CHECKS_BUILD)/fail
+	@$(call expect_fail,checks/four_state.sh --netlist tests/cases/checks/unknown_hresp.v \
+		--work $(CHECKS_BUILD)/fail/four_state,four_state)
+
+fail-scan-shift: | $(CHECKS_BUILD)/fail
+	python3 tests/cases/checks/break_chain.py $(FINAL_NETLIST) $(CHECKS_BUILD)/fail/broken_chain.v
+	@$(call expect_fail,python3 checks/scan_shift.py $(FINAL_DB) --netlist $(CHECKS_BUILD)/fail/broken_chain.v \
+		--work $(CHECKS_BUILD)/fail/scan_shift,scan_shift)
+
+checks-fail: fail-floorplan fail-slices fail-insertion-delay fail-idle-power fail-four-state fail-scan-shift
