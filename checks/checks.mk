@@ -56,7 +56,8 @@ checks-final: check-floorplan check-slices check-insertion-delay-final check-idl
 
 # Each check on a bad input must fail
 # A recipe passes only when the check prints FAIL and exits non-zero.
-expect_fail = $(1) > $(CHECKS_BUILD)/fail/$(2).log 2>&1; status=$$?; tail -n 4 $(CHECKS_BUILD)/fail/$(2).log; \
+expect_fail = if $(1) > $(CHECKS_BUILD)/fail/$(2).log 2>&1; then status=0; else status=$$?; fi; \
+	tail -n 4 $(CHECKS_BUILD)/fail/$(2).log; \
 	if [ $$status -ne 0 ] && tail -n 1 $(CHECKS_BUILD)/fail/$(2).log | grep -q FAIL; then \
 	echo "$(2): failed as it should"; else echo "$(2): did not fail"; exit 1; fi
 
@@ -64,7 +65,7 @@ $(CHECKS_BUILD)/fail:
 	mkdir -p $@
 
 fail-floorplan: | $(CHECKS_BUILD)/fail
-	openroad -no_init -no_splash -exit tests/cases/checks/flip_macro.tcl
+	FBC_BUILD=$(FBC_BUILD) CHECKS_BUILD=$(CHECKS_BUILD) openroad -no_init -no_splash -exit tests/cases/checks/flip_macro.tcl
 	@$(call expect_fail,$(OPENROAD_PYTHON) checks/check_floorplan.py $(CHECKS_BUILD)/fail/flipped_macro.odb \
 		--synth $(FBC_BUILD)/1_synth.v,floorplan)
 
@@ -77,7 +78,8 @@ fail-insertion-delay: | $(CHECKS_BUILD)/fail
 
 fail-idle-power: | $(CHECKS_BUILD)/fail
 	@$(call expect_fail,python3 checks/idle_power.py --netlist $(CHECKS_BUILD)/idle_power/netlist.v \
-		--database $(CHECKS_BUILD)/idle_power/design.odb --spef $(FINAL_SPEF) --sdc $(FUNC_SDC) --limit 0.5 \
+		--database $(CHECKS_BUILD)/idle_power/design.odb $(if $(wildcard $(FINAL_SPEF)),--spef $(FINAL_SPEF)) \
+		--sdc $(FUNC_SDC) --limit 0.5 \
 		--reuse $(CHECKS_BUILD)/idle_power \
 		--work $(CHECKS_BUILD)/fail/idle_power,idle_power)
 

@@ -45,8 +45,8 @@ module fbc_tb;
   wire  [31:0] ahb_hrdata;
   wire         ahb_hreadyout, ahb_hresp;
   logic        scan_en, test_mode;
-  logic [8:0]  scan_in;
-  wire  [8:0]  scan_out;
+  logic [12:0] scan_in;
+  wire  [12:0] scan_out;
 
   fbc dut (
     .cnv_rx_valid(cnv_rx_valid), .cnv_rx_i(cnv_rx_i), .cnv_rx_q(cnv_rx_q),
@@ -582,6 +582,7 @@ module fbc_tb;
   int     rx_mode = 0, tx_mode = 0, tx_k = 10;
   longint quiet_from = NEVER, quiet_to = NEVER;
   longint rx_checked = 0, tx_checked = 0;
+  longint rx_strobes = 0, tx_strobes = 0;
   bit     arm_first = 0;
   longint first_rx_out = -1, first_tx_out = -1;
 
@@ -670,6 +671,8 @@ module fbc_tb;
     tx_hist_x[slot] = tx_valid && tx_expected;
     if (rx_valid) last_rx_strobe = at_edge;
     if (tx_valid) last_tx_strobe = at_edge;
+    rx_strobes = rx_strobes + longint'(rx_valid);
+    tx_strobes = tx_strobes + longint'(tx_valid);
   endtask
 
   task automatic add_shot(input longint at_edge, input bit tx, input bit expected, input logic [23:0] data);
@@ -749,7 +752,7 @@ module fbc_tb;
       fail($sformatf("rpt_rx data %03h %03h while rpt_rx_valid is low", rpt_rx_i, rpt_rx_q));
     if (!cnv_tx_valid && (cnv_tx_i !== 12'h0 || cnv_tx_q !== 12'h0))
       fail($sformatf("cnv_tx data %03h %03h while cnv_tx_valid is low", cnv_tx_i, cnv_tx_q));
-    if (scan_out !== 9'h0) fail($sformatf("scan_out = %03h in functional mode", scan_out));
+    if (test_mode === 1'b0 && scan_out !== 13'h0) fail($sformatf("scan_out = %04h in functional mode", scan_out));
     if (rpt_rx_valid !== 1'b0 && rpt_rx_valid !== 1'b1) fail("rpt_rx_valid unknown");
     if (cnv_tx_valid !== 1'b0 && cnv_tx_valid !== 1'b1) fail("cnv_tx_valid unknown");
     if (at_edge >= quiet_from && at_edge <= quiet_to && (rpt_rx_valid || cnv_tx_valid))
@@ -1343,6 +1346,102 @@ module fbc_tb;
     if (status[3]) fail("readback after the strobes stopped ended with rb_error");
     check_reg(RB_DATA, 32'd2, "RB_DATA of rx_overrun after the strobes stopped");
     note($sformatf("%0d transmit and %0d receive samples checked", tx_checked, rx_checked));
+
+    back_to_back_config();
+    counter_upper_half();
+  endtask
+
+  // Strobes on every edge until both overrun counters carry into their upper half
+  task automatic counter_upper_half();
+    logic [31:0] rx_base, tx_base;
+    longint rx_first, tx_first, rx_count, tx_count, rx_expected, tx_expected;
+
+    note("phase overrun counters past 65535");
+    readback(256, rx_base);
+    readback(257, tx_base);
+    rx_mode = 1;
+    tx_mode = 0;
+    wait_edges(200);
+    rx_first = rx_strobes;
+    tx_first = tx_strobes;
+    rx_every = 1;
+    tx_every = 1;
+    while (rx_strobes - rx_first < 67000) @(posedge core_clk);
+    rx_every = 0;
+    tx_every = 0;
+    wait_edges(200);
+
+    // Only every 64th strobe of an unbroken run is accepted
+    rx_count = rx_strobes - rx_first;
+    tx_count = tx_strobes - tx_first;
+    rx_expected = longint'(rx_base) + rx_count - (rx_count + 63) / 64;
+    tx_expected = longint'(tx_base) + tx_count - (tx_count + 63) / 64;
+    check_readback(256, rx_expected[31:0], "rx_overrun after strobes on every edge");
+    check_readback(257, tx_expected[31:0], "tx_overrun after strobes on every edge");
+    note($sformatf("rx_overrun %0d, tx_overrun %0d after %0d and %0d strobes", rx_expected, tx_expected, rx_count,
+                   tx_count));
+  endtask
+
+  // Three configuration writes back to back, then STATUS reads on every cycle, started at a
+  // different cycle of the slot each time so that the crossings meet the slot start at awkward times
+  task automatic back_to_back_config();
+    logic [31:0] first_level, last_level;
+    bit cleared;
+    longint t;
+
+    note("phase back-to-back configuration writes during traffic");
+    rx_mode = 1;
+    tx_mode = 2;
+    tx_k = 7;
+    expect_accept = 1;
+    start_traffic(64, 64, 64, 64, 23);
+    wait_slots(2);
+    for (int j = 0; j < 8; j++) begin
+      first_level = 32'(4 + (j * 3) % 7);
+      last_level = 32'(10 - (j * 5) % 7);
+      wait_rx_strobe();
+      wait_edges(j * 9);
+      tx_mode = 0;
+
+      // Probe level only in the middle write of odd rounds, and the probe always on
+      if (j % 2 == 0) begin
+        set_xfer(0, 1'b1, CTRL, 32'h4);
+        set_xfer(1, 1'b1, SHIFT, 32'(j));
+        set_xfer(2, 1'b1, PROBE_LEVEL, last_level);
+      end else begin
+        set_xfer(0, 1'b1, PROBE_LEVEL, first_level);
+        set_xfer(1, 1'b1, CTRL, 32'h4);
+        set_xfer(2, 1'b1, PROBE_LEVEL, last_level);
+      end
+      for (int i = 3; i < 15; i++) set_xfer(i, 1'b0, STATUS, 32'h0);
+      ahb_run(15);
+      for (int i = 0; i < 15; i++) expect_resp(i, 1'b0);
+
+      // cfg_busy stays set from the first write until the last value has crossed
+      cleared = 0;
+      for (int i = 3; i < 15; i++) begin
+        if (!xs[i].rdata[1] && i == 3)
+          fail($sformatf("round %0d: STATUS 0x%08h right after three configuration writes: cfg_busy must be set",
+                         j, xs[i].rdata));
+        if (xs[i].rdata[1] && cleared)
+          fail($sformatf("round %0d: cfg_busy set again in STATUS read %0d after it had cleared", j, i - 3));
+        if (!xs[i].rdata[1]) cleared = 1;
+      end
+
+      // The last written level governs every transmit sample from the next slot start
+      wait_cfg_idle();
+      check_reg(PROBE_LEVEL, last_level, "PROBE_LEVEL after back-to-back writes");
+      wait_rx_strobe();
+      tx_k = int'(last_level);
+      tx_mode = 2;
+      t = tx_checked;
+      wait_slots(3);
+      if (tx_checked - t < 2)
+        fail($sformatf("round %0d: only %0d transmit samples checked after back-to-back writes", j, tx_checked - t));
+    end
+    traffic_on = 0;
+    wait_edges(70);
+    note($sformatf("%0d transmit samples checked in all", tx_checked));
   endtask
 
   // Directed run: core reset alone
@@ -1661,6 +1760,34 @@ module fbc_tb;
       wait_ready();
       quiet_to = core_edges;
     end
+
+    // In scan test mode the pin resets the core directly, so the outputs clear at the first
+    // edge and the receive sample accepted at the edge before the assertion is dropped
+    wait_edges(70);
+    @(posedge core_clk);
+    at_edge = core_edges + 6;
+    add_shot(at_edge - 1, 1'b1, 1'b1, rand_sample());
+    add_shot(at_edge, 1'b0, 1'b0, rand_sample());
+    add_shot(at_edge + 8, 1'b0, 1'b0, rand_sample());
+    add_shot(at_edge + 9, 1'b1, 1'b0, rand_sample());
+    while (core_edges < at_edge - 1) @(posedge core_clk);
+    test_mode = 1'b1;
+    assert_core_reset(3.0, before_edge);
+    quiet_from = before_edge + 1;
+    note($sformatf("episode 9: core_rst_n asserted 3.00 ns after edge %0d in scan test mode with cnv_tx valid",
+                   before_edge));
+
+    // Leave test mode while the synchronized reset holds the core, then release as usual
+    wait_edges(8);
+    test_mode = 1'b0;
+    while ($realtime - core_reset_at < 100.0) @(posedge core_clk);
+    release_edge = core_edges + 1;
+    #1 core_rst_n = 1'b1;
+    quiet_to = release_edge + 256;
+    wait_ready();
+    quiet_to = core_edges;
+    check_readback(256, 32'd0, "rx_overrun after the reset in scan test mode");
+    check_readback(260, 32'd0, "tx_dropped after the reset in scan test mode");
     note($sformatf("%0d rpt_rx and %0d cnv_tx samples checked", rx_checked, tx_checked));
   endtask
 
@@ -1677,7 +1804,7 @@ module fbc_tb;
     ahb_hready = 1'b1;
     scan_en = 1'b0;
     test_mode = 1'b0;
-    scan_in = 9'h0;
+    scan_in = 13'h0;
     for (int i = 0; i < 256; i++) begin
       rx_hist_v[i] = 0; rx_hist_d[i] = 0; rx_hist_x[i] = 0; rx_hist_mode[i] = 0;
       tx_hist_v[i] = 0; tx_hist_d[i] = 0; tx_hist_x[i] = 0; tx_hist_mode[i] = 0; tx_hist_k[i] = 10;

@@ -6,6 +6,7 @@ import pathlib
 import random
 import sys
 import time
+from collections import deque
 
 ROOT = pathlib.Path(__file__).resolve().parents[2]
 sys.path.insert(0, str(ROOT / "model"))
@@ -259,6 +260,190 @@ def window_report(model):
     return ends
 
 
+# Traced model
+
+class TracedModel(fbc.FbcModel):
+    """Model that also records estimate sums, snapshot sources and vetoed idle writes.
+
+    Every history position carries a tag: the edge of the transmit strobe whose
+    sample was written there, or None for a zero sample.
+    """
+
+    def __init__(self, lanes, trace_from=None):
+        super().__init__(lanes)
+        self.trace_from = trace_from
+        self.tags = [None] * self.size
+        self.tag_queue = deque()
+        self.previous_rx = None
+        self.sums = []
+        self.snapshots = []
+        self.vetoed = []
+
+    def _transmit(self, edge, sample, full_before):
+        queued = len(self.queue)
+        super()._transmit(edge, sample, full_before)
+        if len(self.queue) > queued:
+            self.tag_queue.append(edge)
+
+    def _decide(self, edge, idle):
+        if self.slot_start == edge:
+            self._check_veto(edge)
+        writes = len(self.writes)
+        popped = super()._decide(edge, idle)
+        if len(self.writes) > writes:
+            self.tags.insert(0, self.tag_queue.popleft() if popped else None)
+            self.tags.pop()
+        return popped
+
+    def _check_veto(self, edge):
+        # An idle write that this edge would decide without its receive strobe
+        idle = self.previous_rx is None or edge - self.previous_rx >= fbc.IDLE_CYCLES
+        since = None if self.last_write is None else edge - self.last_write
+        if not idle or (since is not None and since < fbc.IDLE_WRITE_SPACING):
+            return
+        if self.queue and self.queue[0][0] <= edge:
+            self.vetoed.append((edge, "queued"))
+            return
+        no_tx = self.last_tx is None or edge - self.last_tx >= fbc.IDLE_CYCLES
+        if no_tx and self.zero_run < fbc.ZERO_RUN_LIMIT and (since is None or since >= fbc.ZERO_WRITE_SPACING):
+            self.vetoed.append((edge, "zero"))
+
+    def _slot(self, edge, rx):
+        self.previous_rx = self.last_rx
+        if self.trace_from is not None and edge >= self.trace_from:
+            self.sums.append((edge,) + fbc.estimate_sum(self.tap_i, self.tap_q, self.history))
+            self.snapshots.append((edge, list(self.tags), list(self.history)))
+        super()._slot(edge, rx)
+
+
+def simulate_traced(stimulus, trace_from=None):
+    model = TracedModel(LANES, trace_from)
+    model.setup(stimulus.setup)
+    return model.run(stimulus.events, stimulus.end_edge)
+
+
+# Estimate sums on rounding boundaries
+
+HALF = 1 << 13
+ONE = 1 << 14
+
+
+def boundary_offset(value):
+    """Distance of an estimate sum from the nearest rounding boundary, -8192 to 8191."""
+    return (value + HALF + HALF) % ONE - HALF
+
+
+def solve_residue(gain, other, target, limit):
+    """All (x, y) with gain*x + other*y = target mod 2^14 and |x|, |y| <= limit."""
+    found = []
+    divisor = math.gcd(gain, ONE)
+    modulus = ONE // divisor
+    inverse = pow(gain // divisor, -1, modulus) if modulus > 1 else 0
+    for y in range(-limit, limit + 1):
+        rest = (target - other * y) % ONE
+        if rest % divisor:
+            continue
+        x = (rest // divisor * inverse) % modulus
+        x -= ((x + limit) // modulus) * modulus
+        while x <= limit:
+            found.append((x, y))
+            x += modulus
+    return found
+
+
+def boundary_samples(snapshots, tap_i, tap_q, free_tags, rng, limits=(320, 1000, 2000)):
+    """Choose free transmit samples so that traced estimate sums lie on a rounding boundary.
+
+    The sample written last before a slot sits at history position 0 and is
+    chosen for that slot. Slots take turns between the Q and the I sum, and
+    between a sum exactly on the boundary (any decrease changes the rounded
+    estimate) and one just below it (any increase does).
+    """
+    chosen = {}
+    h_i, h_q = tap_i[0], tap_q[0]
+    for index, (edge, tags, history) in enumerate(snapshots):
+        free = tags[0] if tags[0] in free_tags and tags[0] not in chosen else None
+        rest_i, rest_q = 0, 0
+        for position in range(1, len(tags)):
+            tag = tags[position]
+            if tag in free_tags:
+                x_i, x_q = chosen.setdefault(tag, (0, 0))
+            else:
+                x_i, x_q = history[position]
+            rest_i += tap_i[position] * x_i - tap_q[position] * x_q
+            rest_q += tap_i[position] * x_q + tap_q[position] * x_i
+        if free is None:
+            continue
+        target = HALF - (index // 2) % 2
+        # Small samples first; small taps need larger ones to reach every residue
+        options = []
+        for size in limits:
+            if index % 2 == 0:
+                # Q sum h_i*x_q + h_q*x_i
+                options = [(x_i, x_q) for x_q, x_i in solve_residue(h_i, h_q, target - rest_q, size)]
+                options += [(x_i, x_q) for x_i, x_q in solve_residue(h_q, h_i, target - rest_q, size)]
+            else:
+                # I sum h_i*x_i - h_q*x_q
+                options = [(x_i, x_q) for x_i, x_q in solve_residue(h_i, -h_q, target - rest_i, size)]
+                options += [(x_i, x_q) for x_q, x_i in solve_residue(-h_q, h_i, target - rest_i, size)]
+            if options:
+                break
+        chosen[free] = rng.choice(sorted(set(options))) if options else (0, 0)
+    return chosen
+
+
+def boundary_report(model, first_edge, window=4):
+    """Count traced slots whose estimate sum lies within `window` of a rounding boundary.
+
+    Only slots whose estimate is used unsaturated by a cancelled sample count.
+    """
+    records = {slot.edge: slot for slot in model.slots}
+    edges = [slot.edge for slot in model.slots]
+    counts = {"I": 0, "Q": 0, "traced": 0}
+    for edge, sum_i, sum_q in model.sums:
+        if edge < first_edge:
+            continue
+        position = bisect.bisect_right(edges, edge)
+        if position >= len(edges) or not records[edges[position]].cancelled:
+            continue
+        estimate = fbc.estimate_value(sum_i, sum_q)
+        if max(abs(value) for value in estimate) >= 2047:
+            continue
+        counts["traced"] += 1
+        near_i = abs(boundary_offset(sum_i) + 0.5) <= window
+        near_q = abs(boundary_offset(sum_q) + 0.5) <= window
+        counts["I"] += near_i
+        counts["Q"] += near_q
+    return counts
+
+
+def boundary_phase(stimulus, schedule, first, echoes, rng, seed, offset_of=None):
+    """Replace the transmit samples from slot `first` on by samples chosen for rounding boundaries.
+
+    The receive samples are drawn again from the same random state, so those before
+    the phase do not change.
+    """
+    state = rng.getstate()
+    traced = simulate_traced(with_echo(stimulus, echoes, rng, offset_of=offset_of), schedule.rx[first])
+    check(all(edge < schedule.rx[first] for edge, _, _, _ in traced.update_steps),
+          f"{stimulus.name}: a tap update runs into the boundary phase")
+    # Samples sent before the new configuration applies still carry the probe
+    applied = max(edge for edge, _, _ in traced.applied)
+    free_tags = {edge for edge in schedule.tx[first:] if edge is not None and edge >= applied}
+    chosen = boundary_samples(traced.snapshots, traced.tap_i, traced.tap_q, free_tags, random.Random(seed))
+    stimulus.events = [fbc.Event(event.edge, event.kind, *chosen[event.edge])
+                       if event.kind == fbc.KIND_TX and event.edge in chosen else event
+                       for event in stimulus.events]
+    rng.setstate(state)
+    stimulus = with_echo(stimulus, echoes, rng, offset_of=offset_of)
+    traced = simulate_traced(stimulus, schedule.rx[first])
+    near = boundary_report(traced, schedule.rx[first])
+    print(f"  boundary phase: tap 0 is {traced.tap_i[0]}{traced.tap_q[0]:+d}j, {len(chosen)} samples chosen, "
+          f"{near['traced']} estimates used unsaturated, within 4 of a rounding boundary: "
+          f"I {near['I']}, Q {near['Q']}")
+    return stimulus, traced, near
+
+
 # Cases
 
 def case_workload():
@@ -372,10 +557,12 @@ def case_tx_stop():
     stimulus = Stimulus("tx_stop", setup)
     stop = 1040
     restart = stop + 2 * 1024 + 60
-    count = restart + 150
-    schedule = Schedule(count, 16, lambda n: SLOT, lambda n: -5,
+    # Cancel alone from this slot on, with lanes 0 and 1 adapted, for the boundary phase
+    boundary = restart + 150
+    count = boundary + 640
+    schedule = Schedule(count, 16, lambda n: SLOT, lambda n: -5, writes={boundary: (fbc.REG_CTRL, CTRL_CANCEL)},
                         tx_on=lambda n: not stop <= n < restart)
-    schedule.fill(stimulus, lambda n: ofdm_like(rng, 160))
+    schedule.fill(stimulus, lambda n: ofdm_like(rng, 160) if n < boundary else (0, 0))
 
     stop_edge = schedule.rx[stop]
     restart_edge = schedule.rx[restart]
@@ -386,10 +573,10 @@ def case_tx_stop():
     def offset_of(edge):
         return complex(180, -120) if stop_edge + 20 * SLOT <= edge < restart_edge else 0j
 
-    stimulus = with_echo(stimulus, echoes, rng, offset_of=offset_of)
-    model = stimulus.simulate()
+    stimulus, model, near = boundary_phase(stimulus, schedule, boundary, echoes, rng, 4005, offset_of=offset_of)
     counters, nonzero = report(stimulus, model)
     ends = window_report(model)
+    check(near["I"] >= 200 and near["Q"] >= 200, "tx_stop: too few estimate sums on rounding boundaries")
 
     # Estimate decay and skipped correlation while the history is zero
     records = model.slots
@@ -414,12 +601,25 @@ def case_rx_gap():
     stimulus = Stimulus("rx_gap", setup)
     gap_start = 1050
     gap_end = gap_start + 100
+    pause = gap_end + 100
     flush = gap_end + 200
     count = flush + 200
     # Single late receive strobes give d = 2 (still fresh), 3 and 4 (stale)
     late = {500: 76, 520: 76, 560: 150}
-    schedule = Schedule(count, 16, lambda n: SLOT, lambda n: -81 if n == 500 else -5,
-                        gaps={**late, flush: 13000},
+
+    # From the end of the receive gap on, every receive strobe that follows receive idle meets an
+    # idle write decision: a queued sample after the gap and the flush, and the third zero write of
+    # a short pause of both streams (transmit resumes 3 edges after receive there)
+    def phase(n):
+        if n == 500:
+            return -81
+        if n == pause:
+            return 3
+        return -2 if n >= gap_end else -5
+
+    pause_gap = 2 * SLOT + fbc.ZERO_WRITE_SPACING
+    schedule = Schedule(count, 16, lambda n: SLOT, phase,
+                        gaps={**late, pause: pause_gap, pause + 1: 5, flush: 13000},
                         rx_on=lambda n: not gap_start <= n < gap_end)
     schedule.fill(stimulus, lambda n: ofdm_like(rng, 160))
     echoes = [(SLOT * 3, 0.30 + 0.10j), (SLOT * 25, -0.12 + 0.05j), (SLOT * 90, 0.08 - 0.08j),
@@ -449,7 +649,14 @@ def case_rx_gap():
               f"correlated {records[n].correlated}; next slot d {records[n + 1].d}")
     check([records[n].d for n in late] == [2, 3, 4], "rx_gap: late strobes do not give d = 2, 3 and 4")
     check(records[500].correlated, "rx_gap: the slot with d = 2 was not correlated")
-    check(counters["rx_uncancelled"] == 5, "rx_gap: rx_uncancelled is not 5")
+    check(counters["rx_uncancelled"] == 6, "rx_gap: rx_uncancelled is not 6")
+
+    # Idle write decisions that a receive strobe at the same edge vetoes
+    vetoed = simulate_traced(stimulus).vetoed
+    print(f"  idle writes vetoed by a receive strobe: {vetoed}")
+    kinds = [kind for _, kind in vetoed]
+    check(kinds.count("queued") >= 2 and kinds.count("zero") >= 1,
+          "rx_gap: no receive strobe meets both kinds of idle write decision")
     return stimulus, model
 
 
