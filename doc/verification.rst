@@ -1,0 +1,143 @@
+Antares-FBC verification
+========================
+
+The block is verified against its specification by a self-checking testbench
+(``tb/fbc_tb.sv``) and a bit-exact Python reference model
+(``model/fbc_model.py``), both written from the specification and not from
+the RTL. The model generates the stimulus and the expected outputs of the
+vector runs into ``tests/cases/`` (``python3 tests/cases/generate.py``), and
+the bench compares every output sample, every tap and every counter. The
+sign-off command runs the bench on the RTL, on the synthesized netlist and on
+the final netlist, and measures coverage and mutants.
+
+Bench runs
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it checks
+   * - ``workload``
+     - one sample every 64 cycles against a synthetic echo with a tap in
+       every lane, four windows and their tap updates; prints
+       ``FIGURE slot_cycles`` and ``FIGURE rx_latency_cycles`` and gives the
+       activity for power
+   * - ``dab_spacing``
+     - receive strobes 67 and 68 cycles apart with the transmit phase
+       stepped across every edge of the gap between slots
+   * - ``saturation``
+     - saturation of the transmit output, estimate, residual and taps, both
+       ways
+   * - ``tx_stop``
+     - transmit stopped for two windows while receive runs, then 640 slots
+       whose estimate sums lie on a rounding boundary
+   * - ``rx_gap``
+     - a receive gap of about 100 slots, hot standby with the history
+       flushed, and idle writes that fall on a resuming receive strobe
+   * - ``overrun``
+     - strobes closer than 64 cycles on both streams, and a full transmit
+       queue
+   * - ``config_change``
+     - window, shift, enable and probe-level changes in mid-window, and a
+       write in receive idle
+   * - ``idle``
+     - no strobes and no AHB traffic: outputs stay quiet; gives the idle
+       activity
+   * - ``core_reset``
+     - ``core_rst_n`` alone in mid-traffic after an even and an odd number of
+       writes, with accesses during it and in the first cycle after it
+   * - ``fabric_reset``
+     - ``hresetn`` alone in mid-traffic, with a write and a read in the first
+       cycle after it
+   * - ``registers``
+     - every register, every ERROR case and its wait state, readback with
+       strobes stopped and in traffic, back-to-back configuration writes,
+       counters past 65,535
+   * - ``reset_edges``
+     - output ports change only on ``core_clk`` edges while ``core_rst_n``
+       asserts at every sub-cycle time, and the scan-mode reset bypass
+
+Every run also checks that data outputs are zero while their valid is low,
+that ``scan_out`` is low in functional mode, and the AHB outputs during
+``hresetn``.
+
+Coverage and mutants
+--------------------
+
+The twelve runs reach 100% of the RTL's lines and branches, and catch 26 of
+30 mutants over all modules and 18 of 20 in control logic. The survivors were
+each read against the RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Why no short test reaches it
+   * - counter readback bit 31 stuck at 0
+     - needs 2^31 counted events, about 15.6 s of real time
+   * - counter readback bit 20 stuck at 0
+     - needs 1,048,576 counted events, about 12 s of RTL simulation and far
+       more at gate level; the carry into bit 16 is checked
+   * - a root clock gate's test enable stuck at 1
+     - the gate stays open, which costs power only: every register behind it
+       has its own load condition
+   * - ``push_previous`` never reset
+     - it reloads 0 on the first edge of the reset, and it matters only
+       together with a queue count of 1, which is reset
+   * - ``residual_valid`` never reset
+     - it reloads 0 on the first edge of the internal reset, while the port
+       register is held clear
+   * - transmit ``in_valid`` never reset
+     - as above, for the transmit port register
+
+The mutant and coverage figures come from
+``signoff run signoff/fbc.toml --only lock,design,bench,mutants,coverage`` at
+commit ``7f1c5ec``.
+
+Own checks
+----------
+
+The sign-off command does not measure these, so the project's own scripts in
+``checks/`` do. Each one prints its progress and ends with ``PASS`` or
+``FAIL``, and each has a ``fail-`` target in ``checks/checks.mk`` that shows
+it failing on a bad input.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Script
+     - Target
+   * - Outline, utilization, macros, keep-outs, pin sides, layers and scan
+       chains
+     - ``check_floorplan.py``
+     - ``check-floorplan``
+   * - Slice registers within 5 um of their sites
+     - ``check_slices.py``
+     - ``check-slices``
+   * - Core-clock insertion delay over every sink, SRAM pins included, at
+       most 2.7 ns
+     - ``insertion_delay.tcl``
+     - ``check-insertion-delay-final``
+   * - Idle power at most 15% of the workload's
+     - ``idle_power.py``
+     - ``check-idle-power``
+   * - No control output unknown after reset (Icarus, four-state)
+     - ``four_state.sh``
+     - ``check-four-state``
+   * - Scan shift through every chain
+     - ``scan_shift.py``
+     - ``check-scan-shift``
+
+The block is one level, so there is no flat-timing script across a
+hierarchy.
+
+Known limits of the bench
+-------------------------
+
+The activity for the idle-power check is recorded from the gate-level
+netlist with Verilator's tracing of cell pins only, because tracing the
+bench's own signals stops Verilator with an internal error at the bench's
+``fork``. The inputs other than the clocks are then taken as quiet in the
+power analysis.
