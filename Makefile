@@ -145,17 +145,20 @@ $(BUILD)/3_place.odb: $(STAMPS)/place.sha
 # The picture script is no input of the place stage, so that a change of
 # drawing never reruns placement. The small copy is the README's
 # doc/fbc_layout.png. Any stage's database can be drawn
-# (make picture PICTURE_DB=build/fbc/5_route.odb), and the congestion map
-# needs one after global routing.
+# (make picture PICTURE_DB=build/fbc/5_route.odb). The congestion map needs a
+# database after global routing, which is objects/5_1_grt_congested.odb when
+# global routing stops on overflow.
 PICTURE_DB ?= $(BUILD)/3_place.odb
 CONGESTION_DB ?= $(BUILD)/5_1_grt.odb
 .PHONY: picture congestion
 
 picture: $(PICTURE_DB)
+	@mkdir -p $(REPORTS_DIR) $(LOGS_DIR)
 	$(OPENROAD_PYTHON) flow/save_image.py $(PICTURE_DB) $(REPORTS_DIR)/$(basename $(notdir $(PICTURE_DB))).png \
 	  doc/fbc_layout.png 2>&1 | tee $(LOGS_DIR)/picture.log
 
 congestion:
+	@mkdir -p $(REPORTS_DIR) $(LOGS_DIR)
 	$(OPENROAD_PYTHON) flow/save_congestion.py $(CONGESTION_DB) \
 	  $(REPORTS_DIR)/$(basename $(notdir $(CONGESTION_DB)))_congestion.png 2>&1 | tee $(LOGS_DIR)/congestion.log
 
