@@ -12,6 +12,7 @@
     "rtl/fbc_history.sv",
     "rtl/fbc_taps.sv",
     "rtl/fbc_mac_lane.sv",
+    "rtl/fbc_lane_pair.sv",
     "rtl/fbc_estimate.sv",
     "rtl/fbc_correlator.sv",
     "rtl/fbc_tap_update.sv",

@@ -11,14 +11,14 @@ import odb
 BANDS = [
     ("logic", "north", 100),
     ("macro", "u_acc_i", "R0"),
-    ("logic", "correlator", 120),
+    ("logic", "correlator", 130),
     ("macro", "u_acc_q", "MX"),
     ("macro", "u_tap_bank0", "R0"),
-    ("logic", "lanes 0 and 1", 280),
+    ("logic", "lanes 0 and 1", 270),
     ("macro", "u_hist_bank0", "MX"),
-    ("logic", "centre", 100),
+    ("logic", "centre", 130),
     ("macro", "u_hist_bank1", "R0"),
-    ("logic", "lanes 2 and 3", 280),
+    ("logic", "lanes 2 and 3", 270),
     ("macro", "u_tap_bank1", "MX"),
 ]
 MASTERS = {

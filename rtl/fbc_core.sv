@@ -114,6 +114,12 @@ module fbc_core #(
   logic [36*LANES-1:0]      lane_sum_q;
   logic [LANES-1:0]         lane_carry_i;
   logic [LANES-1:0]         lane_carry_q;
+  logic [35:0]              last_sum_i;
+  logic [35:0]              last_sum_q;
+  logic                     last_carry_i;
+  logic                     last_carry_q;
+  logic [71:0]              pair_sum_i;
+  logic [71:0]              pair_sum_q;
   logic [11:0]              estimate_i;
   logic [11:0]              estimate_q;
   logic                     estimate_held;
@@ -390,19 +396,58 @@ module fbc_core #(
         .carry_i         (lane_carry_i[3]),
         .carry_q         (lane_carry_q[3])
       );
+
+      assign last_sum_i = lane_sum_i[143:108];
+      assign last_sum_q = lane_sum_q[143:108];
+      assign last_carry_i = lane_carry_i[3];
+      assign last_carry_q = lane_carry_q[3];
+    end else begin : g_no_lane3
+      assign last_sum_i = 36'd0;
+      assign last_sum_q = 36'd0;
+      assign last_carry_i = 1'b0;
+      assign last_carry_q = 1'b0;
     end
   endgenerate
 
-  fbc_estimate #(
-    .LANES (LANES)
-  ) u_estimate (
+  // Lane pairs, summed inside their bands
+  fbc_lane_pair u_pair01 (
+    .clk            (clk_lanes),
+    .reset_n        (core_reset_n),
+    .slot_cycle     (slot_cycle),
+    .first_sum_i    (lane_sum_i[35:0]),
+    .first_sum_q    (lane_sum_q[35:0]),
+    .first_carry_i  (lane_carry_i[0]),
+    .first_carry_q  (lane_carry_q[0]),
+    .second_sum_i   (lane_sum_i[71:36]),
+    .second_sum_q   (lane_sum_q[71:36]),
+    .second_carry_i (lane_carry_i[1]),
+    .second_carry_q (lane_carry_q[1]),
+    .pair_sum_i     (pair_sum_i[35:0]),
+    .pair_sum_q     (pair_sum_q[35:0])
+  );
+
+  fbc_lane_pair u_pair23 (
+    .clk            (clk_lanes),
+    .reset_n        (core_reset_n),
+    .slot_cycle     (slot_cycle),
+    .first_sum_i    (lane_sum_i[107:72]),
+    .first_sum_q    (lane_sum_q[107:72]),
+    .first_carry_i  (lane_carry_i[2]),
+    .first_carry_q  (lane_carry_q[2]),
+    .second_sum_i   (last_sum_i),
+    .second_sum_q   (last_sum_q),
+    .second_carry_i (last_carry_i),
+    .second_carry_q (last_carry_q),
+    .pair_sum_i     (pair_sum_i[71:36]),
+    .pair_sum_q     (pair_sum_q[71:36])
+  );
+
+  fbc_estimate u_estimate (
     .clk           (clk_lanes),
     .reset_n       (core_reset_n),
     .slot_cycle    (slot_cycle),
-    .lane_sum_i    (lane_sum_i),
-    .lane_sum_q    (lane_sum_q),
-    .lane_carry_i  (lane_carry_i),
-    .lane_carry_q  (lane_carry_q),
+    .pair_sum_i    (pair_sum_i),
+    .pair_sum_q    (pair_sum_q),
     .estimate_i    (estimate_i),
     .estimate_q    (estimate_q),
     .estimate_held (estimate_held)
