@@ -200,3 +200,6 @@ ci-early: place
 
 ci-floorplan: place
 	$(MAKE) --no-print-directory -f checks/checks.mk check-floorplan FBC_BUILD=$(BUILD)
+
+# Clock tree, routing, final views and ECO
+include flow/backend.mk

@@ -1,0 +1,105 @@
+# Clock tree, routing, final views and ECO
+
+PYTHON ?= $(PYTHON_EXE)
+CELL_GDS := $(KIT_DIR)/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+MACRO_GDS = $(foreach macro,$(MACROS),$(KIT_DIR)/sg13g2_sram/gds/$(macro).gds)
+HANDOFF := $(BUILD)/handoff
+export OBJECTS_DIR MACRO_SLOW_LIBS MACRO_FAST_LIBS
+
+BACKEND_LOAD = flow/open_design.tcl $(FUNC_SDC) $(SLOW_LIBS) $(FAST_LIBS)
+CTS_INPUTS = $(BUILD)/3_place.odb flow/cts.tcl $(BACKEND_LOAD)
+GLOBAL_ROUTE_INPUTS = $(BUILD)/4_cts.odb flow/route.tcl $(BACKEND_LOAD)
+ROUTE_INPUTS = $(BUILD)/5_1_grt.odb flow/route.tcl $(BACKEND_LOAD)
+FINISH_INPUTS = $(BUILD)/5_route.odb flow/finish.tcl flow/stream_gds.py $(BACKEND_LOAD)
+VIEWS_INPUTS = $(BUILD)/6_final.odb $(BUILD)/6_final_slow.spef $(BUILD)/6_final_fast.spef \
+  flow/timing_model.tcl $(BACKEND_LOAD)
+BACKEND_SETTINGS = $(DONT_USE_CELLS)
+
+FINAL_VIEWS = $(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final.sdc \
+  $(BUILD)/6_final_slow.spef $(BUILD)/6_final_fast.spef $(BUILD)/6_final.lef \
+  $(BUILD)/6_final.gds $(BUILD)/6_final.png
+
+.PHONY: cts global-route route finish views eco hand-off
+
+cts: $(BUILD)/4_cts.odb
+global-route: $(BUILD)/5_1_grt.odb
+route: $(BUILD)/5_route.odb
+finish: $(BUILD)/6_final.gds
+views: $(BUILD)/$(DESIGN)_slow.lib $(BUILD)/$(DESIGN)_fast.lib
+
+$(STAMPS)/cts.sha: $(BUILD)/3_place.odb FORCE
+	$(call stamp,$(CTS_INPUTS),$(BACKEND_SETTINGS))
+
+$(STAMPS)/global_route.sha: $(BUILD)/4_cts.odb FORCE
+	$(call stamp,$(GLOBAL_ROUTE_INPUTS),$(BACKEND_SETTINGS))
+
+$(STAMPS)/route.sha: $(BUILD)/5_1_grt.odb FORCE
+	$(call stamp,$(ROUTE_INPUTS),$(BACKEND_SETTINGS))
+
+$(STAMPS)/finish.sha: $(BUILD)/5_route.odb FORCE
+	$(call stamp,$(FINISH_INPUTS),$(BACKEND_SETTINGS))
+
+$(STAMPS)/views.sha: $(BUILD)/6_final.gds FORCE
+	$(call stamp,$(VIEWS_INPUTS),$(BACKEND_SETTINGS))
+
+# Clock tree and timing repair
+$(BUILD)/4_cts.odb: $(STAMPS)/cts.sha
+	start=$$(date +%s)
+	$(OPENROAD_TCL) flow/cts.tcl 2>&1 | tee $(LOGS_DIR)/4_cts.log
+	echo "cts $$(( $$(date +%s) - start )) s" | tee $(REPORTS_DIR)/4_cts_runtime.txt
+
+# Global route, antennas and fill
+$(BUILD)/5_1_grt.odb: $(STAMPS)/global_route.sha
+	start=$$(date +%s)
+	ROUTE_STEP=global $(OPENROAD_TCL) flow/route.tcl 2>&1 | tee $(LOGS_DIR)/5_1_global_route.log
+	echo "global route $$(( $$(date +%s) - start )) s" | tee $(REPORTS_DIR)/5_1_global_route_runtime.txt
+
+# Detailed route
+$(BUILD)/5_route.odb: $(STAMPS)/route.sha
+	start=$$(date +%s)
+	ROUTE_STEP=detailed $(OPENROAD_TCL) flow/route.tcl 2>&1 | tee $(LOGS_DIR)/5_2_route.log
+	echo "route $$(( $$(date +%s) - start )) s" | tee $(REPORTS_DIR)/5_2_route_runtime.txt
+
+# Final database, parasitics, abstract and stream
+# FINISH_INPUT names the routed database, which an ECO round replaces.
+define finish_views
+	start=$$(date +%s)
+	FINISH_INPUT=$(1) $(OPENROAD_TCL) flow/finish.tcl 2>&1 | tee $(LOGS_DIR)/6_1_finish.log
+	$(PYTHON) flow/stream_gds.py --def $(BUILD)/6_final.def --gds $(BUILD)/6_final.gds --top $(DESIGN) \
+	  --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) --cells $(CELL_GDS) $(MACRO_GDS) \
+	  --picture $(BUILD)/6_final.png 2>&1 | tee $(LOGS_DIR)/6_2_stream.log
+	echo "finish $$(( $$(date +%s) - start )) s" | tee $(REPORTS_DIR)/6_finish_runtime.txt
+endef
+
+$(BUILD)/6_final.gds: $(STAMPS)/finish.sha
+	$(call finish_views,$(BUILD)/5_route.odb)
+
+$(filter-out $(BUILD)/6_final.gds,$(FINAL_VIEWS)): $(BUILD)/6_final.gds
+
+# Liberty views, one session a corner
+$(BUILD)/$(DESIGN)_%.lib: $(STAMPS)/views.sha
+	CORNER=$* $(OPENROAD_TCL) flow/timing_model.tcl 2>&1 | tee $(LOGS_DIR)/6_3_timing_model_$*.log
+
+# Timing ECO on the final database
+# Each round repairs 6_final.odb and writes the final views again.
+eco:
+	@mkdir -p $(STAMPS) $(REPORTS_DIR) $(LOGS_DIR) $(OBJECTS_DIR)
+	test -f $(BUILD)/6_final.odb
+	start=$$(date +%s)
+	$(OPENROAD_TCL) flow/eco.tcl 2>&1 | tee $(LOGS_DIR)/6_0_eco.log
+	echo "eco $$(( $$(date +%s) - start )) s" | tee $(REPORTS_DIR)/6_eco_runtime.txt
+	$(call finish_views,$(BUILD)/6_eco.odb)
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) views
+
+# Views for chip integration
+hand-off: $(FINAL_VIEWS) views
+	mkdir -p $(HANDOFF)
+	cp $(BUILD)/6_final.gds $(HANDOFF)/$(DESIGN).gds
+	cp $(BUILD)/6_final.lef $(HANDOFF)/$(DESIGN).lef
+	cp $(BUILD)/6_final.v $(HANDOFF)/$(DESIGN).v
+	cp $(BUILD)/6_final.sdc $(HANDOFF)/$(DESIGN).sdc
+	for corner in slow fast; do
+	  cp $(BUILD)/$(DESIGN)_$$corner.lib $(HANDOFF)/$(DESIGN)_$$corner.lib
+	  cp $(BUILD)/6_final_$$corner.spef $(HANDOFF)/$(DESIGN)_$$corner.spef
+	done
+	ls -l $(HANDOFF)

@@ -1,0 +1,373 @@
+# Clock tree
+
+source [file join [file dirname [info script]] open_design.tcl]
+open_design $build_dir/3_place.odb
+uplevel #0 [list source $constraints]
+set block [ord::get_db_block]
+set clock_net [[$block findBTerm core_clk] getNet]
+
+# Find the root clock gates
+# Each fbc_clock_gate wrapper names its cell u_cell. The gates that synthesis
+# adds for enabled registers are the same cell, on core_clk or below the roots.
+set root_gates {}
+foreach sink [clock_sinks $clock_net 0] {
+  set inst [$sink getInst]
+  if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1" && [string match *u_cell [$inst getName]]} {
+    lappend root_gates $inst
+  }
+}
+if {![llength $root_gates]} {
+  error "no sg13g2_slgcp_1 root gate hangs on the core_clk net"
+}
+puts "Root gates: [llength $root_gates]"
+
+# Find the centre of the core-clock sinks
+set sinks [clock_sinks $clock_net]
+set sum_x 0
+set sum_y 0
+foreach sink $sinks {
+  lassign [$sink getAvgXY] found x y
+  set sum_x [expr {$sum_x + $x}]
+  set sum_y [expr {$sum_y + $y}]
+}
+set centre_x [expr {round($sum_x / [llength $sinks])}]
+set centre_y [expr {round($sum_y / [llength $sinks])}]
+puts [format "Centre of %d core-clock sinks: %.1f %.1f um" [llength $sinks] \
+  [ord::dbu_to_microns $centre_x] [ord::dbu_to_microns $centre_y]]
+
+# Gather the root gates at the centre
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set width 0
+foreach gate $root_gates {
+  set width [expr {$width + [[$gate getMaster] getWidth]}]
+}
+set x [expr {$centre_x - $width / 2}]
+foreach gate $root_gates {
+  $gate setLocation $x [expr {$centre_y - $row_height / 2}]
+  $gate setPlacementStatus PLACED
+  set x [expr {$x + [[$gate getMaster] getWidth]}]
+}
+detailed_placement
+foreach gate $root_gates {
+  lassign [$gate getLocation] x y
+  puts [format "  %s at %.1f %.1f um" [$gate getName] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+}
+
+# Find the registers around each SRAM clock pin
+# A macro's capture flops load its DOUT pins and its launch flops drive its
+# other inputs. The clock pin will lead their mean arrival.
+set sram_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach port {A B} {
+    set clock_pin [$inst findITerm ${port}_CLK]
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
+    set outputs {}
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+      set name [[$iterm getMTerm] getName]
+      if {![string match ${port}_* $name] || [string match ${port}_BIST* $name]} continue
+      if {[$iterm getNet] eq "NULL" || $name eq "${port}_CLK" || $name eq "${port}_DLY"} continue
+      if {[$iterm isOutputSignal]} { lappend outputs [sta_pin $iterm] } else { lappend inputs [sta_pin $iterm] }
+    }
+    set registers {}
+    if {[llength $outputs]} {
+      set registers [get_fanout -from $outputs -endpoints_only -only_cells -flat]
+    }
+    if {[llength $inputs]} {
+      set registers [concat $registers [get_fanin -to $inputs -startpoints_only -only_cells -flat]]
+    }
+    set register_clocks {}
+    foreach register $registers {
+      set clock [[sta::sta_to_db_inst $register] findITerm CLK]
+      if {$clock ne "NULL"} { lappend register_clocks $clock }
+    }
+    set register_clocks [lsort -unique $register_clocks]
+    dict set sram_clocks $clock_pin [list [$clock_pin getNet] $register_clocks]
+    puts "[iterm_name $clock_pin]: [llength $register_clocks] registers"
+  }
+}
+
+# Take the SRAM clock pins off their nets
+# Reconnected after the tree, higher up their gated branch, they lead their
+# registers. The lead pays for the macros' long input hold and read path.
+dict for {clock_pin entry} $sram_clocks {
+  $clock_pin disconnect
+}
+
+# Build the tree
+# The flags repeat the platform's limits, because the tree builder ignores
+# Liberty's fanout of 8 on clock nets. An H-tree level without a buffer can
+# still drive more than 8 buffers. Buffers at every branch point
+# (-branching_point_buffers_distance) prevent it, at about 0.15 ns more
+# insertion delay, so the few such nets are split after the tree instead.
+# The root nets get no wide-spacing
+# rule: the global router drops it net by net under congestion, each time
+# after a full round of its extra iterations.
+clock_tree_synthesis \
+  -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} \
+  -root_buf sg13g2_buf_8 \
+  -sink_clustering_enable \
+  -sink_clustering_size 8 \
+  -sink_clustering_max_diameter 60 \
+  -distance_between_buffers 100 \
+  -apply_ndr none \
+  -repair_clock_nets
+set_propagated_clock [all_clocks]
+
+# Split clock nets over the fanout limit
+# Each group of up to 8 loads, taken in order across the die, gets a buffer
+# at its centre.
+set splitter [[ord::get_db] findMaster sg13g2_buf_8]
+set split 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list $x $y $iterm]
+    }
+  }
+  if {[llength $loads] <= 8} continue
+  puts "Splitting [$net getName]: [llength $loads] loads"
+  set loads [lsort -integer -index 0 $loads]
+  for {set first 0} {$first < [llength $loads]} {incr first 8} {
+    set group [lrange $loads $first [expr {$first + 7}]]
+    incr split
+    set buffer [odb::dbInst_create $block $splitter clksplit_$split]
+    set branch [odb::dbNet_create $block clksplit_net_$split]
+    $branch setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $branch
+    set sum_x 0
+    set sum_y 0
+    foreach load $group {
+      lassign $load x y iterm
+      $iterm disconnect
+      $iterm connect $branch
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+    $buffer setPlacementStatus PLACED
+  }
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
+# Hang each SRAM clock pin on its branch
+# Every buffered net of the pin's gated branch with room under the fanout
+# limit, and a driver near the pin on the macro's pin side, is a candidate.
+# A driver beyond the macro would reach the pin only around it. The few whose driver
+# arrival best suits the lead are tried in place, one of each pin a round,
+# and the closest measured lead is kept.
+set lead 0.8
+set corner slow
+set wire_delay 0.0004
+set reach 300
+proc mean_arrival {pins corner} {
+  set arrivals {}
+  foreach pin $pins { lappend arrivals [clock_arrival $pin $corner] }
+  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+proc load_count {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { incr count }
+  }
+  return $count
+}
+set candidates {}
+dict for {clock_pin entry} $sram_clocks {
+  lassign $entry branch registers
+  if {![llength $registers]} {
+    $clock_pin connect $branch
+    continue
+  }
+  set mean [mean_arrival $registers $corner]
+  lassign [$clock_pin getAvgXY] found pin_x pin_y
+  set outline [[$clock_pin getInst] getBBox]
+  set pins_below [expr {$pin_y - [$outline yMin] < [$outline yMax] - $pin_y}]
+  set nets [list $branch]
+  set ranked {}
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [load_count $net] < 8} {
+      lassign [$driver getAvgXY] found x y
+      if {$pins_below ? $y <= [$outline yMin] : $y >= [$outline yMax]} {
+        set distance [ord::dbu_to_microns [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
+        set predicted [expr {[clock_arrival $driver $corner] + $wire_delay * $distance}]
+        lappend ranked [list [expr {abs($mean - $predicted - $lead)}] $net $distance]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {![regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} continue
+      set output [[$inst findITerm X] getNet]
+      if {$output ne "NULL"} { lappend nets $output }
+    }
+  }
+  set near {}
+  foreach candidate $ranked {
+    if {[lindex $candidate 2] <= $reach} { lappend near $candidate }
+  }
+  if {[llength $near]} { set ranked $near }
+  set tried {}
+  foreach candidate [lrange [lsort -real -index 0 $ranked] 0 3] {
+    lappend tried [lindex $candidate 1]
+  }
+  if {![llength $tried]} {
+    $clock_pin connect $branch
+    continue
+  }
+  dict set candidates $clock_pin $tried
+}
+set measured {}
+for {set round 0} {$round < 4} {incr round} {
+  set trial {}
+  dict for {clock_pin nets} $candidates {
+    if {$round < [llength $nets]} {
+      $clock_pin connect [lindex $nets $round]
+      lappend trial $clock_pin
+    }
+  }
+  if {![llength $trial]} break
+  estimate_parasitics -placement
+  foreach clock_pin $trial {
+    set registers [lindex [dict get $sram_clocks $clock_pin] 1]
+    set mean [mean_arrival $registers $corner]
+    set arrival [clock_arrival $clock_pin $corner]
+    dict lappend measured $clock_pin [list [expr {abs($mean - $arrival - $lead)}] [$clock_pin getNet] $mean $arrival]
+    $clock_pin disconnect
+  }
+}
+set report [open $report_dir/4_cts_sram_clock.rpt w]
+puts $report [format "%-44s %9s %9s %9s %s" pin registers pin lead net]
+dict for {clock_pin trials} $measured {
+  foreach trial [lsort -real -index 0 $trials] {
+    lassign $trial error net mean arrival
+    if {[load_count $net] < 8} break
+  }
+  $clock_pin connect $net
+  puts $report [format "%-44s %9.3f %9.3f %9.3f %s" [iterm_name $clock_pin] $mean $arrival \
+    [expr {$mean - $arrival}] [$net getName]]
+}
+estimate_parasitics -placement
+close $report
+puts [exec cat $report_dir/4_cts_sram_clock.rpt]
+
+# Repair timing with the tree built
+constrain
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+set hold_margin 0.05
+set instances_before {}
+foreach inst [$block getInsts] { dict set instances_before [$inst getName] 1 }
+repair_timing -setup -verbose
+repair_timing -hold -hold_margin $hold_margin -verbose
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# Report the tree
+set report [open $report_dir/4_cts_clock.rpt w]
+foreach corner {slow fast} {
+  set latest 0
+  set earliest 1e9
+  foreach sink [clock_sinks $clock_net] {
+    set arrival [clock_arrival $sink $corner]
+    if {$arrival eq ""} continue
+    if {$arrival > $latest} { set latest $arrival; set latest_sink [iterm_name $sink] }
+    if {$arrival < $earliest} { set earliest $arrival }
+  }
+  puts $report [format "core_clk insertion delay %s: %.3f ns at %s, earliest sink %.3f ns" \
+    $corner $latest $latest_sink $earliest]
+}
+
+dict for {clock_pin entry} $sram_clocks {
+  set registers [lindex $entry 1]
+  if {![llength $registers]} continue
+  puts -nonewline $report [format "%-44s lead" [iterm_name $clock_pin]]
+  foreach corner {slow fast} {
+    set lead [expr {[mean_arrival $registers $corner] - [clock_arrival $clock_pin $corner]}]
+    puts -nonewline $report [format " %s %.3f ns" $corner $lead]
+  }
+  puts $report ""
+}
+
+# Report skew at the port registers
+# Arrivals count against the mean of the clock's registers, macros left out.
+set port_pins {}
+set port_outputs {}
+foreach group {cnv_* rpt_* ahb_*} {
+  foreach port [get_ports -quiet $group] {
+    if {[get_property $port direction] eq "input"} { lappend port_pins $port } else { lappend port_outputs $port }
+  }
+}
+set port_cells {}
+if {[llength $port_pins]} {
+  set port_cells [get_fanout -from $port_pins -endpoints_only -only_cells -flat]
+}
+if {[llength $port_outputs]} {
+  set port_cells [concat $port_cells [get_fanin -to $port_outputs -startpoints_only -only_cells -flat]]
+}
+set port_registers {}
+foreach cell $port_cells { dict set port_registers [sta::sta_to_db_inst $cell] 1 }
+foreach clock {core_clk hclk} {
+  if {![llength [get_clocks -quiet $clock]]} continue
+  set registers {}
+  foreach cell [all_registers -clock $clock -cells] {
+    set inst [sta::sta_to_db_inst $cell]
+    if {[[$inst getMaster] isBlock] || [$inst findITerm CLK] eq "NULL"} continue
+    lappend registers [$inst findITerm CLK]
+  }
+  foreach corner {slow fast} {
+    set arrivals {}
+    set port_arrivals {}
+    foreach register $registers {
+      set arrival [clock_arrival $register $corner]
+      if {$arrival eq ""} continue
+      lappend arrivals $arrival
+      if {[dict exists $port_registers [$register getInst]]} { lappend port_arrivals $arrival }
+    }
+    if {![llength $port_arrivals]} continue
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    set spread 0
+    foreach arrival $port_arrivals {
+      set spread [expr {max($spread, abs($arrival - $mean))}]
+    }
+    puts $report [format "%s %s: %d port registers of %d, mean %.3f ns, furthest %.3f ns from it" \
+      $clock $corner [llength $port_arrivals] [llength $arrivals] $mean $spread]
+  }
+}
+
+# Count hold buffers at the SRAM inputs
+set hold_buffers 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    set driver [[$iterm getNet] getFirstOutput]
+    while {$driver ne "NULL" && ![dict exists $instances_before [[$driver getInst] getName]]} {
+      incr hold_buffers
+      set input [[$driver getInst] findITerm A]
+      if {$input eq "NULL" || [$input getNet] eq "NULL"} break
+      set driver [[$input getNet] getFirstOutput]
+    }
+  }
+}
+puts $report "Buffers added at SRAM inputs by timing repair: $hold_buffers"
+close $report
+puts [exec cat $report_dir/4_cts_clock.rpt]
+report_clock_skew -digits 3 > $report_dir/4_cts_skew.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/4_cts_electrical.rpt
+report_checks -path_delay max -corner slow -digits 3 -format full_clock_expanded > $report_dir/4_cts_setup.rpt
+report_checks -path_delay min -corner fast -digits 3 -format full_clock_expanded > $report_dir/4_cts_hold.rpt
+report_corners $report_dir/4_cts_timing.rpt
+
+write_db $build_dir/4_cts.odb

@@ -1,0 +1,100 @@
+# Routing
+
+source [file join [file dirname [info script]] open_design.tcl]
+if {$::env(ROUTE_STEP) eq "global"} {
+  open_design $build_dir/4_cts.odb
+  constrain
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+
+  # Check the tracks against the cell grid
+  # The platform's own tracks miss the site grid, which slows pin access. The
+  # floorplan lays the site width across and the row pitch up on every signal
+  # layer.
+  foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    set grid [$block findTrackGrid [$tech findLayer $layer]]
+    if {$grid eq "NULL"} { error "$layer has no tracks" }
+    set x_pitch [ord::dbu_to_microns [lindex [$grid getGridPatternX 0] 2]]
+    set y_pitch [ord::dbu_to_microns [lindex [$grid getGridPatternY 0] 2]]
+    if {$x_pitch != 0.48 || $y_pitch != 0.42} {
+      error "$layer tracks are $x_pitch by $y_pitch um, not 0.48 by 0.42"
+    }
+  }
+
+  # Set the routing layers
+  # TopMetal1 carries the power grid and TopMetal2 belongs to the chip.
+  set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+  set_global_routing_layer_adjustment Metal2 0.65
+  set_global_routing_layer_adjustment Metal3 0.5
+  set_global_routing_layer_adjustment Metal4 0.15
+  set_global_routing_layer_adjustment Metal5 0.15
+
+  # Route globally
+  file delete $report_dir/5_1_congestion.rpt
+  pin_access
+  global_route -allow_congestion -verbose \
+    -congestion_report_file $report_dir/5_1_congestion.rpt
+  set overflow 0
+  if {[file exists $report_dir/5_1_congestion.rpt]} {
+    set overflow [regexp -all {violation type} [exec cat $report_dir/5_1_congestion.rpt]]
+  }
+
+  # Report timing at global route
+  estimate_parasitics -global_routing
+  report_checks -path_delay max -corner slow -digits 3 -format full_clock_expanded \
+    > $report_dir/5_1_setup.rpt
+  report_checks -path_delay min -corner fast -digits 3 -format full_clock_expanded \
+    > $report_dir/5_1_hold.rpt
+  report_corners $report_dir/5_1_timing.rpt
+  puts "Global route: $overflow congested places"
+  if {$overflow} {
+    write_db $::env(OBJECTS_DIR)/5_1_grt_congested.odb
+    error "global route left $overflow congested places: see $report_dir/5_1_congestion.rpt"
+  }
+
+  # Repair antennas
+  # The margin keeps nets that grow in detailed routing under the ratio.
+  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+  check_placement -verbose
+
+  # Place fill cells
+  # Plain fill only: decap cells break Metal1 spacing. Placed before detailed
+  # routing, the fill stays clean.
+  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+  check_placement -verbose
+  write_db $build_dir/5_1_grt.odb
+} else {
+  open_design $build_dir/5_1_grt.odb
+  if {![grt::have_routes]} {
+    error "5_1_grt.odb holds no global route"
+  }
+
+  # Route in detail
+  # Metal1 serves only pin access.
+  set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+  set route_options [list \
+    -output_drc $report_dir/5_route_drc.rpt \
+    -verbose 1]
+  detailed_route {*}$route_options
+
+  # Repair the remaining antennas
+  set rounds 0
+  while {[check_antennas] && $rounds < 3} {
+    remove_fillers
+    repair_antennas sg13g2_antennanp
+    filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+    detailed_route {*}$route_options
+    incr rounds
+  }
+  check_antennas -report_file $report_dir/5_route_antennas.rpt
+  set markers 0
+  if {[file exists $report_dir/5_route_drc.rpt]} {
+    set markers [regexp -all {violation type} [exec cat $report_dir/5_route_drc.rpt]]
+  }
+  puts "Detailed route: $markers markers"
+  if {$markers} {
+    write_db $::env(OBJECTS_DIR)/5_route_markers.odb
+    error "detailed route left $markers markers: see $report_dir/5_route_drc.rpt"
+  }
+  write_db $build_dir/5_route.odb
+}

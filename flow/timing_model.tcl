@@ -1,0 +1,19 @@
+# Liberty view of one corner
+
+# Each corner is written in a session of its own: with both loaded, the fast
+# view takes the slow corner's clock-to-output.
+source [file join [file dirname [info script]] open_design.tcl]
+set corner $::env(CORNER)
+open_design $build_dir/6_final.odb [list $corner]
+read_spef $build_dir/6_final_$corner.spef
+
+# Constrain without the port drivers
+# write_timing_model would count the driving cell into every arc.
+rename set_driving_cell set_driving_cell_unused
+proc set_driving_cell {args} {}
+constrain
+set_clock_latency -source 0 [all_clocks]
+
+set design $::env(DESIGN)
+write_timing_model -library_name ${design}_$corner -cell_name $design $build_dir/${design}_$corner.lib
+puts "Wrote $build_dir/${design}_$corner.lib"
