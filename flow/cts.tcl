@@ -21,36 +21,66 @@ if {![llength $root_gates]} {
 }
 puts "Root gates: [llength $root_gates]"
 
-# Find the centre of the core-clock sinks
-set sinks [clock_sinks $clock_net]
-set sum_x 0
-set sum_y 0
-foreach sink $sinks {
-  lassign [$sink getAvgXY] found x y
-  set sum_x [expr {$sum_x + $x}]
-  set sum_y [expr {$sum_y + $y}]
+# Find the end of the trunk
+# The trunk runs south from the core_clk pin on the north edge. It ends at the
+# highest centre of the gated and always-on groups, so that every branch
+# leaves it heading towards its own sinks and none runs back north.
+proc bounding_centre {sinks} {
+  set xs {}
+  set ys {}
+  foreach sink $sinks {
+    lassign [$sink getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  return [list [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
+    [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]]
 }
-set centre_x [expr {round($sum_x / [llength $sinks])}]
-set centre_y [expr {round($sum_y / [llength $sinks])}]
-puts [format "Centre of %d core-clock sinks: %.1f %.1f um" [llength $sinks] \
-  [ord::dbu_to_microns $centre_x] [ord::dbu_to_microns $centre_y]]
+set always_on {}
+foreach sink [clock_sinks $clock_net 0] {
+  if {[lsearch $root_gates [$sink getInst]] < 0} { lappend always_on $sink }
+}
+lassign [bounding_centre [clock_sinks $clock_net]] centre_x centre_y
+set centre_y [lindex [bounding_centre $always_on] 1]
+foreach gate $root_gates {
+  set centre_y [expr {max($centre_y, [lindex [bounding_centre [clock_sinks [[$gate findITerm GCLK] getNet]]] 1])}]
+}
+puts [format "Trunk end at %.1f %.1f um" [ord::dbu_to_microns $centre_x] [ord::dbu_to_microns $centre_y]]
 
-# Gather the root gates at the centre
+# Gather the root gates at the trunk end
+# The always-on sinks hang on a buffer of their own beside them, so that the
+# trunk ends on five cells in one place, and the tree builder balances the
+# always-on branch below that buffer.
+set always_on_buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] clkbuf_always_on]
+set always_on_net [odb::dbNet_create $block clknet_always_on]
+$always_on_net setSigType CLOCK
+[$always_on_buffer findITerm A] connect $clock_net
+[$always_on_buffer findITerm X] connect $always_on_net
+foreach sink $always_on {
+  $sink disconnect
+  $sink connect $always_on_net
+}
+set trunk_end [concat $root_gates [list $always_on_buffer]]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set width 0
-foreach gate $root_gates {
-  set width [expr {$width + [[$gate getMaster] getWidth]}]
+foreach cell $trunk_end {
+  set width [expr {$width + [[$cell getMaster] getWidth]}]
 }
 set x [expr {$centre_x - $width / 2}]
-foreach gate $root_gates {
-  $gate setLocation $x [expr {$centre_y - $row_height / 2}]
-  $gate setPlacementStatus PLACED
-  set x [expr {$x + [[$gate getMaster] getWidth]}]
+foreach cell $trunk_end {
+  $cell setLocation $x [expr {$centre_y - $row_height / 2}]
+  $cell setPlacementStatus PLACED
+  set x [expr {$x + [[$cell getMaster] getWidth]}]
 }
 detailed_placement
-foreach gate $root_gates {
-  lassign [$gate getLocation] x y
-  puts [format "  %s at %.1f %.1f um" [$gate getName] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+
+# Hold the trunk end in place
+# The tree builder moves each clock gate to the centre of its own branch,
+# which would part the root gates again.
+foreach cell $trunk_end {
+  $cell setPlacementStatus FIRM
+  lassign [$cell getLocation] x y
+  puts [format "  %s at %.1f %.1f um" [$cell getName] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
 }
 
 # Find the registers around each SRAM clock pin
@@ -101,19 +131,63 @@ dict for {clock_pin entry} $sram_clocks {
 # still drive more than 8 buffers. Buffers at every branch point
 # (-branching_point_buffers_distance) prevent it, at about 0.15 ns more
 # insertion delay, so the few such nets are split after the tree instead.
-# The root nets get no wide-spacing
-# rule: the global router drops it net by net under congestion, each time
-# after a full round of its extra iterations.
+# A buf_16 every 250 um carries the long runs from the trunk end to the far
+# corners with fewer stages than a buf_8 every 100 um, for 0.15 ns less
+# insertion delay. The root nets get no wide-spacing rule: the global router
+# drops it net by net under congestion, each time after a full round of its
+# extra iterations.
 clock_tree_synthesis \
-  -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} \
-  -root_buf sg13g2_buf_8 \
+  -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+  -root_buf sg13g2_buf_16 \
   -sink_clustering_enable \
   -sink_clustering_size 8 \
   -sink_clustering_max_diameter 60 \
-  -distance_between_buffers 100 \
+  -distance_between_buffers 250 \
   -apply_ndr none \
   -repair_clock_nets
 set_propagated_clock [all_clocks]
+foreach cell $trunk_end {
+  $cell setPlacementStatus PLACED
+}
+
+# Drive the trunk from the pin
+# The port's driver is weak, and alone it would charge the 600 um run to the
+# trunk end in about 0.3 ns. A buf_16 at the pin takes that run over.
+set port_net $clock_net
+set port_buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] clkbuf_port]
+set clock_net [odb::dbNet_create $block clknet_port]
+$clock_net setSigType CLOCK
+foreach iterm [$port_net getITerms] {
+  $iterm disconnect
+  $iterm connect $clock_net
+}
+[$port_buffer findITerm A] connect $port_net
+[$port_buffer findITerm X] connect $clock_net
+set pin_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
+set core [$block getCoreArea]
+$port_buffer setLocation [expr {min(max([$pin_box xMin], [$core xMin]), [$core xMax] - [[$port_buffer getMaster] getWidth])}] \
+  [expr {[$core yMax] - 2 * $row_height}]
+$port_buffer setPlacementStatus PLACED
+
+# Take out the tree builder's top levels
+# They stand at the trunk end beside the root gates, where the pin's buffer
+# alone reaches every cell, and only add their delay (0.15 ns).
+set top_buffers {}
+foreach cell $trunk_end {
+  set input [$cell findITerm [expr {[$cell findITerm CLK] ne "NULL" ? "CLK" : "A"}]]
+  set driver [[$input getNet] getFirstOutput]
+  while {$driver ne "NULL" && [$driver getInst] ne $port_buffer} {
+    set inst [$driver getInst]
+    if {![string match clkbuf_* [$inst getName]]} break
+    lappend top_buffers [$inst getName]
+    set driver [[[$inst findITerm A] getNet] getFirstOutput]
+  }
+}
+set top_buffers [lsort -unique $top_buffers]
+puts "Top buffers taken out: $top_buffers"
+if {[llength $top_buffers]} {
+  remove_buffers {*}$top_buffers
+}
 
 # Split clock nets over the fanout limit
 # Each group of up to 8 loads, taken in order across the die, gets a buffer
@@ -247,18 +321,111 @@ for {set round 0} {$round < 4} {incr round} {
 }
 set report [open $report_dir/4_cts_sram_clock.rpt w]
 puts $report [format "%-44s %9s %9s %9s %s" pin registers pin lead net]
+set buffer_delay 0.12
+set sram_buffer [[ord::get_db] findMaster sg13g2_buf_8]
+set sram_buffers 0
 dict for {clock_pin trials} $measured {
   foreach trial [lsort -real -index 0 $trials] {
     lassign $trial error net mean arrival
     if {[load_count $net] < 8} break
   }
+
+  # Bring a distant branch to the pin by a buffer
+  # Where no branch net near the pin arrives early enough, a buffer beside
+  # the pin is driven from the net that best suits the lead wherever it runs.
+  if {$error > 0.1} {
+    lassign [$clock_pin getAvgXY] found pin_x pin_y
+    set outline [[$clock_pin getInst] getBBox]
+    if {$pin_y - [$outline yMin] < [$outline yMax] - $pin_y} {
+      set buffer_y [expr {[$outline yMin] - 2 * $row_height}]
+    } else {
+      set buffer_y [expr {[$outline yMax] + $row_height}]
+    }
+    set best {}
+    set nets [list [lindex [dict get $sram_clocks $clock_pin] 0]]
+    while {[llength $nets]} {
+      set nets [lassign $nets candidate]
+      set driver [$candidate getFirstOutput]
+      if {$driver ne "NULL" && [load_count $candidate] < 8} {
+        lassign [$driver getAvgXY] found x y
+        set distance [ord::dbu_to_microns [expr {abs($x - $pin_x) + abs($y - $buffer_y)}]]
+        set predicted [expr {[clock_arrival $driver $corner] + $wire_delay * $distance + $buffer_delay}]
+        set miss [expr {abs($mean - $predicted - $lead)}]
+        if {![llength $best] || $miss < [lindex $best 0]} { set best [list $miss $candidate] }
+      }
+      foreach iterm [$candidate getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {![regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} continue
+        set output [[$inst findITerm X] getNet]
+        if {$output ne "NULL"} { lappend nets $output }
+      }
+    }
+    if {[llength $best] && [lindex $best 0] < $error} {
+      incr sram_buffers
+      set buffer [odb::dbInst_create $block $sram_buffer clkbuf_sram_$sram_buffers]
+      set net [odb::dbNet_create $block clknet_sram_$sram_buffers]
+      $net setSigType CLOCK
+      [$buffer findITerm A] connect [lindex $best 1]
+      [$buffer findITerm X] connect $net
+      $buffer setLocation $pin_x $buffer_y
+      $buffer setPlacementStatus PLACED
+      estimate_parasitics -placement
+    }
+  }
   $clock_pin connect $net
-  puts $report [format "%-44s %9.3f %9.3f %9.3f %s" [iterm_name $clock_pin] $mean $arrival \
-    [expr {$mean - $arrival}] [$net getName]]
 }
+estimate_parasitics -placement
+dict for {clock_pin entry} $sram_clocks {
+  set registers [lindex $entry 1]
+  if {![llength $registers]} continue
+  set mean [mean_arrival $registers $corner]
+  set arrival [clock_arrival $clock_pin $corner]
+  puts $report [format "%-44s %9.3f %9.3f %9.3f %s" [iterm_name $clock_pin] $mean $arrival \
+    [expr {$mean - $arrival}] [[$clock_pin getNet] getName]]
+}
+detailed_placement
 estimate_parasitics -placement
 close $report
 puts [exec cat $report_dir/4_cts_sram_clock.rpt]
+
+# Buffer the root gates' long enable wires
+# repair_timing leaves a weak gate driving several hundred microns into a
+# clock gate's enable. Each such wire, and the wires into its driver, gets a
+# buffer beside its driver, which repair_timing can then size.
+set enable_buffer [[ord::get_db] findMaster sg13g2_buf_8]
+set enable_buffers 0
+proc buffer_wire {load} {
+  global block enable_buffer enable_buffers
+  set net [$load getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} { return NULL }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} { return NULL }
+  lassign [$driver getAvgXY] found driver_x driver_y
+  lassign [$load getAvgXY] found load_x load_y
+  if {[ord::dbu_to_microns [expr {abs($driver_x - $load_x) + abs($driver_y - $load_y)}]] < 150} { return [$driver getInst] }
+  incr enable_buffers
+  set buffer [odb::dbInst_create $block $enable_buffer enable_buffer_$enable_buffers]
+  set branch [odb::dbNet_create $block enable_net_$enable_buffers]
+  $load disconnect
+  $load connect $branch
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $branch
+  $buffer setLocation $driver_x $driver_y
+  $buffer setPlacementStatus PLACED
+  return [$driver getInst]
+}
+foreach gate $root_gates {
+  set enable [$gate findITerm GATE]
+  if {$enable eq "NULL"} continue
+  set driver [buffer_wire $enable]
+  if {$driver eq "NULL" || [[$driver getMaster] isSequential]} continue
+  foreach input [$driver getITerms] {
+    if {[$input isInputSignal]} { buffer_wire $input }
+  }
+}
+puts "Enable wires buffered: $enable_buffers"
+detailed_placement
 
 # Repair timing with the tree built
 constrain
