@@ -69,6 +69,8 @@ export ABC_PERIOD_PS ?= 5500
 export CORE_UTILIZATION ?= 54
 export CORE_MARGIN ?= 10
 export PLACE_DENSITY ?= 0.65
+export CHANNEL_DENSITY ?= 100
+export CHANNEL_BUFFERS ?= 0
 export SCAN_CORE_CHAINS ?= 12
 export GPL_TIMING_DRIVEN ?= 0
 
@@ -83,10 +85,10 @@ SYNTH_INPUTS = $(RTL_FILES) flow/synth.tcl $(SYNTH_LIB) $(MACRO_SLOW_LIBS)
 SYNTH_SETTINGS = $(DONT_USE_CELLS) $(CLOCK_GATE_MIN_FLOPS) $(ABC_PERIOD_PS) $(SYNTH_PARAMETERS)
 FLOORPLAN_INPUTS = $(BUILD)/1_synth.v $(FUNC_SDC) flow/load.tcl flow/floorplan.tcl \
   flow/place_macros.py flow/place_pins.py flow/scan_replace.py flow/pdn.tcl
-FLOORPLAN_SETTINGS = $(CORE_UTILIZATION) $(CORE_MARGIN)
+FLOORPLAN_SETTINGS = $(CORE_UTILIZATION) $(CORE_MARGIN) $(CHANNEL_DENSITY)
 PLACE_INPUTS = $(BUILD)/2_floorplan.odb $(FUNC_SDC) $(SHIFT_SDC) flow/load.tcl flow/global_place.tcl \
-  flow/place.tcl flow/place_slices.py flow/stitch_scan.py
-PLACE_SETTINGS = $(PLACE_DENSITY) $(SCAN_CORE_CHAINS) $(GPL_TIMING_DRIVEN)
+  flow/place.tcl flow/place_slices.py flow/stitch_scan.py flow/channel_buffers.py
+PLACE_SETTINGS = $(PLACE_DENSITY) $(SCAN_CORE_CHAINS) $(GPL_TIMING_DRIVEN) $(CHANNEL_BUFFERS)
 
 .PHONY: synth floorplan place clean-flow FORCE
 
@@ -137,6 +139,8 @@ $(BUILD)/3_place.odb: $(STAMPS)/place.sha
 	$(OPENROAD_TCL) flow/global_place.tcl 2>&1 | tee $(LOGS_DIR)/3_2_global_place.log
 	$(OPENROAD_PYTHON) flow/stitch_scan.py $(OBJECTS_DIR)/3_2_global_place.odb $(OBJECTS_DIR)/3_3_scan.odb \
 	  $(REPORTS_DIR)/scan_chains.csv 2>&1 | tee $(LOGS_DIR)/3_3_scan.log
+	$(OPENROAD_PYTHON) flow/channel_buffers.py $(OBJECTS_DIR)/3_3_scan.odb $(OBJECTS_DIR)/3_3_channels.odb \
+	  2>&1 | tee $(LOGS_DIR)/3_3_channels.log
 	$(OPENROAD_TCL) flow/place.tcl 2>&1 | tee $(LOGS_DIR)/3_4_place.log
 	$(OPENROAD_PYTHON) flow/save_image.py $(BUILD)/3_place.odb $(REPORTS_DIR)/3_place.png 2>&1 | tee $(LOGS_DIR)/3_5_image.log
 	echo "place $$(( $$(date +%s) - start )) s" | tee $(REPORTS_DIR)/3_place_runtime.txt
@@ -203,3 +207,15 @@ ci-floorplan: place
 
 # Clock tree, routing, final views and ECO
 include flow/backend.mk
+
+# Sign-off: every stage from a clean checkout, the sign-off command, and the
+# project's own checks. Both run whatever the other gives.
+.PHONY: signoff own-checks
+signoff: hand-off
+	status=0
+	signoff run signoff/fbc.toml || status=1
+	$(MAKE) --no-print-directory own-checks || status=1
+	exit $$status
+
+own-checks:
+	$(MAKE) --no-print-directory -f checks/checks.mk checks-final FBC_BUILD=$(BUILD)

@@ -44,6 +44,8 @@ and the bench run or flow run that covers it. Bench runs are named by their
      - Each bank's write staging sits at its own pin edge. Every north-south
        connection uses the west and east channels.
      - placed layout picture and global-route congestion map
+       (``runs/route_01.rst``): the channels carry the crossings only with
+       channel buffers, and global route still overflows
    * - DR-4
      - The first AHB transfer after ``hresetn`` rose was lost behind a
        two-flop synchronizer.
@@ -89,22 +91,24 @@ and the bench run or flow run that covers it. Bench runs are named by their
      - The multiply stage ends in carry-save registers and the final add is
        merged into the accumulate stage.
      - placed timing at the slow corner with scan, OCV and uncertainty
-       (``runs/``)
+       (``runs/place_02.rst``, ``runs/place_03.rst``)
    * - DR-10
      - The locked limits leave out the 2.7 ns insertion-delay cap, and the
        sign-off latency figure leaves out SRAM clock pins.
      - moderate
      - No change to the limits. The project's own script measures insertion
        delay over every core-clock sink.
-     - insertion-delay script after clock tree synthesis
+     - ``checks/insertion_delay.tcl`` after clock tree synthesis (2.365 ns
+       on the placement of ``runs/place_03.rst``), seen to fail with a 0.5 ns
+       limit
    * - DR-11
      - SRAM input hold at the slow corner (0.7 to 1.2 ns) fails on about 700
        pins against 0.3 ns of flop clock-to-output.
      - moderate
      - Each SRAM clock pin leads its flops by about 0.8 ns at the slow
        corner.
-     - hold at both corners after the clock tree, with the count of hold
-       buffers at SRAM pins
+     - hold at both corners after the clock tree: +0.051 ns fast, +0.073 ns
+       slow, no hold buffer at an SRAM input (``flow/cts.tcl`` report)
    * - DR-12
      - The root gates were placed both after the clock port and at the die
        centre.

@@ -223,16 +223,28 @@ within 5 um.
 Clocking
 --------
 
-One trunk runs from the ``core_clk`` pin to the centre of the core-clock
-sinks, and the four root clock gates (``sg13g2_slgcp_1``, test enable from
-``scan_en``) sit together at its end: one for the MAC lanes with the history
-and tap banks, one for the correlator with the accumulators, probe and tap
-update, one for the stream paths and counters, and one for the applied
-configuration. Only the slot sequencer, the strobe detectors, the
-synchronizers and the reset logic are clocked always. Synthesis adds fine
-gates for enabled registers of four or more flops. Each SRAM clock pin is
-planned to lead its flops by about 0.8 ns at the slow corner, within the
-2.7 ns insertion-delay cap.
+A buf_16 beside the ``core_clk`` pin drives a trunk to the centre of the
+core-clock sinks, where the four root clock gates (``sg13g2_slgcp_1``, test
+enable from ``scan_en``) sit together, held in place while the tree is
+built: one for the MAC lanes with the history and tap banks, one for the
+correlator with the accumulators, probe and tap update, one for the stream
+paths and counters, and one for the applied configuration. The always-on
+sinks (the slot sequencer, the strobe detectors, the synchronizers and the
+reset logic) hang on a buffer of their own beside the gates. Below the gates
+the tree builder makes region trees of buf_16 every 250 um, with at most
+eight loads a buffer, the fanout limit of the IHP Liberty. Synthesis adds
+fine gates for enabled registers of four or more flops.
+
+Each SRAM clock pin leads its flops by about 0.8 ns at the slow corner,
+which covers the macros' input hold of up to 1.2 ns and lengthens their read
+path by the same amount. The SRAM clock pins are taken off the tree while it
+is built and then hung on the branch net whose arrival gives that lead, or
+on a buffer beside the macro fed from such a net.
+
+The stream gate's enable comes from the ``cnv_rx_valid`` and
+``rpt_tx_valid`` pins, which arrive 3.3 and 3.6 ns into the period, so its
+enable wires get buffers of their own. The other gates are enabled by
+always-on sequencer registers with 4 to 5 ns to spare.
 
 Power grid
 ----------
@@ -247,6 +259,19 @@ TopMetal1 straps, the grid generator could not join the Metal1 rails to
 TopMetal1 (PDN-0178 and PDN-0179), so Metal5 carries power only over the
 macros and stays free for signals elsewhere. The static drop is checked by
 sign-off against 3% a rail.
+
+Routing channels
+----------------
+
+The macros block Metal1 to Metal4, Metal5 runs east-west and TopMetal1
+carries only power, so every north-south wire must pass through the channels
+beside the banks (about 114 um each side of a 784 um bank). The placer keeps
+the cells in these channels to 25% density, and ``flow/channel_buffers.py``
+puts a buffer in the nearer channel on every net with its driver on one side
+of a macro and loads on the other, because the global router does not
+detour such nets into the channel by itself. The two lane sums of each band
+are added inside the band, so one sum crosses each history bank. The state
+of routability is recorded in ``runs/``.
 
 Scan
 ----

@@ -1,6 +1,6 @@
 # Placement of fbc
 source flow/load.tcl
-load_design $::env(OBJECTS_DIR)/3_3_scan.odb {slow fast}
+load_design $::env(OBJECTS_DIR)/3_3_channels.odb {slow fast}
 set reports $::env(REPORTS_DIR)
 
 # Constraints, which must all match
@@ -34,7 +34,8 @@ set_case_analysis 0 $test_inputs
 
 # Setup repair at the slow corner
 estimate_parasitics -placement
-repair_timing -setup -verbose
+# The channel buffers look redundant to the timer, so buffer removal is off.
+repair_timing -setup -skip_buffer_removal -verbose
 
 # Legalize
 global_connect

@@ -1,5 +1,6 @@
 # Macro placement of fbc
 import re
+import os
 import sys
 
 import odb
@@ -11,14 +12,14 @@ import odb
 BANDS = [
     ("logic", "north", 100),
     ("macro", "u_acc_i", "R0"),
-    ("logic", "correlator", 130),
+    ("logic", "correlator", 120),
     ("macro", "u_acc_q", "MX"),
     ("macro", "u_tap_bank0", "R0"),
-    ("logic", "lanes 0 and 1", 270),
+    ("logic", "lanes 0 and 1", 280),
     ("macro", "u_hist_bank0", "MX"),
-    ("logic", "centre", 130),
+    ("logic", "centre", 100),
     ("macro", "u_hist_bank1", "R0"),
-    ("logic", "lanes 2 and 3", 270),
+    ("logic", "lanes 2 and 3", 280),
     ("macro", "u_tap_bank1", "MX"),
 ]
 MASTERS = {
@@ -33,6 +34,7 @@ MASTERS = {
 # Keep-outs in um
 HALO = 2.0
 PIN_KEEPOUT = 12.0
+CHANNEL_DENSITY = float(os.environ["CHANNEL_DENSITY"])
 
 source, target = sys.argv[1:3]
 db = odb.dbDatabase.create()
@@ -111,6 +113,14 @@ for kind, name, value in BANDS:
     else:
         soft = odb.dbBlockage_create(block, box.xMin(), box.yMax() + halo, box.xMax(), box.yMax() + halo + keepout)
     soft.setSoft()
+
+    # Thin out the channels beside the macro
+    # Every north-south wire detours through these channels, because the macro
+    # blocks Metal1 to Metal4, so cells there are held to a low density.
+    for left, right in ((core.xMin(), box.xMin() - halo), (box.xMax() + halo, core.xMax())):
+        if right - left > 0 and CHANNEL_DENSITY < 100:
+            channel = odb.dbBlockage_create(block, left, box.yMin() - halo, right, box.yMax() + halo)
+            channel.setMaxDensity(CHANNEL_DENSITY)
     top = bottom
 
 if top != core.yMin():
