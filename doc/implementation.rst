@@ -265,13 +265,18 @@ Routing channels
 
 The macros block Metal1 to Metal4, Metal5 runs east-west and TopMetal1
 carries only power, so every north-south wire must pass through the channels
-beside the banks (about 114 um each side of a 784 um bank). The placer keeps
-the cells in these channels to 25% density, and ``flow/channel_buffers.py``
-puts a buffer in the nearer channel on every net with its driver on one side
-of a macro and loads on the other, because the global router does not
-detour such nets into the channel by itself. The two lane sums of each band
-are added inside the band, so one sum crosses each history bank. The state
-of routability is recorded in ``runs/``.
+beside the banks (about 114 um each side of a 784 um bank). The two lane sums
+of each band are added inside the band, so one sum crosses each history bank
+instead of two.
+
+Two placement options exist for the channels. ``CHANNEL_DENSITY`` holds the
+cells beside each macro to a density limit, and ``CHANNEL_BUFFERS=1`` runs
+``flow/channel_buffers.py``, which puts a buffer in the nearer channel on every
+net with its driver on one side of a macro and loads on the other, because
+the global router does not detour such nets into the channel by itself.
+Neither has yet removed the global-route overflow, and both cost placed
+timing, so both are off by default. The state of routability is recorded in
+``runs/``.
 
 Scan
 ----
