@@ -47,3 +47,30 @@ first column.
      - not run
      - not run
      - 536,900
+   * - ``route_01.rst`` (``build/run6``)
+     - ``3aacebc``
+     - global route, no clock tree
+     - -1.674
+     - -17.3
+     - not run
+     - 3,374
+     - not run
+     - see record
+   * - ``route_02.rst`` (``build/run8``)
+     - ``daa6f46`` with channel options on
+     - global route after the clock tree
+     - -0.969
+     - -4.575
+     - 0.049
+     - see record
+     - not run
+     - see record
+   * - ``place_04.rst`` (``build/run11``)
+     - ``daa6f46``
+     - placement
+     - -0.165
+     - -0.787
+     - -0.693
+     - not run
+     - not run
+     - 543,700
