@@ -59,10 +59,19 @@ first column.
    * - ``route_02.rst`` (``build/run8``)
      - ``daa6f46`` with channel options on
      - global route after the clock tree
-     - -0.969
+     - -0.969 (after tree)
      - -4.575
      - 0.049
+     - 5,663
+     - not run
      - see record
+   * - ``route_02.rst`` (``build/run11``)
+     - ``daa6f46``
+     - global route after the clock tree
+     - -0.011 (after tree), -4.554 (global route)
+     - -0.011, -832
+     - 0.050
+     - 6,242
      - not run
      - see record
    * - ``place_04.rst`` (``build/run11``)
