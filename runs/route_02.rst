@@ -58,6 +58,14 @@ of one or two hundred microns is not understood yet. Without a routable
 database the setup figure at global route (-4.55 ns) comes from overflowing
 routes and says little.
 
+With the defaults (``build/run11/reports/5_1_grt_congested_congestion.png``)
+most of the overflow lies over the stack of ``u_acc_q`` and ``u_tap_bank0``,
+which are 210 um tall together with no band between them, and over
+``u_hist_bank1``; ``u_hist_bank0`` carries only a few stripes now that the
+lane pairs are summed in their band. The stack's traffic is the tap update's
+writes to bank 0, whose pins face the lanes, and the captured taps it reads
+back, which all pass between the correlator band and the lanes 0 and 1 band.
+
 Not tried yet, in order of promise: aligning each bank's pin edge to the
 7.2 um GCell grid, as the kit's notes advise for SRAM rows; lower layer
 adjustments on Metal2 and Metal4, where the vertical capacity of the
