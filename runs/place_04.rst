@@ -45,4 +45,6 @@ channels beside the banks held to 25%, lane logic that sat there moves into
 the bands, and the product registers' last gates then drive 0.07 to 0.09 pF
 of wire (``u_lane1.product_sum_q_reg[17]``, -1.14 ns). The placed WNS with
 the defaults is within 5% of the period. The hold figure is for ideal
-clocks.
+clocks. The picture ``place_04.png`` (``make picture``) shows the units by
+colour: lanes 0 and 1 fill the channels beside ``u_acc_q`` and
+``u_tap_bank0`` as far north as the correlator band.

@@ -58,7 +58,7 @@ of one or two hundred microns is not understood yet. Without a routable
 database the setup figure at global route (-4.55 ns) comes from overflowing
 routes and says little.
 
-With the defaults (``build/run11/reports/5_1_grt_congested_congestion.png``)
+With the defaults (``route_02_congestion.png``, from ``make congestion``)
 most of the overflow lies over the stack of ``u_acc_q`` and ``u_tap_bank0``,
 which are 210 um tall together with no band between them, and over
 ``u_hist_bank1``; ``u_hist_bank0`` carries only a few stripes now that the
