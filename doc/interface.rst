@@ -213,6 +213,8 @@ but the configuration is then not sent again until the next register write.
 
 While ``hresetn`` is low, ``ahb_hreadyout`` is high and ``ahb_hresp`` low, and
 no transfer is taken. A transfer whose address phase is in the first cycle
-after ``hresetn`` rises is served normally. A core reset alone does not stop
+after ``hresetn`` rises is served normally. ``core_ready`` passes through a
+two-flop synchronizer, so STATUS reads it as 0 for the first two ``hclk``
+cycles after ``hresetn`` rises, and an RB_ADDR write then gets ERROR. A core reset alone does not stop
 the slave: registers stay readable and writable, ``core_ready`` reads 0, and
 RB_ADDR writes get ERROR until the core is ready again.

@@ -73,7 +73,8 @@ Readiness
 
 After its reset ends, the core clears its six memories (256 cycles) and then
 waits for a configuration from the register file. The core is *ready* from the
-edge at which it applies its first configuration after the clear. While the
+edge after the one at which it applies its first configuration after the
+clear, so a strobe at the applying edge itself is ignored. While the
 core is not ready every strobe is ignored and not counted, the output valids
 are low, and a readback is refused.
 
