@@ -35,6 +35,15 @@ MASTERS = {
 HALO = 2.0
 PIN_KEEPOUT = 12.0
 CHANNEL_DENSITY = float(os.environ["CHANNEL_DENSITY"])
+STACK_CHANNEL_DENSITY = float(os.environ["STACK_CHANNEL_DENSITY"])
+STACK = ("u_acc_q", "u_tap_bank0")
+
+# Pin edges on the routing grid
+# The global router's GCell is 15 Metal2 pitches (7.2 um) from the die
+# origin. Each pin edge is put this far inside the macro from a GCell
+# boundary, which moves the macro off the row grid by less than a GCell.
+GCELL = 7.2
+PIN_EDGE_OFFSET = os.environ["PIN_EDGE_OFFSET"]
 
 source, target = sys.argv[1:3]
 db = odb.dbDatabase.create()
@@ -88,17 +97,38 @@ for name in sorted(shares, key=lambda name: int(shares[name]) - shares[name])[:f
 top = core.yMin() + rows * row_height
 halo = int(HALO * microns)
 keepout = int(PIN_KEEPOUT * microns)
+gcell = int(round(GCELL * microns))
+ceiling = None
 for kind, name, value in BANDS:
     if kind == "logic":
         bottom = top - logic_rows[name] * row_height
         print(f"band {name}: {um(bottom):.2f} to {um(top):.2f} um, {logic_rows[name]} rows")
         top = bottom
+        ceiling = None
         continue
     inst = macros[name]
     master = inst.getMaster()
     bottom = top - macro_rows[name] * row_height
     x = core.xMin() + (core.dx() - master.getWidth()) // 2 // site_width * site_width
     y = bottom
+
+    # Align the pin edge
+    # Of the two aligned places, take the nearer one that clears the macro
+    # stacked above. A macro on the core's south edge stays there, because
+    # a sliver of rows below it would hold cells.
+    if PIN_EDGE_OFFSET and y > core.yMin():
+        offset = int(round(float(PIN_EDGE_OFFSET) * microns))
+        height = master.getHeight()
+        edge = y if value == "R0" else y + height
+        aligned = offset if value == "R0" else gcell - offset
+        below = edge - (edge - aligned) % gcell
+        choices = sorted((below - edge, below + gcell - edge), key=abs)
+        if ceiling is not None:
+            choices = [shift for shift in choices if y + shift + height + halo <= ceiling]
+        if not choices:
+            sys.exit(f"{name}: no aligned place clears the macro above")
+        y += choices[0]
+        print(f"{name}: pin edge moved {um(choices[0]):+.2f} um to {um(edge + choices[0]):.2f} um")
     inst.setOrient(value)
     inst.setLocation(x, y)
     inst.setPlacementStatus("FIRM")
@@ -117,11 +147,13 @@ for kind, name, value in BANDS:
     # Thin out the channels beside the macro
     # Every north-south wire detours through these channels, because the macro
     # blocks Metal1 to Metal4, so cells there are held to a low density.
+    density = STACK_CHANNEL_DENSITY if name in STACK else CHANNEL_DENSITY
     for left, right in ((core.xMin(), box.xMin() - halo), (box.xMax() + halo, core.xMax())):
-        if right - left > 0 and CHANNEL_DENSITY < 100:
+        if right - left > 0 and density < 100:
             channel = odb.dbBlockage_create(block, left, box.yMin() - halo, right, box.yMax() + halo)
-            channel.setMaxDensity(CHANNEL_DENSITY)
+            channel.setMaxDensity(density)
     top = bottom
+    ceiling = box.yMin() - halo
 
 if top != core.yMin():
     sys.exit("the bands do not fill the core")

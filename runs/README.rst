@@ -83,3 +83,12 @@ first column.
      - not run
      - not run
      - 543,700
+   * - ``route_03.rst`` (``build/grt_fix/stack``)
+     - ``daa6f46`` with ``STACK_CHANNEL_DENSITY=10``
+     - global route after the clock tree
+     - -0.791 (placed), -0.012 (after tree)
+     - see record
+     - see record
+     - 3,180
+     - not run
+     - see record
