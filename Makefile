@@ -72,6 +72,7 @@ export PLACE_DENSITY ?= 0.65
 export CHANNEL_DENSITY ?= 100
 export STACK_CHANNEL_DENSITY ?= 100
 export PIN_EDGE_OFFSET ?=
+export BAND_WEIGHTS ?=
 export CHANNEL_BUFFERS ?= 0
 export SCAN_CORE_CHAINS ?= 12
 export GPL_TIMING_DRIVEN ?= 0
@@ -88,7 +89,7 @@ SYNTH_SETTINGS = $(DONT_USE_CELLS) $(CLOCK_GATE_MIN_FLOPS) $(ABC_PERIOD_PS) $(SY
 FLOORPLAN_INPUTS = $(BUILD)/1_synth.v $(FUNC_SDC) flow/load.tcl flow/floorplan.tcl \
   flow/place_macros.py flow/place_pins.py flow/scan_replace.py flow/pdn.tcl
 FLOORPLAN_SETTINGS = $(CORE_UTILIZATION) $(CORE_MARGIN) $(CHANNEL_DENSITY) $(STACK_CHANNEL_DENSITY) \
-  $(PIN_EDGE_OFFSET)
+  $(PIN_EDGE_OFFSET) $(BAND_WEIGHTS)
 PLACE_INPUTS = $(BUILD)/2_floorplan.odb $(FUNC_SDC) $(SHIFT_SDC) flow/load.tcl flow/global_place.tcl \
   flow/place.tcl flow/place_slices.py flow/stitch_scan.py flow/channel_buffers.py
 PLACE_SETTINGS = $(PLACE_DENSITY) $(SCAN_CORE_CHAINS) $(GPL_TIMING_DRIVEN) $(CHANNEL_BUFFERS)

@@ -8,7 +8,8 @@ import odb
 # Bands from north to south
 # A macro band names its wrapper instance and orientation. R0 puts the pins
 # on the south edge, MX on the north edge. A logic band gets its share of the
-# height left over by the macros.
+# height left over by the macros, in proportion to its weight. BAND_WEIGHTS
+# gives the five logic bands' weights from north to south.
 BANDS = [
     ("logic", "north", 100),
     ("macro", "u_acc_i", "R0"),
@@ -22,6 +23,13 @@ BANDS = [
     ("logic", "lanes 2 and 3", 280),
     ("macro", "u_tap_bank1", "MX"),
 ]
+if os.environ.get("BAND_WEIGHTS"):
+    weights = [float(value) for value in os.environ["BAND_WEIGHTS"].split()]
+    logic = [index for index, band in enumerate(BANDS) if band[0] == "logic"]
+    if len(weights) != len(logic):
+        sys.exit(f"BAND_WEIGHTS has {len(weights)} values for {len(logic)} logic bands")
+    for index, weight in zip(logic, weights):
+        BANDS[index] = ("logic", BANDS[index][1], weight)
 MASTERS = {
     "u_acc_i": "RM_IHPSG13_2P_256x32_c2_bm_bist",
     "u_acc_q": "RM_IHPSG13_2P_256x32_c2_bm_bist",
