@@ -76,6 +76,7 @@ export BAND_WEIGHTS ?=
 export CHANNEL_BUFFERS ?= 0
 export SCAN_CORE_CHAINS ?= 12
 export GPL_TIMING_DRIVEN ?= 0
+export GPL_ROUTABILITY_DRIVEN ?= 1
 
 # Folders
 export BUILD_DIR := $(BUILD)
@@ -92,7 +93,8 @@ FLOORPLAN_SETTINGS = $(CORE_UTILIZATION) $(CORE_MARGIN) $(CHANNEL_DENSITY) $(STA
   $(PIN_EDGE_OFFSET) $(BAND_WEIGHTS)
 PLACE_INPUTS = $(BUILD)/2_floorplan.odb $(FUNC_SDC) $(SHIFT_SDC) flow/load.tcl flow/global_place.tcl \
   flow/place.tcl flow/place_slices.py flow/stitch_scan.py flow/channel_buffers.py
-PLACE_SETTINGS = $(PLACE_DENSITY) $(SCAN_CORE_CHAINS) $(GPL_TIMING_DRIVEN) $(CHANNEL_BUFFERS)
+PLACE_SETTINGS = $(PLACE_DENSITY) $(SCAN_CORE_CHAINS) $(GPL_TIMING_DRIVEN) $(GPL_ROUTABILITY_DRIVEN) \
+  $(CHANNEL_BUFFERS)
 
 .PHONY: synth floorplan place clean-flow FORCE
 

@@ -4,7 +4,10 @@ load_design $::env(OBJECTS_DIR)/3_1_slices.odb {slow fast}
 read_sdc $::env(FUNC_SDC)
 
 # Place
-set options [list -density $::env(PLACE_DENSITY) -routability_driven -pad_left 1 -pad_right 1]
+set options [list -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1]
+if {$::env(GPL_ROUTABILITY_DRIVEN)} {
+  lappend options -routability_driven
+}
 if {$::env(GPL_TIMING_DRIVEN)} {
   lappend options -timing_driven
 }
