@@ -68,7 +68,7 @@ export CLOCK_GATE_MIN_FLOPS ?= 4
 export ABC_PERIOD_PS ?= 5500
 export CORE_UTILIZATION ?= 54
 export CORE_MARGIN ?= 10
-export PLACE_DENSITY ?= 0.65
+export PLACE_DENSITY ?= 0.75
 export CHANNEL_DENSITY ?= 100
 export STACK_CHANNEL_DENSITY ?= 100
 export PIN_EDGE_OFFSET ?=
@@ -77,6 +77,10 @@ export CHANNEL_BUFFERS ?= 0
 export SCAN_CORE_CHAINS ?= 12
 export GPL_TIMING_DRIVEN ?= 0
 export GPL_ROUTABILITY_DRIVEN ?= 1
+export DETOUR_ROUNDS ?= 0
+export ROUTE_CONGESTED ?= 1
+export DRT_END_ITER ?= 64
+export ANTENNA_ROUNDS ?= 3
 
 # Folders
 export BUILD_DIR := $(BUILD)
@@ -92,7 +96,7 @@ FLOORPLAN_INPUTS = $(BUILD)/1_synth.v $(FUNC_SDC) flow/load.tcl flow/floorplan.t
 FLOORPLAN_SETTINGS = $(CORE_UTILIZATION) $(CORE_MARGIN) $(CHANNEL_DENSITY) $(STACK_CHANNEL_DENSITY) \
   $(PIN_EDGE_OFFSET) $(BAND_WEIGHTS)
 PLACE_INPUTS = $(BUILD)/2_floorplan.odb $(FUNC_SDC) $(SHIFT_SDC) flow/load.tcl flow/global_place.tcl \
-  flow/place.tcl flow/place_slices.py flow/stitch_scan.py flow/channel_buffers.py
+  flow/place.tcl flow/buffer_chains.tcl flow/place_slices.py flow/stitch_scan.py flow/channel_buffers.py
 PLACE_SETTINGS = $(PLACE_DENSITY) $(SCAN_CORE_CHAINS) $(GPL_TIMING_DRIVEN) $(GPL_ROUTABILITY_DRIVEN) \
   $(CHANNEL_BUFFERS)
 

@@ -188,14 +188,15 @@ pins, faces the logic it feeds. From north to south:
    * - accumulator I
      - ``u_acc_i``, R0, pins facing south
    * - correlator
-     - correlator, probe register, tap update
+     - correlator and probe register
    * - accumulator Q
      - ``u_acc_q``, MX, pins facing north
    * - tap bank 0
      - ``u_tap_bank0``, R0, pins facing south
    * - lanes 0 and 1
      - lane 0 under the low-half pins, lane 1 under the high half, with the
-       history write staging of bank 0 at its pin edge
+       tap update at the pin edge of ``u_tap_bank0`` and the history write
+       staging of bank 0 at its own pin edge
    * - history bank 0
      - ``u_hist_bank0``, MX, pins facing north
    * - centre
@@ -208,8 +209,14 @@ pins, faces the logic it feeds. From north to south:
      - ``u_tap_bank1``, MX, pins facing north
 
 The band heights are whole rows, derived from the core height by
-``flow/place_macros.py``. Each macro has a 2 um hard halo and a 12 um soft
-keep-out at its pin edge. The 784 um banks leave channels of about 110 um at
+``flow/place_macros.py``, which shares the rows left by the macros between the
+logic bands in the ratio 110 : 150 : 320 : 80 : 320 from north to south. Each
+lane pair's band holds about 190,000 um2 of cells after the clock tree, so
+global placement runs at a target density of 0.75. At 0.65 the lanes spilled
+into the channels and across the banks, and half the nets that crossed
+``u_tap_bank0`` and ``u_hist_bank1`` were a lane's own operand and product
+wiring (``runs/route_04.rst``). Each macro has a 2 um hard halo and a 12 um
+soft keep-out at its pin edge. The 784 um banks leave channels of about 110 um at
 the west and east, which carry every north-south connection, because the
 macros block Metal1 to Metal4.
 

@@ -6,14 +6,14 @@ MACRO_GDS = $(foreach macro,$(MACROS),$(KIT_DIR)/sg13g2_sram/gds/$(macro).gds)
 HANDOFF := $(BUILD)/handoff
 export OBJECTS_DIR MACRO_SLOW_LIBS MACRO_FAST_LIBS
 
-BACKEND_LOAD = flow/open_design.tcl $(FUNC_SDC) $(SLOW_LIBS) $(FAST_LIBS)
+BACKEND_LOAD = flow/open_design.tcl flow/buffer_chains.tcl $(FUNC_SDC) $(SLOW_LIBS) $(FAST_LIBS)
 CTS_INPUTS = $(BUILD)/3_place.odb flow/cts.tcl $(BACKEND_LOAD)
-GLOBAL_ROUTE_INPUTS = $(BUILD)/4_cts.odb flow/route.tcl $(BACKEND_LOAD)
+GLOBAL_ROUTE_INPUTS = $(BUILD)/4_cts.odb flow/route.tcl flow/detour_buffers.tcl $(BACKEND_LOAD)
 ROUTE_INPUTS = $(BUILD)/5_1_grt.odb flow/route.tcl $(BACKEND_LOAD)
 FINISH_INPUTS = $(BUILD)/5_route.odb flow/finish.tcl flow/stream_gds.py $(BACKEND_LOAD)
 VIEWS_INPUTS = $(BUILD)/6_final.odb $(BUILD)/6_final_slow.spef $(BUILD)/6_final_fast.spef \
   flow/timing_model.tcl $(BACKEND_LOAD)
-BACKEND_SETTINGS = $(DONT_USE_CELLS)
+BACKEND_SETTINGS = $(DONT_USE_CELLS) $(DETOUR_ROUNDS) $(ROUTE_CONGESTED) $(DRT_END_ITER) $(ANTENNA_ROUNDS)
 
 FINAL_VIEWS = $(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final.sdc \
   $(BUILD)/6_final_slow.spef $(BUILD)/6_final_fast.spef $(BUILD)/6_final.lef \

@@ -435,7 +435,13 @@ report_worst_slack -min
 set hold_margin 0.05
 set instances_before {}
 foreach inst [$block getInsts] { dict set instances_before [$inst getName] 1 }
-repair_timing -setup -verbose
+repair_timing -setup -skip_buffer_removal -verbose
+source [file join [file dirname [info script]] buffer_chains.tcl]
+if {[remove_buffer_chains]} {
+  estimate_parasitics -placement
+  repair_timing -setup -skip_buffer_removal -verbose
+  remove_buffer_chains
+}
 repair_timing -hold -hold_margin $hold_margin -verbose
 detailed_placement
 check_placement -verbose

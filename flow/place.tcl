@@ -37,6 +37,14 @@ estimate_parasitics -placement
 # The channel buffers look redundant to the timer, so buffer removal is off.
 repair_timing -setup -skip_buffer_removal -verbose
 
+# Remove buffer chains and repair again
+source flow/buffer_chains.tcl
+if {[remove_buffer_chains]} {
+  estimate_parasitics -placement
+  repair_timing -setup -skip_buffer_removal -verbose
+  remove_buffer_chains
+}
+
 # Legalize
 global_connect
 set_placement_padding -global -left 0 -right 0

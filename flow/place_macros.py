@@ -11,16 +11,16 @@ import odb
 # height left over by the macros, in proportion to its weight. BAND_WEIGHTS
 # gives the five logic bands' weights from north to south.
 BANDS = [
-    ("logic", "north", 100),
+    ("logic", "north", 110),
     ("macro", "u_acc_i", "R0"),
-    ("logic", "correlator", 120),
+    ("logic", "correlator", 150),
     ("macro", "u_acc_q", "MX"),
     ("macro", "u_tap_bank0", "R0"),
-    ("logic", "lanes 0 and 1", 280),
+    ("logic", "lanes 0 and 1", 320),
     ("macro", "u_hist_bank0", "MX"),
-    ("logic", "centre", 100),
+    ("logic", "centre", 80),
     ("macro", "u_hist_bank1", "R0"),
-    ("logic", "lanes 2 and 3", 280),
+    ("logic", "lanes 2 and 3", 320),
     ("macro", "u_tap_bank1", "MX"),
 ]
 if os.environ.get("BAND_WEIGHTS"):

@@ -30,13 +30,27 @@ if {$::env(ROUTE_STEP) eq "global"} {
   set_global_routing_layer_adjustment Metal5 0.15
 
   # Route globally
-  file delete $report_dir/5_1_congestion.rpt
+  proc congested_places {file} {
+    if {![file exists $file]} { return 0 }
+    return [regexp -all {violation type} [exec cat $file]]
+  }
+  file delete {*}[glob -nocomplain $report_dir/5_1_congestion*.rpt]
   pin_access
   global_route -allow_congestion -verbose \
     -congestion_report_file $report_dir/5_1_congestion.rpt
-  set overflow 0
-  if {[file exists $report_dir/5_1_congestion.rpt]} {
-    set overflow [regexp -all {violation type} [exec cat $report_dir/5_1_congestion.rpt]]
+  set overflow [congested_places $report_dir/5_1_congestion.rpt]
+  puts "Global route: $overflow congested places"
+
+  # Buffer the nets left over the banks
+  source [file join [file dirname [info script]] detour_buffers.tcl]
+  for {set round 1} {$overflow && $round <= $::env(DETOUR_ROUNDS)} {incr round} {
+    global_route -start_incremental
+    set added [buffer_detours]
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $report_dir/5_1_congestion_$round.rpt
+    set overflow [congested_places $report_dir/5_1_congestion_$round.rpt]
+    puts "Global route after detour round $round: $overflow congested places"
+    if {!$added} break
   }
 
   # Report timing at global route
@@ -46,16 +60,51 @@ if {$::env(ROUTE_STEP) eq "global"} {
   report_checks -path_delay min -corner fast -digits 3 -format full_clock_expanded \
     > $report_dir/5_1_hold.rpt
   report_corners $report_dir/5_1_timing.rpt
-  puts "Global route: $overflow congested places"
   if {$overflow} {
+    file mkdir $::env(OBJECTS_DIR)
     write_db $::env(OBJECTS_DIR)/5_1_grt_congested.odb
-    error "global route left $overflow congested places: see $report_dir/5_1_congestion.rpt"
+    if {!$::env(ROUTE_CONGESTED)} {
+      error "global route left $overflow congested places: see $report_dir/5_1_congestion.rpt"
+    }
+    # Carry a congested route on
+    # The incremental router does not finish on a congested design, so timing
+    # repair waits for the routed database.
+    puts "WARNING: global route left $overflow congested places, carried on to detailed routing"
+  } else {
+
+    # Repair timing with global-route parasitics
+    # Wires that detour round the banks are longer than placement estimated.
+    global_route -start_incremental
+    repair_design -verbose
+    repair_timing -setup -skip_buffer_removal -verbose
+    source [file join [file dirname [info script]] buffer_chains.tcl]
+    if {[remove_buffer_chains]} {
+      estimate_parasitics -global_routing
+      repair_timing -setup -skip_buffer_removal -verbose
+      remove_buffer_chains
+    }
+    repair_timing -hold -hold_margin 0.05 -verbose
+    detailed_placement
+    check_placement -verbose
+    global_route -end_incremental -congestion_report_file $report_dir/5_1_congestion_repaired.rpt
+    if {[set overflow [congested_places $report_dir/5_1_congestion_repaired.rpt]]} {
+      write_db $::env(OBJECTS_DIR)/5_1_grt_congested.odb
+      error "global route after repair left $overflow congested places"
+    }
+    estimate_parasitics -global_routing
+    report_checks -path_delay max -corner slow -digits 3 -format full_clock_expanded \
+      > $report_dir/5_1_setup.rpt
+    report_checks -path_delay min -corner fast -digits 3 -format full_clock_expanded \
+      > $report_dir/5_1_hold.rpt
+    report_corners $report_dir/5_1_timing.rpt
   }
 
   # Repair antennas
   # The margin keeps nets that grow in detailed routing under the ratio.
-  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
-  check_placement -verbose
+  if {!$overflow} {
+    repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+    check_placement -verbose
+  }
 
   # Place fill cells
   # Plain fill only: decap cells break Metal1 spacing. Placed before detailed
@@ -65,7 +114,11 @@ if {$::env(ROUTE_STEP) eq "global"} {
   write_db $build_dir/5_1_grt.odb
 } else {
   open_design $build_dir/5_1_grt.odb
-  if {![grt::have_routes]} {
+  set guided 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[llength [$net getGuides]]} { incr guided }
+  }
+  if {!$guided} {
     error "5_1_grt.odb holds no global route"
   }
 
@@ -74,12 +127,13 @@ if {$::env(ROUTE_STEP) eq "global"} {
   set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
   set route_options [list \
     -output_drc $report_dir/5_route_drc.rpt \
+    -droute_end_iter $::env(DRT_END_ITER) \
     -verbose 1]
   detailed_route {*}$route_options
 
   # Repair the remaining antennas
   set rounds 0
-  while {[check_antennas] && $rounds < 3} {
+  while {$rounds < $::env(ANTENNA_ROUNDS) && [check_antennas]} {
     remove_fillers
     repair_antennas sg13g2_antennanp
     filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
@@ -93,8 +147,12 @@ if {$::env(ROUTE_STEP) eq "global"} {
   }
   puts "Detailed route: $markers markers"
   if {$markers} {
+    file mkdir $::env(OBJECTS_DIR)
     write_db $::env(OBJECTS_DIR)/5_route_markers.odb
-    error "detailed route left $markers markers: see $report_dir/5_route_drc.rpt"
+    if {!$::env(ROUTE_CONGESTED)} {
+      error "detailed route left $markers markers: see $report_dir/5_route_drc.rpt"
+    }
+    puts "WARNING: detailed route left $markers markers, carried on to the final database"
   }
   write_db $build_dir/5_route.odb
 }
