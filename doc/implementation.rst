@@ -276,14 +276,17 @@ beside the banks (about 114 um each side of a 784 um bank). The two lane sums
 of each band are added inside the band, so one sum crosses each history bank
 instead of two.
 
-Two placement options exist for the channels. ``CHANNEL_DENSITY`` holds the
-cells beside each macro to a density limit, and ``CHANNEL_BUFFERS=1`` runs
-``flow/channel_buffers.py``, which puts a buffer in the nearer channel on every
-net with its driver on one side of a macro and loads on the other, because
-the global router does not detour such nets into the channel by itself.
-Neither has yet removed the global-route overflow, and both cost placed
-timing, so both are off by default. The state of routability is recorded in
-``runs/``.
+The global router does not detour every such net into a channel by itself.
+With the lanes kept in their bands it leaves about 180 nets over the banks,
+which gives about 2,500 tracks of overflow (``runs/route_04.rst``). Three
+options exist against it, all off by default because none has removed the
+overflow and the first two cost placed timing. ``CHANNEL_DENSITY`` holds the
+cells beside each macro to a density limit. ``CHANNEL_BUFFERS=1`` runs
+``flow/channel_buffers.py``, which puts a buffer in the nearer channel on
+every net with its driver on one side of a macro and loads on the other.
+``DETOUR_ROUNDS`` sets how many times the global route step buffers the nets
+that it left over a bank (``flow/detour_buffers.tcl``) and routes them again.
+The state of routability is recorded in ``runs/``.
 
 Scan
 ----

@@ -24,10 +24,14 @@ if {$::env(ROUTE_STEP) eq "global"} {
   # Set the routing layers
   # TopMetal1 carries the power grid and TopMetal2 belongs to the chip.
   set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-  set_global_routing_layer_adjustment Metal2 0.65
-  set_global_routing_layer_adjustment Metal3 0.5
-  set_global_routing_layer_adjustment Metal4 0.15
-  set_global_routing_layer_adjustment Metal5 0.15
+  # Keep the channels' vertical tracks
+  # Every north-south net passes beside a bank, and the channels' Metal2 and
+  # Metal4 tracks are all there is for them. With 0.65 on Metal2 and 0.15
+  # above, about 180 nets stayed over the banks.
+  set_global_routing_layer_adjustment Metal2 0.3
+  set_global_routing_layer_adjustment Metal3 0.3
+  set_global_routing_layer_adjustment Metal4 0.0
+  set_global_routing_layer_adjustment Metal5 0.0
 
   # Route globally
   proc congested_places {file} {

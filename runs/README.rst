@@ -92,3 +92,39 @@ first column.
      - 3,180
      - not run
      - see record
+   * - ``route_04.rst`` (run D)
+     - ``6ff9872`` with ``PLACE_DENSITY=0.75``
+     - global route after the clock tree
+     - -0.218 (placed), -0.383 (after tree)
+     - -0.383 (after tree)
+     - 0.050
+     - 2,078
+     - not run
+     - see record
+   * - ``route_04.rst`` (run G)
+     - ``c368000`` with the settings that are the defaults from ``dae9547``
+     - global route after the clock tree
+     - -0.083 (placed), -0.002 (after tree), -4.974 (global route)
+     - -0.002 (after tree)
+     - 0.048
+     - 2,547
+     - not run
+     - 594,535
+   * - ``route_04.rst`` (run H)
+     - run G with ``CHANNEL_BUFFERS=1``
+     - global route after the clock tree
+     - -1.340 (placed), -1.204 (after tree)
+     - -5.460 (after tree)
+     - 0.051
+     - 2,196
+     - not run
+     - see record
+   * - ``route_05.rst`` (``build/lead2/K``)
+     - run G carried on at ``dae9547``
+     - GDS, from a congested global route
+     - -7.513
+     - -2,801
+     - -0.710 (fast), -1.726 (slow)
+     - 2,547
+     - 1,511 markers
+     - 594,535

@@ -94,7 +94,8 @@ half and the overflow by two thirds. G gives the best placed timing so far
 Nets the router leaves over a bank
 ----------------------------------
 
-What remains lies in single-track columns over the banks, also over
+What remains lies in single-track columns over the banks (the congestion
+map of G is ``route_04_congestion.png``), also over
 ``u_acc_i`` where the channels are nearly empty. The guides of the
 congested database of D show 183 nets run over a bank on Metal2 to Metal4,
 about 11 GCells of overflow each. Some are clock nets between tree levels.

@@ -3,10 +3,14 @@ include = "signoff/fbc.limits.toml"
 design = "design.json"
 patience = 4
 
+# Build folder, for a run of another folder: -D build=FOLDER
+[vars]
+build = "build/fbc"
+
 [files]
-synth = "build/fbc/1_synth.v"
-odb = "build/fbc/6_final.odb"
-gds = "build/fbc/6_final.gds"
+synth = "$build/1_synth.v"
+odb = "$build/6_final.odb"
+gds = "$build/6_final.gds"
 
 # Functional mode first
 [[mode]]
