@@ -276,11 +276,14 @@ beside the banks (about 114 um each side of a 784 um bank). The two lane sums
 of each band are added inside the band, so one sum crosses each history bank
 instead of two.
 
-The global router does not detour every such net into a channel by itself.
-With the lanes kept in their bands it leaves about 180 nets over the banks,
-which gives about 2,500 tracks of overflow (``runs/route_04.rst``). Three
-options exist against it, all off by default because none has removed the
-overflow and the first two cost placed timing. ``CHANNEL_DENSITY`` holds the
+The channels' Metal2 and Metal4 tracks are all the capacity that these nets
+have, so the global router reserves only 30% of Metal2 and Metal3 for pin
+access and none of Metal4 and Metal5. With 0.65 on Metal2 and 0.15 above, the
+router left about 180 nets over the banks, about 2,500 tracks of overflow
+(``runs/route_04.rst``), and with the lower figures the same clock-tree
+database routes without overflow (``runs/route_05.rst``). Three further
+options exist, all off by default because none removed the overflow by
+itself and the first two cost placed timing. ``CHANNEL_DENSITY`` holds the
 cells beside each macro to a density limit. ``CHANNEL_BUFFERS=1`` runs
 ``flow/channel_buffers.py``, which puts a buffer in the nearer channel on
 every net with its driver on one side of a macro and loads on the other.

@@ -128,3 +128,12 @@ first column.
      - 2,547
      - 1,511 markers
      - 594,535
+   * - ``route_06.rst`` (``build/lead2/R``)
+     - ``8df0cdd``, from run G's clock-tree database
+     - global route, repaired
+     - -0.712
+     - -12.1
+     - -0.259 (fast), -0.225 (slow)
+     - 0
+     - see record
+     - see record
