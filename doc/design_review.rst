@@ -43,9 +43,10 @@ and the bench run or flow run that covers it. Bench runs are named by their
      - minor
      - Each bank's write staging sits at its own pin edge. Every north-south
        connection uses the west and east channels.
-     - placed layout picture and global-route congestion map
-       (``runs/route_01.rst``): the channels carry the crossings only with
-       channel buffers, and global route still overflows
+     - placed layout picture and global-route congestion maps
+       (``runs/route_01.rst``, ``runs/route_04.rst``); with the lanes kept in
+       their bands and the channels' vertical tracks kept for routing, the
+       global route has no overflow (``runs/route_06.rst``)
    * - DR-4
      - The first AHB transfer after ``hresetn`` rose was lost behind a
        two-flop synchronizer.

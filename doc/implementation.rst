@@ -281,7 +281,7 @@ have, so the global router reserves only 30% of Metal2 and Metal3 for pin
 access and none of Metal4 and Metal5. With 0.65 on Metal2 and 0.15 above, the
 router left about 180 nets over the banks, about 2,500 tracks of overflow
 (``runs/route_04.rst``), and with the lower figures the same clock-tree
-database routes without overflow (``runs/route_05.rst``). Three further
+database routes without overflow (``runs/route_06.rst``). Three further
 options exist, all off by default because none removed the overflow by
 itself and the first two cost placed timing. ``CHANNEL_DENSITY`` holds the
 cells beside each macro to a density limit. ``CHANNEL_BUFFERS=1`` runs

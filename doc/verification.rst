@@ -130,6 +130,7 @@ it failing on a bad input.
      - ``scan_shift.py``
      - ``check-scan-shift``
 
+Their results on the first routed database are in ``runs/route_05.rst``.
 The block is one level, so there is no flat-timing script across a
 hierarchy.
 
