@@ -24,6 +24,7 @@ if {$::env(ROUTE_STEP) eq "global"} {
   # Set the routing layers
   # TopMetal1 carries the power grid and TopMetal2 belongs to the chip.
   set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+
   # Keep the channels' vertical tracks
   # Every north-south net passes beside a bank, and the channels' Metal2 and
   # Metal4 tracks are all there is for them. With 0.65 on Metal2 and 0.15
