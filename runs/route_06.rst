@@ -55,3 +55,22 @@ repair_design inserted 46 buffers, setup repair 61 and hold repair 16; four
 remaining setup path ends at the enable of the stream clock gate
 (``u_core.u_gate_stream.u_cell/GATE``), from the ``cnv_rx_valid`` input.
 Antenna repair inserted 85 diodes.
+
+Detailed route
+--------------
+
+The detailed step was still running when this record was written. Its
+violation count fell slowly, unlike the congested route of ``route_05.rst``
+(18,357 after the first pass and 1,511 after the second):
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 22563.
+   [INFO DRT-0199]   Number of violations = 12310.
+   [INFO DRT-0199]   Number of violations = 12039.
+
+The lower Metal2 adjustment lets the global router fill Metal2, where the
+cells' pins also need it, and the detailed router then struggles there. The
+next step is to give back some of Metal2's reserve while keeping Metal4 and
+Metal5 free, and to judge it at global route and by the first passes of
+detailed routing. No figure after detailed routing is claimed from this run.
