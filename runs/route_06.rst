@@ -59,18 +59,21 @@ Antenna repair inserted 85 diodes.
 Detailed route
 --------------
 
-The detailed step was still running when this record was written. Its
-violation count fell slowly, unlike the congested route of ``route_05.rst``
-(18,357 after the first pass and 1,511 after the second):
+The detailed step's first three passes left many violations, then the fourth
+pass cleared most of them:
 
 .. code-block:: text
 
    [INFO DRT-0199]   Number of violations = 22563.
    [INFO DRT-0199]   Number of violations = 12310.
    [INFO DRT-0199]   Number of violations = 12039.
+   [INFO DRT-0199]   Number of violations = 63.
+   [INFO DRT-0199]   Number of violations = 41.
 
-The lower Metal2 adjustment lets the global router fill Metal2, where the
-cells' pins also need it, and the detailed router then struggles there. The
-next step is to give back some of Metal2's reserve while keeping Metal4 and
-Metal5 free, and to judge it at global route and by the first passes of
-detailed routing. No figure after detailed routing is claimed from this run.
+The route was still in its later passes and antenna rounds when this record
+was written, so no figure of the routed database is claimed from it.
+
+A global route of the same clock-tree database with 0.5 on Metal2 (0.3, 0 and
+0 above) also leaves no overflow (``build/lead2/LB``, three threads), and
+keeps more of Metal2 for the cells' pins. Whether it shortens the detailed
+route was not measured.
