@@ -6,7 +6,7 @@ MACRO_GDS = $(foreach macro,$(MACROS),$(KIT_DIR)/sg13g2_sram/gds/$(macro).gds)
 HANDOFF := $(BUILD)/handoff
 export OBJECTS_DIR MACRO_SLOW_LIBS MACRO_FAST_LIBS
 
-BACKEND_LOAD = flow/open_design.tcl flow/buffer_chains.tcl $(FUNC_SDC) $(SLOW_LIBS) $(FAST_LIBS)
+BACKEND_LOAD = flow/open_design.tcl flow/layer_rc.tcl flow/buffer_chains.tcl $(FUNC_SDC) $(SLOW_LIBS) $(FAST_LIBS)
 CTS_INPUTS = $(BUILD)/3_place.odb flow/cts.tcl $(BACKEND_LOAD)
 GLOBAL_ROUTE_INPUTS = $(BUILD)/4_cts.odb flow/route.tcl flow/detour_buffers.tcl $(BACKEND_LOAD)
 ROUTE_INPUTS = $(BUILD)/5_1_grt.odb flow/route.tcl $(BACKEND_LOAD)
@@ -39,7 +39,7 @@ $(STAMPS)/route.sha: $(BUILD)/5_1_grt.odb FORCE
 	$(call stamp,$(ROUTE_INPUTS),$(BACKEND_SETTINGS))
 
 $(STAMPS)/route_eco.sha: $(BUILD)/5_route.odb FORCE
-	$(call stamp,$(ECO_INPUTS),$(BACKEND_SETTINGS))
+	$(call stamp,$(ECO_INPUTS),$(BACKEND_SETTINGS) $(ECO_END_ITER))
 
 $(STAMPS)/finish.sha: $(BUILD)/5_3_eco.odb FORCE
 	$(call stamp,$(FINISH_INPUTS),$(BACKEND_SETTINGS))

@@ -4,6 +4,7 @@ set platform $::env(PLATFORM_DIR)
 set build_dir $::env(BUILD_DIR)
 set report_dir $::env(REPORTS_DIR)
 set constraints $::env(FUNC_SDC)
+set flow_dir [file dirname [file normalize [info script]]]
 file mkdir $report_dir
 
 set_thread_count $::env(THREADS)
@@ -26,6 +27,9 @@ proc open_design {database {corners {slow fast}}} {
   puts "Reading $database at the corners $corners"
   read_db $database
   source $::env(PLATFORM_DIR)/setRC.tcl
+  # The platform's layer capacitance reads up to 60% under extraction on
+  # Metal5, so global route's repair missed long nets.
+  source $::flow_dir/layer_rc.tcl
   set_dont_use $::env(DONT_USE_CELLS)
 }
 
