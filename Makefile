@@ -81,6 +81,7 @@ export DETOUR_ROUNDS ?= 0
 export ROUTE_CONGESTED ?= 1
 export DRT_END_ITER ?= 64
 export ANTENNA_ROUNDS ?= 3
+export ECO_END_ITER ?= 8
 
 # Folders
 export BUILD_DIR := $(BUILD)

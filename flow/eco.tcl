@@ -108,7 +108,11 @@ global_route -end_incremental -congestion_report_file $report_dir/${eco_name}_co
 
 # Route the changes
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-set route_options [list -output_drc $report_dir/${eco_name}_drc.rpt -verbose 1]
+# Bound the router's passes
+# After its first passes the router's guide-tile passes took 15 to 30 minutes
+# each on a few dozen shorts, so the round has a pass limit.
+set route_options [list -output_drc $report_dir/${eco_name}_drc.rpt -verbose 1 \
+  -droute_end_iter $::env(ECO_END_ITER)]
 detailed_route {*}$route_options
 set rounds 0
 while {[check_antennas] && $rounds < 3} {
@@ -128,4 +132,18 @@ if {$markers && ![info exists ::env(ECO_OUTPUT)]} {
   write_db $::env(OBJECTS_DIR)/6_eco_markers.odb
   error "the ECO route left $markers markers: see $report_dir/${eco_name}_drc.rpt"
 }
-write_db $eco_output
+
+# Keep the routed database if the round left markers
+# A round that can't route clean would trade timing for shorts, so the
+# routed database goes on unchanged and the report says so.
+if {$markers} {
+  write_db $::env(OBJECTS_DIR)/${eco_name}_markers.odb
+  set file [open $report_dir/${eco_name}_discarded.txt w]
+  puts $file "ECO round discarded: $markers route markers after $::env(ECO_END_ITER) passes; $eco_input goes on unchanged"
+  close $file
+  puts "ECO round discarded: $markers route markers; copying $eco_input to $eco_output"
+  file copy -force $eco_input $eco_output
+} else {
+  file delete -force $report_dir/${eco_name}_discarded.txt
+  write_db $eco_output
+}
