@@ -41,12 +41,11 @@ splitnets
 yosys rename -wire t:\$_*DFF*
 flatten
 opt -full
-# A register that leaves its module by a port is known in the flattened RTL
-# by its highest-level net name. Flops with an asynchronous set lose that net
-# in mapping, where they come to sit between inverters, so they take that
-# name themselves, with _reg (flow/flop_names.py). On the synthesized netlist
-# this halved the registers whose next state the RTL comparison left
-# unproved (778 to 381), though the set flops still find no partner there.
+# Flops with an asynchronous set come to sit between inverters in mapping,
+# and ABC often drops the inverter on the output, so the register's net is
+# lost. Such a flop takes the name of its register bit, with _reg after the
+# index (flow/flop_names.py), because the RTL comparison pairs a flop by its
+# name less a trailing _reg or by the nets it drives.
 write_json $build/objects/flops.json
 puts [exec python3 flow/flop_names.py $build/objects/flops.json $::env(DESIGN) $build/objects/flop_names.ys]
 script $build/objects/flop_names.ys
