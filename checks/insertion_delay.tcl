@@ -170,6 +170,7 @@ proc measure {} {
   set gate_pins {}
   set other_pins {}
   set buffers 0
+  set diodes 0
   set pending [list $clock_net]
   set seen {}
   while {[llength $pending]} {
@@ -194,13 +195,17 @@ proc measure {} {
         lappend flop_pins $path
       } elseif {[[$inst getMaster] isBlock] && [regexp {^[AB]_CLK$} $pin_name]} {
         lappend sram_pins $path
+      } elseif {[regexp {^sg13g2_antenna} $master]} {
+        # Antenna repair puts diodes on long clock nets too; they load the
+        # net but are no sink.
+        incr diodes
       } else {
         lappend other_pins $path
       }
     }
   }
-  puts [format "Sinks of core_clk: %d flops, %d SRAM clock pins, %d clock gates, %d others, behind %d buffers and inverters" \
-    [llength $flop_pins] [llength $sram_pins] [llength $gate_pins] [llength $other_pins] $buffers]
+  puts [format "Sinks of core_clk: %d flops, %d SRAM clock pins, %d clock gates, %d others, behind %d buffers and inverters, with %d antenna diodes" \
+    [llength $flop_pins] [llength $sram_pins] [llength $gate_pins] [llength $other_pins] $buffers $diodes]
   set failures {}
   if {![llength $flop_pins] || ![llength $sram_pins]} {
     lappend failures "the core_clk net reaches no flop or no SRAM clock pin"
