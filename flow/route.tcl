@@ -81,13 +81,19 @@ if {$::env(ROUTE_STEP) eq "global"} {
 
     # Repair timing with global-route parasitics
     # Wires that detour round the banks are longer than placement estimated.
+    # The design rules get a margin of 20%, because detailed routing
+    # lengthens some nets past their global route. Without it, the routed
+    # database of runs/route_09.rst kept 27 slew and 14 capacitance misses,
+    # which the repair round on the routed database cannot buffer. Setup
+    # gets 0.1 ns of margin for the same reason: 46 endpoints that met at
+    # global route missed after detailed routing in that run.
     global_route -start_incremental
-    repair_design -verbose
-    repair_timing -setup -skip_buffer_removal -verbose
+    repair_design -slew_margin 20 -cap_margin 20 -verbose
+    repair_timing -setup -setup_margin 0.1 -skip_buffer_removal -verbose
     source [file join [file dirname [info script]] buffer_chains.tcl]
     if {[remove_buffer_chains]} {
       estimate_parasitics -global_routing
-      repair_timing -setup -skip_buffer_removal -verbose
+      repair_timing -setup -setup_margin 0.1 -skip_buffer_removal -verbose
       remove_buffer_chains
     }
     repair_timing -hold -hold_margin 0.05 -verbose
