@@ -49,8 +49,23 @@ if {$edits ne ""} {
   puts "Sourcing $edits"
   source $edits
 } else {
-  repair_design -verbose
-  repair_timing -setup -verbose
+  # Repair design rules only where the routed wires break them
+  # Antenna diodes count as loads, so repair_design split nets that only the
+  # diodes took over a fanout of 8, with sg13g2_buf_1 buffers that cost a
+  # lane path 1.1 ns.
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators
+  set rule_misses [regexp -all {\(VIOLATED\)} [sta::redirect_string_end]]
+  puts "Slew and capacitance misses on the routed database: $rule_misses"
+  if {$rule_misses} {
+    repair_design -verbose
+  }
+
+  # Repair setup by sizing and pin swaps only
+  # Buffering a routed net stopped repair_timing when it could not build the
+  # net's tree from its global route (RSZ-0074), and buffer removal merges
+  # nets under the incremental global route.
+  repair_timing -setup -skip_buffering -skip_buffer_removal -skip_gate_cloning -verbose
   repair_timing -hold -hold_margin 0.05 -verbose
 }
 
