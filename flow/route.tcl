@@ -87,15 +87,11 @@ if {$::env(ROUTE_STEP) eq "global"} {
     # which the repair round on the routed database cannot buffer. Setup
     # gets 0.1 ns of margin for the same reason: 46 endpoints that met at
     # global route missed after detailed routing in that run.
+    # Buffer chains stay: remove_buffers inside the incremental global route
+    # stopped OpenROAD (signal 11 in GlobalRouter::removeNet) on 7 of them.
     global_route -start_incremental
     repair_design -slew_margin 20 -cap_margin 20 -verbose
     repair_timing -setup -setup_margin 0.1 -skip_buffer_removal -verbose
-    source [file join [file dirname [info script]] buffer_chains.tcl]
-    if {[remove_buffer_chains]} {
-      estimate_parasitics -global_routing
-      repair_timing -setup -setup_margin 0.1 -skip_buffer_removal -verbose
-      remove_buffer_chains
-    }
     repair_timing -hold -hold_margin 0.05 -verbose
     detailed_placement
     check_placement -verbose
