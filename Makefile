@@ -230,5 +230,6 @@ signoff: hand-off
 	$(MAKE) --no-print-directory own-checks || status=1
 	exit $$status
 
+# Every own check runs, so that one miss does not hide the others.
 own-checks:
-	$(MAKE) --no-print-directory -f checks/checks.mk checks-final FBC_BUILD=$(BUILD)
+	$(MAKE) --no-print-directory -k -f checks/checks.mk checks-final FBC_BUILD=$(BUILD)
