@@ -22,29 +22,26 @@ if {![llength $root_gates]} {
 puts "Root gates: [llength $root_gates]"
 
 # Find the end of the trunk
-# The trunk runs south from the core_clk pin on the north edge. It ends at the
-# highest centre of the gated and always-on groups, so that every branch
-# leaves it heading towards its own sinks and none runs back north.
-proc bounding_centre {sinks} {
-  set xs {}
-  set ys {}
-  foreach sink $sinks {
-    lassign [$sink getAvgXY] found x y
-    lappend xs $x
-    lappend ys $y
-  }
-  return [list [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
-    [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]]
-}
+# The trunk runs south from the core_clk pin down the east channel between
+# the SRAM rows and the core edge, where no bank blocks it. It ends in that
+# channel at the height of the band between the history banks, which holds
+# the stream ports. The stream branch's gate enable starts at ports on both
+# side edges, and with the trunk end 650 um north of them it missed setup
+# by 0.74 ns at global route. Every branch leaves the channel towards its
+# sinks without running round a bank's end first.
 set always_on {}
 foreach sink [clock_sinks $clock_net 0] {
   if {[lsearch $root_gates [$sink getInst]] < 0} { lappend always_on $sink }
 }
-lassign [bounding_centre [clock_sinks $clock_net]] centre_x centre_y
-set centre_y [lindex [bounding_centre $always_on] 1]
-foreach gate $root_gates {
-  set centre_y [expr {max($centre_y, [lindex [bounding_centre [clock_sinks [[$gate findITerm GCLK] getNet]]] 1])}]
+set macro_east 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set macro_east [expr {max($macro_east, [[$inst getBBox] xMax])}]
+  if {[string match *u_hist_bank0* [$inst getName]]} { set bank_above [$inst getBBox] }
+  if {[string match *u_hist_bank1* [$inst getName]]} { set bank_below [$inst getBBox] }
 }
+set centre_x [expr {($macro_east + [[$block getCoreArea] xMax]) / 2}]
+set centre_y [expr {([$bank_below yMax] + [$bank_above yMin]) / 2}]
 puts [format "Trunk end at %.1f %.1f um" [ord::dbu_to_microns $centre_x] [ord::dbu_to_microns $centre_y]]
 
 # Gather the root gates at the trunk end
@@ -73,6 +70,78 @@ foreach cell $trunk_end {
   $cell setPlacementStatus PLACED
   set x [expr {$x + [[$cell getMaster] getWidth]}]
 }
+
+# Bring the root gates' enable logic to the trunk end
+# The placer put each enable's logic beside the gate's first place, and the
+# stream enable, which starts at ports on both side edges, then crossed the
+# die twice. Each logic cell that only feeds its gate's enable moves to the
+# mean of its input drivers and its loads, over a few rounds, with ports,
+# registers and the gates held.
+proc pin_xy {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  return [list $x $y]
+}
+set moved_enable_cells 0
+foreach gate $root_gates {
+  set cone {}
+  set pending [list [$gate findITerm GATE]]
+  while {[llength $pending] && [llength $cone] < 24} {
+    set pending [lassign $pending load]
+    set net [$load getNet]
+    if {$net eq "NULL"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set inst [$driver getInst]
+    if {[[$inst getMaster] isSequential] || [$inst getPlacementStatus] ne "PLACED" || [lsearch $cone $inst] >= 0} continue
+    set own 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getInst] ne [$load getInst] && [lsearch $cone [$iterm getInst]] < 0} { set own 0 }
+    }
+    if {[$net getBTerms] ne "" || !$own} continue
+    lappend cone $inst
+    foreach input [$inst getITerms] {
+      if {[$input isInputSignal]} { lappend pending $input }
+    }
+  }
+  for {set round 0} {$round < 20} {incr round} {
+    foreach inst $cone {
+      set points {}
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        if {[$iterm isInputSignal]} {
+          set driver [$net getFirstOutput]
+          if {$driver ne "NULL"} {
+            lappend points [pin_xy $driver]
+          } else {
+            foreach bterm [$net getBTerms] {
+              lassign [$bterm getFirstPinLocation] found x y
+              lappend points [list $x $y]
+            }
+          }
+        } else {
+          foreach load [$net getITerms] {
+            if {[$load isInputSignal]} { lappend points [pin_xy $load] }
+          }
+        }
+      }
+      if {![llength $points]} continue
+      set sum_x 0
+      set sum_y 0
+      foreach point $points {
+        set sum_x [expr {$sum_x + [lindex $point 0]}]
+        set sum_y [expr {$sum_y + [lindex $point 1]}]
+      }
+      $inst setLocation [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]
+    }
+  }
+  foreach inst $cone {
+    lassign [$inst getLocation] x y
+    puts [format "  enable cell %s moved to %.1f %.1f um" [$inst getName] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  }
+  incr moved_enable_cells [llength $cone]
+}
+puts "Enable cells moved: $moved_enable_cells"
 detailed_placement
 
 # Drive each clock gate's branch by a buffer beside it
@@ -276,6 +345,71 @@ foreach net [$block getNets] {
     $buffer setPlacementStatus PLACED
   }
 }
+
+# Bring a buffer to each distant group of clock pins
+# The tree builder gathers the sparse gated groups into leaves several
+# hundred microns across, and their far pins saw up to 330 ps of slew at the
+# typical corner. A leaf net wider than 100 um is cut in halves along its
+# longer side until each group spans at most 60 um, and each group gets a
+# buf_8 at its centre. The tree builder's balancing loads (clkload*) stay on
+# the leaf net.
+proc pin_groups {loads limit} {
+  set xs [lmap load $loads {lindex $load 0}]
+  set ys [lmap load $loads {lindex $load 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $loads] == 1 || max($width, $height) <= $limit} {
+    return [list $loads]
+  }
+  set loads [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $loads]
+  set half [expr {[llength $loads] / 2}]
+  return [concat [pin_groups [lrange $loads 0 [expr {$half - 1}]] $limit] \
+    [pin_groups [lrange $loads $half end] $limit]]
+}
+set leaf_limit [ord::microns_to_dbu 100]
+set group_limit [ord::microns_to_dbu 60]
+set leaf_buffer [[ord::get_db] findMaster sg13g2_buf_8]
+set leaf_buffers 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set loads {}
+  set leaf 1
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [string match clkload* [[$iterm getInst] getName]]} continue
+    set master [[$iterm getInst] getMaster]
+    if {[regexp {^sg13g2_(buf|inv|s?lgcp)_} [$master getName]]} { set leaf 0 }
+    lassign [$iterm getAvgXY] found x y
+    lappend loads [list $x $y $iterm]
+  }
+  if {!$leaf || ![llength $loads]} continue
+  lassign [$driver getAvgXY] found driver_x driver_y
+  set xs [concat $driver_x [lmap load $loads {lindex $load 0}]]
+  set ys [concat $driver_y [lmap load $loads {lindex $load 1}]]
+  if {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs], \
+      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) <= $leaf_limit} continue
+  foreach group [pin_groups $loads $group_limit] {
+    incr leaf_buffers
+    set buffer [odb::dbInst_create $block $leaf_buffer clkleaf_$leaf_buffers]
+    set branch [odb::dbNet_create $block clkleaf_net_$leaf_buffers]
+    $branch setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $branch
+    set sum_x 0
+    set sum_y 0
+    foreach load $group {
+      lassign $load x y iterm
+      $iterm disconnect
+      $iterm connect $branch
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+    $buffer setPlacementStatus PLACED
+  }
+}
+puts "Leaf buffers for distant clock pins: $leaf_buffers"
 global_connect
 detailed_placement
 estimate_parasitics -placement

@@ -82,15 +82,19 @@ for side, names in sides.items():
     print(f"{side}: {len(names)} pins on Metal3 from {um(first):.2f} um down, pitch {um(pitch):.2f} um")
 
 # North edge on Metal4
-# The AHB group sits west of the centre, the core clock and reset at the
-# centre, where the clock trunk starts, and the scan group to the east.
+# The AHB group sits west of the centre and the scan group east of it. The
+# core clock and reset sit over the east channel between the SRAM rows and
+# the core edge, so that the clock trunk runs straight down the channel.
+# From the centre of the edge it ran round the end of u_acc_i.
+macro_east = max(inst.getBBox().xMax() for inst in block.getInsts() if inst.getMaster().isBlock())
+channel_centre = (macro_east + block.getCoreArea().xMax()) // 2
 ahb = (["hclk", "hresetn", "ahb_hsel"] + bus("ahb_haddr", 12) + bus("ahb_htrans", 2) + ["ahb_hwrite"]
        + bus("ahb_hsize", 3) + bus("ahb_hburst", 3) + bus("ahb_hprot", 4) + ["ahb_hready"]
        + bus("ahb_hwdata", 32) + bus("ahb_hrdata", 32) + ["ahb_hreadyout", "ahb_hresp"])
 core = ["core_rst_n", "core_clk"]
 scan = (["scan_en", "test_mode"] + [f"scan_in[{chain}]" for chain in range(13)]
         + [f"scan_out[{chain}]" for chain in range(13)])
-groups = [(ahb, 0.30), (core, 0.50), (scan, 0.75)]
+groups = [(ahb, 0.30), (scan, 0.75), (core, (channel_centre - die.xMin()) / die.dx())]
 track = tech.findLayer("Metal4").getPitchX()
 pitch = dbu(NORTH_PITCH) // track * track
 end = die.xMin()
