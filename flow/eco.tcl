@@ -119,7 +119,11 @@ foreach inst [$block getInsts] {
   if {![dict exists $before [$inst getName]]} { incr added }
 }
 puts "ECO: $added cells added, [dict size $touched] nets to reroute"
-global_route -end_incremental -congestion_report_file $report_dir/${eco_name}_congestion.rpt
+# Route the new wires globally
+# The incremental router can end with a few congested places around the new
+# cells (GRT-0116 on the routed database of the run at 2581003). Detailed
+# routing then decides, and a round that leaves markers is discarded below.
+global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/${eco_name}_congestion.rpt
 
 # Route the changes
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
