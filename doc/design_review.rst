@@ -116,8 +116,9 @@ and the bench run or flow run that covers it. Bench runs are named by their
      - The root gates were placed both after the clock port and at the die
        centre.
      - minor
-     - One trunk runs from the ``core_clk`` pin to the centre of the sinks,
-       with the root gates together at its end.
+     - One trunk runs from the ``core_clk`` pin down the east channel to
+       the height of the stream ports, with the root gates together at its
+       end.
      - idle-power ratio and insertion-delay script
    * - R2-1
      - Strobe jitter of one cycle at the DAB rate moved every tap by one lag

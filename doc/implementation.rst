@@ -230,17 +230,27 @@ within 5 um.
 Clocking
 --------
 
-A buf_16 beside the ``core_clk`` pin drives a trunk to the centre of the
-core-clock sinks, where the four root clock gates (``sg13g2_slgcp_1``, test
-enable from ``scan_en``) sit together, held in place while the tree is
-built: one for the MAC lanes with the history and tap banks, one for the
-correlator with the accumulators, probe and tap update, one for the stream
-paths and counters, and one for the applied configuration. The always-on
-sinks (the slot sequencer, the strobe detectors, the synchronizers and the
-reset logic) hang on a buffer of their own beside the gates. Below the gates
-the tree builder makes region trees of buf_16 every 250 um, with at most
-eight loads a buffer, the fanout limit of the IHP Liberty. Synthesis adds
-fine gates for enabled registers of four or more flops.
+The ``core_clk`` pin sits on the north edge over the east channel, between
+the SRAM rows and the core edge. A buf_16 beside it drives a trunk straight
+down that channel to the height of the band between the history banks,
+which holds the stream ports. There the four root clock gates
+(``sg13g2_slgcp_1``, test enable from ``scan_en``) sit together, held in
+place while the tree is built: one for the MAC lanes with the history and
+tap banks, one for the correlator with the accumulators, probe and tap
+update, one for the stream paths and counters, and one for the applied
+configuration. The always-on sinks (the slot sequencer, the strobe
+detectors, the synchronizers and the reset logic) hang on a buffer of their
+own beside the gates. Below the gates the tree builder makes region trees of
+buf_16 every 250 um, with at most eight loads a buffer, the fanout limit of
+the IHP Liberty. Synthesis adds fine gates for enabled registers of four or
+more flops.
+
+The SRAM rows block Metal1 to Metal4 across most of the core, so a clock
+wire from one band to the next runs through a side channel. From a pin at
+the centre of the north edge, the trunk ran round the end of ``u_acc_i``,
+and every branch from a trunk end above ``u_acc_q`` ran round that row too.
+Global route then read 3.3 ns of insertion delay where placement estimated
+2.4 ns (``runs/route_10.rst``).
 
 The clock gate cell comes in one size, too weak for a long wire. Each root
 gate, and each fine gate whose sinks centre more than 40 um away, therefore
@@ -256,9 +266,17 @@ is built and then hung on the branch net whose arrival gives that lead, or
 on a buffer beside the macro fed from such a net.
 
 The stream gate's enable comes from the ``cnv_rx_valid`` and
-``rpt_tx_valid`` pins, which arrive 3.3 and 3.6 ns into the period, so its
-enable wires get buffers of their own. The other gates are enabled by
-always-on sequencer registers with 4 to 5 ns to spare.
+``rpt_tx_valid`` pins, which arrive 3.3 and 3.6 ns into the period, while
+the gate's clock arrives about 2 ns before the registers' mean. The logic
+cells that feed only a root gate's enable are therefore moved to the trunk
+end, and long enable wires get buffers of their own. The other gates are
+enabled by always-on sequencer registers with 4 to 5 ns to spare.
+
+The tree builder gathers the sparse gated groups, such as the applied
+configuration's registers, into leaves several hundred microns across. Each
+leaf net wider than 100 um is cut into groups of at most 60 um, each driven
+by a buf_8 at its centre, to keep the clock slew at the typical corner
+under its 150 ps limit.
 
 Power grid
 ----------

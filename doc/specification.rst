@@ -18,9 +18,10 @@ interface). This document gives the behaviour that the reference model
 
 The RTL is frozen at ``LANES`` = 4 from commit ``dae9547`` on. Its synthesized
 netlist at 54% starting utilization and a 3:2 outline gives a die of
-1040.47 x 1560.70 um (1.624 mm2) around a core of 1020.00 x 1527.12 um
-(``runs/route_05.rst``). Later changes are physical only, or an ECO with its
-own patch.
+1038.46 x 1557.69 um (1.618 mm2) around a core of 1018.08 x 1527.12 um
+(``runs/route_10.rst``). The first synthesis after the freeze gave a die of
+1040.47 x 1560.70 um (``runs/route_05.rst``).
+Later changes are physical only, or an ECO with its own patch.
 
 Sizes and arithmetic
 --------------------
