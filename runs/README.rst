@@ -164,3 +164,22 @@ first column.
      - 0
      - 0 markers; DRC passes
      - 598,215
+   * - ``route_09.rst`` (``make signoff``)
+     - ``9f73cc0``, clean checkout
+     - GDS and hand-off views; the sign-off run was cut off by a restart of
+       the machine before its verdict
+     - -0.781 (sign-off setup -0.764)
+     - -1.8
+     - +0.031 (fast), +0.106 (slow)
+     - 0
+     - 0 markers
+     - not recorded
+   * - ``route_10.rst`` (``make signoff``)
+     - ``2581003``, clean checkout
+     - sign-off, OPEN (slack, clocks)
+     - -0.966 (global route -0.743 after repair)
+     - -28.6 (sign-off, setup in func at the slow corner)
+     - +0.042 (sign-off)
+     - 0
+     - 0 markers; DRC passes
+     - 611,335
