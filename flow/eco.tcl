@@ -49,16 +49,34 @@ if {$edits ne ""} {
   puts "Sourcing $edits"
   source $edits
 } else {
-  # Repair design rules only where the routed wires break them
-  # Antenna diodes count as loads, so repair_design split nets that only the
-  # diodes took over a fanout of 8, with sg13g2_buf_1 buffers that cost a
-  # lane path 1.1 ns.
+  # Upsize the drivers of slew and capacitance misses
+  # repair_design split nets that only antenna diodes took over a fanout of
+  # 8, with sg13g2_buf_1 buffers that cost a lane path 1.1 ns, and a later
+  # round left one capacitance miss it had buffered. The next size of the
+  # driver mends such a miss in place.
   sta::redirect_string_begin
   report_check_types -max_slew -max_capacitance -violators
-  set rule_misses [regexp -all {\(VIOLATED\)} [sta::redirect_string_end]]
-  puts "Slew and capacitance misses on the routed database: $rule_misses"
-  if {$rule_misses} {
-    repair_design -verbose
+  set rule_report [sta::redirect_string_end]
+  set drivers {}
+  foreach line [split $rule_report "\n"] {
+    if {![regexp {^(\S+)\s.*\(VIOLATED\)} $line -> name]} continue
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    if {$pin eq ""} { error "no pin $name from the design-rule report" }
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
+      set cell [get_cells -of_objects $driver]
+      dict set drivers [get_full_name $cell] $cell
+    }
+  }
+  puts "Drivers of slew and capacitance misses: [dict size $drivers]"
+  dict for {name cell} $drivers {
+    set master [[[sta::sta_to_db_inst $cell] getMaster] getName]
+    if {![regexp {^(.*_)(\d+)$} $master -> family size]} continue
+    foreach larger {2 4 8 16} {
+      if {$larger <= $size || [[ord::get_db] findMaster $family$larger] eq "NULL"} continue
+      puts "  $name: $master to $family$larger"
+      replace_cell $cell $family$larger
+      break
+    }
   }
 
   # Repair setup by sizing and pin swaps only
@@ -66,7 +84,36 @@ if {$edits ne ""} {
   # net's tree from its global route (RSZ-0074), and buffer removal merges
   # nets under the incremental global route.
   repair_timing -setup -skip_buffering -skip_buffer_removal -skip_gate_cloning -verbose
-  repair_timing -hold -hold_margin 0.05 -verbose
+  repair_timing -hold -hold_margin 0.08 -verbose
+
+  # Delay each scan input at its chain's first flop
+  # The repairs run in functional mode, where scan_in's hold is not checked.
+  # In shift mode the port's minimum budget of 0 ns at the registers' mean
+  # arrival missed hold by 0.076 ns at an always-on first flop, so every
+  # chain's first scan data pin gets a delay cell. Shift setup has over 25 ns
+  # to spare.
+  set scan_delays 0
+  foreach port [$block getBTerms] {
+    if {![string match scan_in* [$port getName]]} continue
+    set nets [list [$port getNet]]
+    while {[llength $nets]} {
+      set nets [lassign $nets net]
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} {
+          lappend nets [[$inst findITerm X] getNet]
+          continue
+        }
+        incr scan_delays
+        set load [sta_pin $iterm]
+        insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -net [get_nets -of_objects $load] \
+          -load_pins [list $load] -buffer_name scan_delay_$scan_delays \
+          -net_name scan_delay_net_$scan_delays
+      }
+    }
+  }
+  puts "Scan input delay cells: $scan_delays"
 }
 
 # Legalize only the new and resized cells
