@@ -101,8 +101,8 @@ and the bench run or flow run that covers it. Bench runs are named by their
        delay over every core-clock sink.
      - ``checks/insertion_delay.tcl`` after clock tree synthesis (2.365 ns
        on the placement of ``runs/place_03.rst``), seen to fail with a 0.5 ns
-       limit; on the routed database of ``runs/route_08.rst`` it fails at
-       3.361 ns (2.379 ns after the tree with estimated parasitics), an open
+       limit; on the routed database of ``runs/route_11.rst`` it fails at
+       3.684 ns (3.303 ns after the tree with estimated parasitics), an open
        row of ``signoff/pending``
    * - DR-11
      - SRAM input hold at the slow corner (0.7 to 1.2 ns) fails on about 700

@@ -183,3 +183,21 @@ first column.
      - 0
      - 0 markers; DRC passes
      - 611,335
+   * - ``route_11.rst`` (``make signoff``)
+     - ``56a776c``, clean checkout, repair round of ``2d2da59``
+     - sign-off, FAIL (electrical; slack and clocks open)
+     - -0.676 (global route -0.399 after repair)
+     - -6.3 (sign-off, setup in func at the slow corner)
+     - -0.076 (shift, fast), -0.003 (output, fast)
+     - 0
+     - 0 markers; DRC passes
+     - see record
+   * - ``route_11.rst`` (``make signoff``)
+     - ``e38ebf1``, stages before the repair round from the run above
+     - sign-off, OPEN (slack, clocks)
+     - -0.422
+     - -3.3 (sign-off, setup in func at the slow corner)
+     - -0.002 (output, fast); every register hold passes
+     - 0
+     - 0 markers; DRC passes
+     - 624,594
