@@ -13,7 +13,9 @@ Placement and pins
 The west edge faces the down- and up-converters, and the east edge the
 repeater core. Both stream interfaces sit at the height of the block's centre
 band. The AHB slave, both clocks, both resets and the scan ports are on the
-north edge. Place the converter interface so that its wires to the west pins
+north edge: the AHB group west of the middle, the scan group east of it, and
+``core_clk`` with ``core_rst_n`` about 970 um from the west corner, above
+the block's east channel. Place the converter interface so that its wires to the west pins
 stay short, because the converter ports have 3.3 ns of the 7.27 ns period
 outside the block.
 
