@@ -119,7 +119,7 @@ first column.
      - 2,196
      - not run
      - see record
-   * - ``route_05.rst`` (``build/lead2/K``)
+   * - ``route_05.rst`` (``build/scratch/K``)
      - run G carried on at ``dae9547``
      - GDS, from a congested global route
      - -7.513
@@ -128,7 +128,7 @@ first column.
      - 2,547
      - 1,511 markers
      - 594,535
-   * - ``route_06.rst`` (``build/lead2/R``)
+   * - ``route_06.rst`` (``build/scratch/R``)
      - ``8df0cdd``, from run G's clock-tree database
      - global route, repaired
      - -0.712

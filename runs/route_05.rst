@@ -7,7 +7,7 @@ This is the first pass of ``fbc`` to GDS. It starts from run G of
 over the banks. The rest of the global step of ``flow/route.tcl`` at
 ``dae9547`` (fill, no antenna repair and no timing repair, because the route is
 congested) and its detailed step ran with ``DRT_END_ITER=3 ANTENNA_ROUNDS=0``
-at 12 threads in ``build/lead2/K``, then ``flow/finish.tcl`` and
+at 12 threads in ``build/scratch/K``, then ``flow/finish.tcl`` and
 ``flow/stream_gds.py``. A rerun of the defaults through the clock tree at
 ``dae9547`` (six threads) reproduced G's figures exactly, so the inputs match
 what ``make`` builds.
@@ -82,7 +82,7 @@ tree nets are among those routed over the banks.
 Own checks
 ----------
 
-``make -k -f checks/checks.mk checks-final FBC_BUILD=build/lead2/K``:
+``make -k -f checks/checks.mk checks-final FBC_BUILD=build/scratch/K``:
 
 .. list-table::
    :header-rows: 1
@@ -106,7 +106,7 @@ Own checks
 Sign-off
 --------
 
-``signoff run signoff/fbc.toml -D build=build/lead2/K --record`` ran every
+``signoff run signoff/fbc.toml -D build=build/scratch/K --record`` ran every
 check on this database. Equivalence of the final netlist to the synthesized
 one, crossings, structure, placement, the power grid, static IR drop (0.09% on
 VDD and 0.07% on VSS, fed at all 17 TopMetal1 pin shapes of each rail), power,

@@ -6,11 +6,11 @@ banks. Vertical capacity beside the banks is Metal2 and Metal4 only, and the
 layer adjustments of ``route_02.rst`` (0.65 on Metal2, 0.5 on Metal3, 0.15
 above) kept 65% of Metal2 and 15% of Metal4 in reserve there as well. A global
 route of G's clock-tree database with 0.3, 0.3, 0 and 0 on Metal2 to Metal5
-(a scratch script in ``build/lead2/LA``, three threads) left no overflow, so
+(a scratch script in ``build/scratch/LA``, three threads) left no overflow, so
 ``flow/route.tcl`` took those figures at commit ``8df0cdd``.
 
 This run is the global and detailed steps of ``flow/route.tcl`` at that
-commit, from the same clock-tree database, in ``build/lead2/R`` (12 threads
+commit, from the same clock-tree database, in ``build/scratch/R`` (12 threads
 for the global step, 14 for the detailed step, ``DRT_END_ITER=20``).
 
 Global route
@@ -74,6 +74,6 @@ The route was still in its later passes and antenna rounds when this record
 was written, so no figure of the routed database is claimed from it.
 
 A global route of the same clock-tree database with 0.5 on Metal2 (0.3, 0 and
-0 above) also leaves no overflow (``build/lead2/LB``, three threads), and
+0 above) also leaves no overflow (``build/scratch/LB``, three threads), and
 keeps more of Metal2 for the cells' pins. Whether it shortens the detailed
 route was not measured.

@@ -3,7 +3,7 @@ Route 7: clock gates driven by buffers
 
 The routed database of ``route_05.rst`` had 4.63 ns of core-clock insertion
 delay against the specification's 2.7 ns, and the overflow-free global route
-of ``route_06.rst`` (``build/lead2/R``) read 4.67 ns at the slow corner with
+of ``route_06.rst`` (``build/scratch/R``) read 4.67 ns at the slow corner with
 global-route parasitics. A scratch report of the clock path to the latest
 sink of R's global-route database showed where it goes:
 
@@ -22,8 +22,8 @@ slew in run C1 below).
 
 Both runs below start from R's placed database (the synthesized netlist of
 commit ``8df0cdd``), with ``flow/cts.tcl`` changed and then the global step of
-``flow/route.tcl`` with Metal2 at 0.5, four threads, in ``build/lead2/C1`` and
-``build/lead2/C2``.
+``flow/route.tcl`` with Metal2 at 0.5, four threads, in ``build/scratch/C1`` and
+``build/scratch/C2``.
 
 - C1: a buf_16 one row above each of the four root gates drives its branch.
 - C2 (commit ``fba8eb5``): the same above each root gate and above each

@@ -65,7 +65,7 @@ The worst path runs from ``u_core.u_estimate.total_q_reg[35]`` through a
 between pins 115 um apart; global route had estimated 0.094 pF for it.
 
 The global route detours such nets. In a scratch copy of the global step
-(``build/lead2/D1``), 195 nets had guides spanning more than twice their pin
+(``build/scratch/D1``), 195 nets had guides spanning more than twice their pin
 box plus 150 um already in the first global route, before any repair, and
 the same count (189) stood in the routed database. Most of them have their
 pins around the history banks (135 of the 195 centred in x 400 to 700 um,

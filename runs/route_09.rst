@@ -56,7 +56,7 @@ and fast corners as extraction scales them (1/1.12 and 0.88/1.12).
 version of the file (``5f2bf63``, capacitance alone) left the layers without
 resistance; ``8483654`` sets both in one call.
 
-To check the fit where it is used, a scratch session (``build/lead2/EST``)
+To check the fit where it is used, a scratch session (``build/scratch/EST``)
 ran global route on the clock-tree database of ``route_08.rst`` with the
 flow's layer settings and wrote its estimate with ``estimate_parasitics
 -global_routing -spef_file``. Against the extraction of the routed database,
@@ -69,7 +69,7 @@ for the 4,107 nets over 20 fF that both hold:
 
 Setup at global route before repair read -6.484 ns with the fitted figures
 (-3.843 ns with the platform's). On the same clock-tree database
-(``build/lead2/RC2``, four threads), the repair at global route then took it
+(``build/scratch/RC2``, four threads), the repair at global route then took it
 to -0.522 ns, with 591 cells resized, 306 buffers from repair_design, 97 from
 repair_timing and 98 hold buffers.
 
