@@ -66,8 +66,11 @@ export DONT_USE_CELLS := sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrb
 export SYNTH_PARAMETERS ?=
 export CLOCK_GATE_MIN_FLOPS ?= 4
 export ABC_PERIOD_PS ?= 5500
+# The frozen outline: die and core corners in um (x0 y0 x1 y1). They give
+# 54% starting utilization (CORE_UTILIZATION, reported at the floorplan).
+export DIE_AREA ?= 0 0 1038.46 1557.69
+export CORE_AREA ?= 10.08 15.12 1028.16 1542.24
 export CORE_UTILIZATION ?= 54
-export CORE_MARGIN ?= 10
 export PLACE_DENSITY ?= 0.75
 export CHANNEL_DENSITY ?= 100
 export STACK_CHANNEL_DENSITY ?= 100
@@ -94,7 +97,7 @@ SYNTH_INPUTS = $(RTL_FILES) flow/synth.tcl flow/flop_names.py $(SYNTH_LIB) $(MAC
 SYNTH_SETTINGS = $(DONT_USE_CELLS) $(CLOCK_GATE_MIN_FLOPS) $(ABC_PERIOD_PS) $(SYNTH_PARAMETERS)
 FLOORPLAN_INPUTS = $(BUILD)/1_synth.v $(FUNC_SDC) flow/load.tcl flow/floorplan.tcl \
   flow/place_macros.py flow/place_pins.py flow/scan_replace.py flow/pdn.tcl
-FLOORPLAN_SETTINGS = $(CORE_UTILIZATION) $(CORE_MARGIN) $(CHANNEL_DENSITY) $(STACK_CHANNEL_DENSITY) \
+FLOORPLAN_SETTINGS = $(DIE_AREA) $(CORE_AREA) $(CORE_UTILIZATION) $(CHANNEL_DENSITY) $(STACK_CHANNEL_DENSITY) \
   $(PIN_EDGE_OFFSET) $(BAND_WEIGHTS)
 PLACE_INPUTS = $(BUILD)/2_floorplan.odb $(FUNC_SDC) $(SHIFT_SDC) flow/load.tcl flow/global_place.tcl \
   flow/place.tcl flow/buffer_chains.tcl flow/place_slices.py flow/stitch_scan.py flow/channel_buffers.py

@@ -8,11 +8,12 @@ check_setup -verbose
 remove_buffers
 
 # Outline
-# The core is 3:2 with the long edges west and east. The north and south
-# margins are 1.5 times the west and east ones, so the die is 3:2 too.
-set margin $::env(CORE_MARGIN)
-initialize_floorplan -site CoreSite -utilization $::env(CORE_UTILIZATION) -aspect_ratio 1.5 \
-  -core_space [list [expr {1.5 * $margin}] [expr {1.5 * $margin}] $margin $margin]
+# The outline is frozen: die and core are set by their corners (DIE_AREA,
+# CORE_AREA), so that no change of synthesis can move them. They were sized
+# at 54% starting utilization and 3:2, long edges west and east, with north
+# and south margins 1.5 times the west and east ones. The starting
+# utilization that they give is reported below against CORE_UTILIZATION.
+initialize_floorplan -site CoreSite -die_area $::env(DIE_AREA) -core_area $::env(CORE_AREA)
 
 # Routing tracks
 # The platform's tracks miss the cells' grid on Metal1 to Metal5.
@@ -29,4 +30,12 @@ puts [format "Die %.2f x %.2f um, core %.2f x %.2f um" \
   [ord::dbu_to_microns [$die dx]] [ord::dbu_to_microns [$die dy]] \
   [ord::dbu_to_microns [$core dx]] [ord::dbu_to_microns [$core dy]]]
 report_design_area
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight]}]
+}
+set utilization [expr {100.0 * $cell_area / ([$core dx] * double([$core dy]))}]
+puts [format "Starting utilization %.2f%% (cells and macros over the core), sized for %s%%" \
+  $utilization $::env(CORE_UTILIZATION)]
 write_db $::env(OBJECTS_DIR)/2_1_floorplan.odb

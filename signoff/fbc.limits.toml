@@ -89,3 +89,9 @@ max = 64
 [[goal]]
 figure = "bench_rx_latency_cycles"
 max = 3
+
+# Frozen outline: die 1038.46 x 1557.69 um, 3:2 with west and east long, at 54% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 1617500
+max = 1617700
