@@ -165,6 +165,154 @@ uncertainty is 0.218 ns, and cell and net delays carry 5% derates.
      - 7.2727 ns, hold not checked
      - synchronizers and held data behind toggles
 
+Timing exceptions
+-----------------
+
+Each mode has its own exceptions, ten in functional mode and seven in shift
+mode, and each has its reason in a comment above it in the SDC. The table
+gives the endpoints that each one covers on the routed database of commit
+``e38ebf1`` (run record *Route 11: the clock trunk down the east channel*).
+The sign-off of that database counted 18 exceptions over 7,256 endpoints,
+6,954 of them under the shift mode's reset pair, which nothing proved. Shift
+mode now holds ``core_rst_n`` high by case analysis instead, because a shift
+needs the reset released, and ``flow/exception_endpoints.tcl`` counts 17
+exceptions over 300 endpoints on the same database (172 in functional mode,
+128 in shift mode).
+
+The sign-off command counts at the slow corner, with every ``set_max_delay``
+applied and no false path yet. It takes the paths that the exception's
+``-from``, ``-to`` and ``-through`` lists select, whatever its setup, hold,
+rise or fall options, and counts once each pin where one of them ends. Case
+analysis adds no endpoint to the count. ``flow/exception_endpoints.tcl`` counts one mode the
+same way:
+
+.. code-block:: text
+
+   flow/exception_endpoints.tcl build/fbc/6_final.odb -spef build/fbc/6_final_slow.spef \
+       -sdc flow/constraints/fbc_func.sdc
+
+It prints each exception's count with the launch and capture clocks of its
+endpoints, and for each case analysis the pins that it alone holds constant.
+Add ``-endpoints`` to list the pins. Under ``openroad -no_init -exit`` you
+give the same arguments in ``EXCEPTION_ENDPOINTS_ARGS``. It ends with ``PASS``, or with ``FAIL``
+and exit status 1 on a missing input or on an exception that it cannot read,
+such as one that names a port the design lacks. On the build of the
+``e38ebf1`` round it gives the sign-off figures of both modes exactly,
+although it reads the kit's Liberty where sign-off reads the platform's copy.
+No make target runs it yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Exception
+     - Endpoints
+     - Where they end
+     - Reason
+   * - func
+     - ``set_case_analysis 0`` on ``scan_en``
+     - none counted
+     - holds the scan enable of 3,616 registers, 5,067 pins in all
+     - Scan shift is off in functional operation.
+   * - func
+     - ``set_case_analysis 0`` on ``test_mode``
+     - none counted
+     - holds the reset bypass off, 10 pins in all
+     - The reset bypass is off in functional operation.
+   * - func
+     - ``set_max_delay 7.2727 -ignore_clock_latency`` and
+       ``set_false_path -hold``, both from ``scan_in[*]``
+     - 19 each
+     - the scan data pins of the 13 chains' first flops, 12 on ``core_clk``
+       and 1 on ``hclk``, and 6 antenna diodes
+     - Functional operation never selects a scan data pin, so ``scan_in`` is
+       bounded like an asynchronous input.
+   * - func
+     - the same pair from ``core_rst_n``
+     - 2 each
+     - the D pin of ``u_core_reset.stage1_reg``, and one gate input whose
+       output ``test_mode`` holds constant
+     - The reset is asynchronous and reaches only the first stage of its
+       synchronizer.
+   * - func
+     - the same pair from ``core_clk`` to ``hclk``
+     - 36 each
+     - 4 synchronizer first stages and the 32 bits of the readback data
+     - The clocks are asynchronous, and every crossing goes through a
+       synchronizer or a toggle handshake.
+   * - func
+     - the same pair from ``hclk`` to ``core_clk``
+     - 29 each
+     - 3 synchronizer first stages, the 17 bits of the configuration word and
+       the 9 of the readback address
+     - The reason is that of the other direction.
+   * - shift
+     - ``set_case_analysis 1`` on ``scan_en``
+     - none counted
+     - holds the scan enable of 3,616 registers, 5,028 pins in all
+     - Shift mode holds scan enable high.
+   * - shift
+     - ``set_case_analysis 1`` on ``test_mode``
+     - none counted
+     - holds the reset bypass on, 7 pins in all
+     - Shift mode holds the reset bypass on.
+   * - shift
+     - ``set_case_analysis 1`` on ``core_rst_n``
+     - none counted
+     - holds the reset of 3,419 registers, 4,665 pins in all
+     - A shift needs the reset released. Timed as an asynchronous input, the
+       reset bypass put 3,477 endpoints under a false hold path that
+       nothing proved.
+   * - shift
+     - the same pair from ``core_clk`` to ``hclk``
+     - 35 each
+     - the pins of functional mode but the reset synchronizer's first stage
+     - The shift clocks have no fixed phase, and no chain crosses between
+       them.
+   * - shift
+     - the same pair from ``hclk`` to ``core_clk``
+     - 29 each
+     - the same pins as in functional mode
+     - The reason is that of the other direction.
+
+Each ``set_max_delay`` and its ``set_false_path -hold`` cover the same pins,
+so 150 distinct endpoints stand behind the 300. Of them, 7 are pins with no
+timing check, the antenna diodes and the gate input, which only a
+``set_max_delay`` constrains.
+
+A false path or multicycle path inside one clock needs a proof or an
+assertion in the bench, because sign-off does not prove it. Sign-off flags
+only such paths between two registers, so it flags none here. Two pairs
+start at a port whose input delay is on the clock of the flops that they
+reach, and their hold false paths are inside one clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pair
+     - Clocks
+     - Proof or assertion
+   * - func, from ``scan_in[*]``
+     - ``core_clk`` to ``core_clk`` for 12 endpoints, ``hclk`` to ``hclk``
+       for 1
+     - Proved. Sign-off's comparison of the final netlist with the RTL holds
+       ``scan_en`` at 0 and proves all 84 outputs and the next states of all
+       3,746 registers equal to the RTL, which reads no ``scan_in``. The
+       bench holds ``scan_in`` at 0 and asserts nothing about it.
+   * - func, from ``core_rst_n``
+     - ``core_clk`` to ``core_clk`` for 1 endpoint
+     - Structure and bench. Sign-off's crossing check finds the listed reset
+       scheme, a two-flop synchronizer from ``u_core_reset.stage1_reg``.
+       The bench run ``reset_edges`` asserts the reset at eight points across
+       the core period and checks that outputs change only on ``core_clk``
+       edges. Simulation does not model the synchronizer's settling.
+
+The crossing pairs run between the two clocks, and case analysis is no path
+exception, so no other exception is inside one clock. In functional mode,
+sign-off's crossing check finds the listed scheme at all 65 crossing
+endpoints. The bench runs are listed in *Antares-FBC verification*, section
+*Bench runs*.
+
 Floorplan
 ---------
 

@@ -56,15 +56,17 @@ set_output_delay {*}$fabric_outside -min 0.0 [get_ports {ahb_hrdata[*] ahb_hread
 # Scan inputs
 # scan_in reaches only the scan data pins of each chain's first flop, which
 # functional operation never selects, so it is bounded like an asynchronous
-# input and its hold is not checked.
+# input and its hold is not checked. The proof is sign-off's comparison with
+# the RTL, which holds scan_en at 0 and in which scan_in is unread.
 set_input_delay -clock core_clk 0.0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11]}]
 set_input_delay -clock hclk 0.0 [get_ports {scan_in[12]}]
 set_max_delay 7.2727 -ignore_clock_latency -from [get_ports {scan_in[*]}]
 set_false_path -hold -from [get_ports {scan_in[*]}]
 
 # Asynchronous core reset
-# core_rst_n reaches only the first stage of its synchronizer, so its delay is
-# bounded by one core period and its hold is not checked.
+# core_rst_n reaches only the first stage of its synchronizer while test_mode
+# holds the bypass off, so its delay is bounded by one core period and its
+# hold is not checked.
 set_input_delay -clock core_clk 0.0 [get_ports core_rst_n]
 set_max_delay 7.2727 -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
