@@ -1,23 +1,376 @@
 Antares-FBC integration notes
 =============================
 
-The chip carries one instance of ``fbc``, a hard block on IHP SG13G2 with its
-signal pins on Metal2 to Metal4 and its supply pins on TopMetal1. TopMetal2
-is left free for the chip's own grid. This page tells you what the block
-expects from its neighbours. The ports and registers are described in the
-Antares-FBC interface, and the behaviour in the Antares-FBC specification.
+The chip carries one instance of ``fbc``, a hard block of 1038.46 x 1557.69 um
+on IHP SG13G2. Its signal pins are on Metal3 at the west and east edges and on
+Metal4 at the north edge, and its supply pins are straps on TopMetal1.
+TopMetal2 is left free for the chip's own grid. This page tells you what the
+block delivers, what it expects from its neighbours and what has not been
+checked. The ports and registers are described in the *Antares-FBC
+interface*, and the behaviour in the *Antares-FBC specification*.
+
+Unless a figure names another run, it comes from the run of commit
+``e38ebf1``, whose record is the run record *Route 11: the clock trunk down
+the east channel*, section *The repair round of e38ebf1*. The release will carry the figures of
+the run of the release commit.
+
+Hand-off files
+--------------
+
+``make hand-off`` fills ``build/fbc/handoff/`` from the final database of
+the build folder (``BUILD=`` names another one). Every view comes from the
+same routed database, and the Liberty views and the SDC are written from it
+with its extracted parasitics loaded.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Corner or mode
+     - Built by
+     - Checked by
+   * - ``fbc.gds``
+     - all
+     - ``make finish``
+     - sign-off DRC and LVS in the run of the release commit
+   * - ``fbc.lef``
+     - all
+     - ``make finish``
+     - nothing compares it with the GDS
+   * - ``fbc.v``
+     - all
+     - ``make finish``
+     - sign-off equivalence with the RTL and gate-level bench runs, and the
+       own scan shift check, in the run of the release commit
+   * - ``fbc_slow.lib``
+     - slow_1p08V_125C, ``func``
+     - ``make views``
+     - nothing compares it with the timing of the netlist
+   * - ``fbc_fast.lib``
+     - fast_1p32V_m40C, ``func``
+     - ``make views``
+     - nothing compares it with the timing of the netlist
+   * - ``fbc_slow.spef``
+     - slow, maximum capacitance
+     - ``make finish``
+     - read back with the netlist and each SDC by ``make hand-off``
+   * - ``fbc_fast.spef``
+     - fast, minimum capacitance
+     - ``make finish``
+     - read back with the netlist and each SDC by ``make hand-off``
+   * - ``fbc_func.sdc``
+     - ``func``
+     - ``make hand-off``
+     - read back by ``make hand-off``, and sign-off checks the source SDC
+   * - ``fbc_shift.sdc``
+     - ``shift``
+     - ``make hand-off``
+     - read back by ``make hand-off``, and sign-off checks the source SDC
+   * - ``scan_chains.csv``
+     - ``shift``
+     - ``make place``
+     - own scan shift check in the run of the release commit
+   * - ``slice_sites.csv``, ``check_slices.py``
+     - all
+     - ``make place``
+     - used by the slice check
+   * - ``slice_check.txt``
+     - all
+     - ``make hand-off``
+     - the slice check on the final database
+   * - ``idle_power.txt``
+     - typical, ``func``
+     - ``make hand-off``
+     - the idle-power check on the final database
+   * - ``fbc.sha256``
+     - all
+     - ``make hand-off``
+     - the SHA-256 sum of every other file
+
+The target writes the two SDC files with OpenSTA's ``write_sdc`` after it has
+read the design, its parasitics and the project's constraints. They hold
+plain SDC commands with every budget's reference register written out, so
+they read without the project's Tcl files. Each one is then read in a fresh
+OpenSTA session with the final netlist, both SPEF files and the kit's cell
+and macro Liberty, and any warning from that reading fails the target.
+
+With the build of ``e38ebf1``, the read-back gave the worst slack below. In
+functional mode it matches the sign-off run of that commit for setup. The
+source constraints of shift mode now hold ``core_rst_n`` high, which those
+of ``e38ebf1`` did not, so that run's shift figure of +0.671 ns, a recovery
+check from ``core_rst_n``, no longer applies.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup, worst over both corners
+     - Hold, worst over both corners
+   * - ``func``
+     - -0.422 ns (total -3.410 ns)
+     - +0.005 ns at ``rpt_rx_i[1]``
+   * - ``shift``
+     - +5.317 ns
+     - +0.005 ns at ``rpt_rx_i[1]``
+
+Sign-off reads the source SDC once for each corner and picks each budget's
+reference register at that corner alone. The hand-off SDC picks one register
+for both corners. The two can differ by a few picoseconds. At
+``rpt_rx_i[1]`` sign-off saw an output hold miss of 2 ps at the fast corner,
+where the read-back gives +0.005 ns.
+
+The target also runs two of the project's own checks on the final database
+and keeps their reports. A check that fails or cannot run fails the target,
+and its output is then left in the build folder's ``logs/``. A second run
+with the same inputs copies the stored reports instead of running the checks
+again. The hand-off of the build of ``e38ebf1`` gave these results.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Limit
+   * - slice registers against their scripted sites
+     - 1,272 registers, largest distance 0.00 um
+     - 5 um
+   * - idle power of the standard cells against the workload, typical
+       corner
+     - 5.63% (2.323 mW against 41.275 mW)
+     - 15%
+
+The slice registers are the lanes' capture, operand, product and accumulator
+registers, placed in bit order beside the SRAM pins that feed them. If the
+block's database is ever changed at chip level, for example by an ECO on a
+flattened copy, run
+``openroad -python -exit check_slices.py DATABASE --sites slice_sites.csv``
+on the result to see that they have stayed in place. Run
+``sha256sum -c fbc.sha256`` in the folder to confirm that the files are the
+ones that the target wrote.
 
 Placement and pins
 ------------------
 
 The west edge faces the down- and up-converters, and the east edge the
 repeater core. Both stream interfaces sit at the height of the block's centre
-band. The AHB slave, both clocks, both resets and the scan ports are on the
-north edge: the AHB group west of the middle, the scan group east of it, and
-``core_clk`` with ``core_rst_n`` about 970 um from the west corner, above
-the block's east channel. Place the converter interface so that its wires to the west pins
-stay short, because the converter ports have 3.3 ns of the 7.27 ns period
-outside the block.
+band, between the two history banks. The AHB slave, both clocks, both resets
+and the scan ports are on the north edge. The AHB group lies west of the
+middle and the scan group east of it, and ``core_clk`` with ``core_rst_n``
+sits about 970 um from the west corner, above the block's east channel. Place
+the converter interface so that its wires to the west pins stay short,
+because the converter ports have 3.3 ns of the 7.27 ns period outside the
+block.
+
+The tables below give each pin's centre along its edge, with the bit at
+each end of a bus. ``flow/pin_table.py`` prints them from the LEF abstract
+(``$PYTHON_EXE flow/pin_table.py --rst --edge north build/fbc/handoff/fbc.lef``),
+and the figures are from the abstract of ``e38ebf1``. Every signal pin is a
+0.24 x 0.8 um rectangle at the die edge. No pin is on the south edge.
+
+The north edge holds the AHB slave, the clocks, the resets and the scan
+ports. Its positions are x from the west corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Layer
+     - Position (um)
+   * - ``hclk``
+     - input
+     - Metal4
+     - 131.04
+   * - ``hresetn``
+     - input
+     - Metal4
+     - 134.88
+   * - ``ahb_hsel``
+     - input
+     - Metal4
+     - 138.72
+   * - ``ahb_haddr[11:0]``
+     - input
+     - Metal4
+     - 142.56 [11] to 184.80 [0]
+   * - ``ahb_htrans[1:0]``
+     - input
+     - Metal4
+     - 188.64 [1] to 192.48 [0]
+   * - ``ahb_hwrite``
+     - input
+     - Metal4
+     - 196.32
+   * - ``ahb_hsize[2:0]``
+     - input
+     - Metal4
+     - 200.16 [2] to 207.84 [0]
+   * - ``ahb_hburst[2:0]``
+     - input
+     - Metal4
+     - 211.68 [2] to 219.36 [0]
+   * - ``ahb_hprot[3:0]``
+     - input
+     - Metal4
+     - 223.20 [3] to 234.72 [0]
+   * - ``ahb_hready``
+     - input
+     - Metal4
+     - 238.56
+   * - ``ahb_hwdata[31:0]``
+     - input
+     - Metal4
+     - 242.40 [31] to 361.44 [0]
+   * - ``ahb_hrdata[31:0]``
+     - output
+     - Metal4
+     - 365.28 [31] to 484.32 [0]
+   * - ``ahb_hreadyout``
+     - output
+     - Metal4
+     - 488.16
+   * - ``ahb_hresp``
+     - output
+     - Metal4
+     - 492.00
+   * - ``scan_en``
+     - input
+     - Metal4
+     - 726.72
+   * - ``test_mode``
+     - input
+     - Metal4
+     - 730.56
+   * - ``scan_in[12:0]``
+     - input
+     - Metal4
+     - 734.40 [0] to 780.48 [12]
+   * - ``scan_out[12:0]``
+     - output
+     - Metal4
+     - 784.32 [0] to 830.40 [12]
+   * - ``core_rst_n``
+     - input
+     - Metal4
+     - 967.68
+   * - ``core_clk``
+     - input
+     - Metal4
+     - 971.52
+
+The east edge holds the repeater-core interface. Its positions are y from
+the south corner, as on the west edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Layer
+     - Position (um)
+   * - ``rpt_tx_q[11:0]``
+     - input
+     - Metal3
+     - 475.44 [0] to 489.30 [11]
+   * - ``rpt_tx_i[11:0]``
+     - input
+     - Metal3
+     - 490.56 [0] to 504.42 [11]
+   * - ``rpt_tx_valid``
+     - input
+     - Metal3
+     - 505.68
+   * - ``rpt_rx_q[11:0]``
+     - output
+     - Metal3
+     - 506.94 [0] to 520.80 [11]
+   * - ``rpt_rx_i[11:0]``
+     - output
+     - Metal3
+     - 522.06 [0] to 535.92 [11]
+   * - ``rpt_rx_valid``
+     - output
+     - Metal3
+     - 537.18
+
+The west edge holds the converter interface.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Layer
+     - Position (um)
+   * - ``cnv_tx_q[11:0]``
+     - output
+     - Metal3
+     - 475.44 [0] to 489.30 [11]
+   * - ``cnv_tx_i[11:0]``
+     - output
+     - Metal3
+     - 490.56 [0] to 504.42 [11]
+   * - ``cnv_tx_valid``
+     - output
+     - Metal3
+     - 505.68
+   * - ``cnv_rx_q[11:0]``
+     - input
+     - Metal3
+     - 506.94 [0] to 520.80 [11]
+   * - ``cnv_rx_i[11:0]``
+     - input
+     - Metal3
+     - 522.06 [0] to 535.92 [11]
+   * - ``cnv_rx_valid``
+     - input
+     - Metal3
+     - 537.18
+
+The abstract's obstructions cover the whole block from Metal1 to TopMetal1,
+apart from a strip 14.49 um high along the south edge. Route to the signal
+pins from outside the block, and cross the block on TopMetal2 only. The
+signal pins and the supply straps lie inside the obstruction of their own
+layer, so check early that your router and your grid tool connect to a pin
+under such an obstruction. The pins carry no antenna figures, so the chip's
+router cannot count the gate area behind them. Give long chip wires to these
+pins a diode of their own.
+
+Power
+-----
+
+The block has one supply pair, ``VDD`` and ``VSS`` at 1.2 V. Each is 17
+straps on TopMetal1, 4 um wide at a pitch of 60 um, running north and south
+over the core from y = 14.5 to 1542.9 um. The ``VSS`` straps start at
+x = 20.08 um and the ``VDD`` straps at x = 28.08 um (centres). The SRAM array
+supply is joined to ``VDD`` inside the block. The block draws no supply from
+any other pin. Join the chip grid to every strap from TopMetal2. The
+connection from the chip's supply to the straps, and the drop along it, are
+the chip's.
+
+Sign-off checks the static drop inside the block against 3% of the supply on
+each rail, with ideal supplies at the 17 strap pins of each net. The power
+behind it is 58.8 mW at the typical corner on the bench's workload, about
+49 mA.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Worst drop
+     - Where
+     - Share of the 3% limit
+   * - ``VDD``
+     - 0.076% (0.909 mV)
+     - ``delaybuf_9_core_clk``, (584.4, 1144.8) um
+     - 2.5%
+   * - ``VSS``
+     - 0.085% (1.02 mV)
+     - ``clkleaf_41``, (1008.4, 514.4) um
+     - 2.8%
+
+The block therefore leaves about 97% of each rail's 3% to the chip's grid.
+Only the static drop was analysed.
 
 Clocks
 ------
@@ -38,67 +391,297 @@ Clocks
      - 25 MHz (40 ns)
      - each domain on its own chains
 
-The block's core-clock insertion delay is at most 2.7 ns at the slow corner,
-so that you can balance it against the converter neighbours. The Liberty
-views carry the clock latency of every port register.
+Both clocks are propagated through the block's own trees. The port budgets
+count from the mean clock arrival over the block's registers (the SRAM
+macros aside), which sign-off measures. Balance the chip's tree so that the
+neighbours' port registers are clocked near that mean.
 
-Resets
-------
+The table gives the latency from each clock pin to the earliest and the
+latest sink in two ways. The Liberty views count from the pin with an ideal
+edge. The timing session reads the hand-off netlist, SPEF and
+``fbc_func.sdc``, so it counts from the clock source ahead of the SDC's
+``sg13g2_buf_2`` port driver and applies the 5% derates, which adds about
+0.35 ns to the latest sink at the slow corner. Both come from the hand-off
+of the build of ``e38ebf1``, and the means from its sign-off run.
 
-``core_rst_n`` is synchronized inside the block on assertion and release,
-so ``core_clk`` must run while it is asserted, which must last at least
-100 ns. The output ports clear on a clock edge. ``hresetn`` follows the AHB
-rule: it may assert at any time and must be released on an ``hclk`` edge,
-with the AHB input budget. Either reset may be applied alone.
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Liberty, earliest to latest
+     - Timing session, earliest to latest
+     - Mean register arrival (sign-off)
+   * - ``core_clk``
+     - slow
+     - 1.244 to 3.301 ns
+     - 1.340 to 3.641 ns
+     - 2.704 ns
+   * - ``core_clk``
+     - fast
+     - 0.619 to 1.658 ns
+     - 0.648 to 1.806 ns
+     - 1.260 ns
+   * - ``hclk``
+     - slow
+     - 0.781 to 0.854 ns
+     - 1.028 to 1.214 ns
+     - 1.122 ns
+   * - ``hclk``
+     - fast
+     - 0.349 to 0.384 ns
+     - 0.437 to 0.521 ns
+     - 0.479 ns
+
+All figures are rising edges. At the typical corner sign-off measured a mean
+arrival of 1.795 ns for ``core_clk`` and 0.714 ns for ``hclk``. The earliest
+``core_clk`` sink is the clock pin of the SRAM ``u_acc_q``, because each SRAM
+clock leads its flops (*Antares-FBC implementation*, section *Clocking*). The
+latest is ``u_core.u_pair01.pair_sum_i_reg[9]/CLK``. The core-clock
+insertion delay was planned at 2.7 ns, and the own insertion-delay check
+fails on this register at 3.684 ns.
+
+The skew at the port registers is the spread that your budgets must absorb.
+Sign-off measures it as the furthest port register from the mean arrival.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port registers
+     - Slow
+     - Typical
+     - Fast
+     - Limit
+   * - ``core_clk``
+     - 152
+     - 0.310 ns
+     - 0.236 ns
+     - 0.174 ns
+     - 0.5 ns
+   * - ``hclk``
+     - 112
+     - 0.040 ns
+     - 0.024 ns
+     - 0.019 ns
+     - 0.6 ns
+
+In shift mode the scan ports add 24 port registers on ``core_clk``, and the
+skew at the slow corner is 0.318 ns against a limit of 1.2 ns.
 
 Timing budgets at the ports
 ---------------------------
+
+Each budget is the time outside the block. An input budget of 3.3 ns means
+that the data may reach the pin up to 3.3 ns after the clock edge reaches the
+budget's reference register inside the block, and the block's own path takes
+the rest of the period. An output budget of 3.3 ns means that the block's
+output settles at the pin 3.3 ns before the next edge at that register. The
+minimum budget of 0 ns holds the data until the edge at the reference
+register.
 
 .. list-table::
    :header-rows: 1
 
    * - Ports
-     - Budget outside the block
-     - Reference
-   * - ``cnv_*``
-     - 3.3 ns
+     - Direction
+     - Outside the block, max and min
+     - Clock
+   * - ``cnv_rx_*``
+     - in
+     - 3.3 ns, 0 ns
      - ``core_clk``
-   * - ``rpt_*``
-     - 3.6 ns
+   * - ``cnv_tx_*``
+     - out
+     - 3.3 ns, 0 ns
      - ``core_clk``
-   * - ``ahb_*``, ``hresetn``
-     - 9 ns
+   * - ``rpt_tx_*``
+     - in
+     - 3.6 ns, 0 ns
+     - ``core_clk``
+   * - ``rpt_rx_*``
+     - out
+     - 3.6 ns, 0 ns
+     - ``core_clk``
+   * - ``ahb_*`` inputs, ``hresetn``
+     - in
+     - 9 ns, 0 ns
      - ``hclk``
-   * - scan ports in shift
-     - 10 ns
-     - the 40 ns shift clock
+   * - ``ahb_hrdata``, ``ahb_hreadyout``, ``ahb_hresp``
+     - out
+     - 9 ns, 0 ns
+     - ``hclk``
+   * - ``core_rst_n``, ``scan_in``
+     - in
+     - at most 7.2727 ns inside, hold not checked
+     - none (asynchronous)
+   * - ``scan_en``, ``test_mode``
+     - in
+     - held at 0
+     - none (static)
 
-The budgets count from the mean clock arrival at the block's port
-registers. The block was closed with ``sg13g2_buf_2`` driving every input and
-20 fF on every output.
+In scan shift, the stream ports, ``scan_in[11:0]`` and ``scan_out[11:0]``
+have 10 ns of the 40 ns period outside the block, both ways, against
+``core_clk``. The AHB ports, ``hresetn``, ``scan_in[12]`` and
+``scan_out[12]`` have the same against ``hclk``. That mode holds
+``scan_en``, ``test_mode`` and ``core_rst_n`` at 1.
+
+The written SDC names the reference registers. In the hand-off of
+``e38ebf1`` they are ``u_core.u_history.write_data_reg[56]/CLK`` for
+``core_clk`` and ``u_regs.rb_data_reg[14]/CLK`` for ``hclk``. The block was
+closed with ``sg13g2_buf_2`` driving every input and 20 fF on every port.
+The Liberty views give each input pin's capacitance, from 24 fF to 39 fF,
+and 80 fF for ``hclk``. The inputs that the register file does not read
+(``ahb_hburst``, ``ahb_hprot``, ``ahb_htrans[0]`` and ``ahb_hwdata[31:9]``)
+are connected to nothing inside the block and load the bus with no
+capacitance.
+
+Resets
+------
+
+``core_rst_n`` and ``hresetn`` are active low, and either may be applied
+alone. Each domain's reset is synchronized into the other, so that a
+handshake between the domains never takes a reset for a request.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``core_clk`` edge that samples ``core_rst_n``
+     - Effect
+   * - first and second low
+     - the two-flop synchronizer takes the reset
+   * - third low
+     - every output valid and data register clears
+   * - fifth low
+     - the core's internal registers are reset
+   * - second high
+     - the output clear ends
+   * - third high
+     - the internal reset ends, and the memory clear of 256 cycles starts
+
+``core_clk`` must run while ``core_rst_n`` is low, and the pulse must last at
+least 100 ns with ``hclk`` running too, so that the fabric domain sees it.
+After the memory clear, the core waits for the register file to send its
+configuration, and it is ready from the edge after the one at which it
+applies it. The output ports change only on ``core_clk`` edges, also when
+the reset asserts.
+
+``hresetn`` resets the fabric domain directly, as the AHB protocol allows.
+It may assert at any time and must be released on an ``hclk`` edge, within
+the AHB input budget. While it is low, ``ahb_hreadyout`` is high and
+``ahb_hresp`` low. The first transfer after its release is served, and
+STATUS reads ``core_ready`` as 0 for the first two ``hclk`` cycles. After
+the release the register file sends its reset values to the core, which
+applies them at its next slot start.
+
+At power-up, hold both resets low with both clocks running for at least
+100 ns, then release them in either order.
 
 Test
 ----
 
-Scan shift needs ``test_mode`` and ``scan_en`` high, with both clocks at 40 ns
-or slower. Thirteen chains are stitched: ``scan_in[11:0]`` to
-``scan_out[11:0]`` on ``core_clk`` and ``scan_in[12]`` to ``scan_out[12]`` on
-``hclk``. The SRAMs are
-not in the chains, and their BIST ports are tied inactive inside the block.
-Keep ``scan_en`` and ``test_mode`` low in functional operation.
+Thirteen scan chains are stitched by location after placement. Chain n runs
+from ``scan_in[n]`` to ``scan_out[n]``, and ``scan_chains.csv`` lists the
+flops of each chain from the scan input onwards.
 
-Power
------
+.. list-table::
+   :header-rows: 1
 
-The block has one supply pair, ``VDD`` and ``VSS`` at 1.2 V, on its TopMetal1
-straps. The SRAM array supply is joined to ``VDD`` inside the block. Join the
-chip grid to every strap from TopMetal2. The block's own static drop is part
-of the chip's 3% budget per rail, so allow for it in the chip's share.
+   * - Chains
+     - Clock
+     - Flops per chain
+     - Inputs
+     - Outputs
+   * - 0 to 11
+     - ``core_clk``
+     - 292
+     - ``scan_in[11:0]``
+     - ``scan_out[11:0]``
+   * - 12
+     - ``hclk``
+     - 112
+     - ``scan_in[12]``
+     - ``scan_out[12]``
 
-Hand-off views
---------------
+The lengths are from the build of ``e38ebf1``. To shift, hold ``test_mode``
+high for the whole test, and hold ``scan_en`` high while shifting. Run both
+clocks at 40 ns or slower, with ``core_rst_n`` and ``hresetn`` high. In test
+mode ``core_rst_n`` reaches every core register's reset directly instead of
+through its synchronizer, and ``hresetn`` always does so for the fabric
+registers. ``scan_en`` also opens the test enable of every clock gate, so
+every flop shifts. Each ``scan_out`` is the chain's last flop gated by
+``scan_en``, so it reads low whenever ``scan_en`` is low and shows the last
+flop as soon as ``scan_en`` rises. Capture with ``scan_en`` low. The paths
+between the two clocks are not timed in either mode, so pulse one clock at a
+time in capture, or mask the crossing registers.
 
-``make hand-off`` writes the GDS, the LEF abstract, the gate-level netlist,
-the SPEF and the SDC, and Liberty models at the slow and fast corners, into
-``build/fbc/handoff/``. Each Liberty view is written in a session with only
-its own corner loaded.
+The SRAMs are not in the chains, and their BIST ports are not brought out.
+Inside the block each macro's BIST inputs are tied inactive.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro pins
+     - Tied to
+   * - ``A_BIST_EN``, ``A_BIST_CLK``, ``A_BIST_MEN``, ``A_BIST_WEN``,
+       ``A_BIST_REN`` (and ``B_`` on the two-port macros)
+     - 0
+   * - ``A_BIST_ADDR``, ``A_BIST_DIN``, ``A_BIST_BM`` (and ``B_``)
+     - 0 on every bit
+   * - ``A_DLY`` (and ``B_DLY``)
+     - 1, as the datasheet asks
+
+The memories can therefore be tested only through the block's function, for
+example by tap readback over the AHB slave. Keep ``scan_en`` and
+``test_mode`` low in functional operation.
+
+What the models leave out
+-------------------------
+
+The Liberty views are written by OpenROAD's ``write_timing_model`` from the
+routed database, one corner per session, with the functional constraints.
+They leave out or estimate the following.
+
+- They model the functional mode only. ``scan_en`` and ``test_mode`` have
+  no arcs, ``scan_out`` has none, and the ``scan_in`` arcs come from their
+  asynchronous bound. Time scan shift at the chip with ``fbc.v``, the SPEF
+  files and ``fbc_shift.sdc``.
+- ``core_rst_n`` has only a setup arc from its bound of one core period, and
+  no recovery or removal arc.
+- Input setup and hold are single values, written with the port drivers
+  removed, so they do not follow your input slew. Output delays are tables
+  over the load.
+- The SRAM timing comes from the kit's own slow, typical and fast views of
+  both macros. No macro relies on a typical view alone. The fast macro view
+  is at -55 C where the cells' fast corner is at -40 C.
+- There is no typical view, no power and no noise data.
+
+The two SPEF files are one extraction. The platform's extraction rules are
+nominal only, so ``fbc_slow.spef`` and ``fbc_fast.spef`` hold the same
+nominal parasitics and differ only in their ``*C_UNIT`` line, which scales
+every capacitance by 1.12 and 0.88. The resistances are nominal in both.
+OpenSTA honours the scale. The wire capacitance of ``clknet_port`` reads
+0.154 pF from the slow file and 0.121 pF from the fast one. A reader that
+ignores the multiplier of ``*C_UNIT`` sees both files as the same nominal
+corner, so check one net at both corners after you read them. Sign-off
+extracts its own parasitics with the same scaling.
+
+What was not run or not checked
+-------------------------------
+
+- The sign-off verdict of ``e38ebf1`` is OPEN. Setup misses by 0.422 ns at
+  the slow corner on 28 of 7,787 endpoints, the output hold at
+  ``rpt_rx_i[1]`` misses by 2 ps at the fast corner, and two clock pins have
+  a slew of 212 ps at the typical corner against 150 ps.
+- The own insertion-delay check fails at 3.684 ns against 2.7 ns.
+- The LEF abstract is not compared with the GDS by any check.
+- The Liberty views are not compared with the timing of the netlist in any
+  wrapper or chip context, and no typical view is handed off.
+- No crosstalk or noise analysis was run, and only the static IR drop was
+  analysed. Electromigration was not checked.
+- DRC and LVS treat the SRAM macros as black boxes, and density was not
+  checked.
+- Equivalence with the RTL was proved with ``scan_en`` at 0 only. The scan
+  chains were checked by simulating a shift through all 13 of them. No ATPG
+  was run, so there is no fault coverage figure.
+- The SRAMs have no test access from outside the block.

@@ -108,14 +108,65 @@ eco:
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) views
 
 # Views for chip integration
-hand-off: $(FINAL_VIEWS) views
+HANDOFF_MODES := func shift
+HANDOFF_SDC = $(foreach mode,$(HANDOFF_MODES),$(BUILD)/6_final_$(mode).sdc)
+SDC_INPUTS = $(BUILD)/6_final.odb $(BUILD)/6_final_slow.spef $(BUILD)/6_final_fast.spef $(BUILD)/6_final.v \
+  flow/write_sdc.tcl flow/check_sdc.tcl $(SHIFT_SDC) $(BACKEND_LOAD) $(MACRO_SLOW_LIBS) $(MACRO_FAST_LIBS)
+SLICE_CHECK_INPUTS = $(BUILD)/6_final.odb $(REPORTS_DIR)/slice_sites.csv checks/check_slices.py
+IDLE_POWER_INPUTS = $(BUILD)/6_final.odb $(BUILD)/6_final_slow.spef $(FUNC_SDC) checks/idle_power.py \
+  checks/activity_main.cpp $(wildcard checks/models/*) design.json $(wildcard tb/*)
+
+$(STAMPS)/sdc.sha: $(BUILD)/6_final.gds FORCE
+	$(call stamp,$(SDC_INPUTS),$(BACKEND_SETTINGS))
+
+$(STAMPS)/slice_check.sha: $(BUILD)/6_final.gds FORCE
+	$(call stamp,$(SLICE_CHECK_INPUTS),)
+
+$(STAMPS)/idle_power.sha: $(BUILD)/6_final.gds FORCE
+	$(call stamp,$(IDLE_POWER_INPUTS),)
+
+# Resolved constraints, one session a mode
+# The written file is read back by OpenSTA with the final netlist and
+# parasitics alone, and any warning from that reading fails the target.
+$(BUILD)/6_final_%.sdc: $(STAMPS)/sdc.sha
+	SDC_MODE=$* SDC_OUTPUT=$@ $(OPENROAD_TCL) flow/write_sdc.tcl 2>&1 | tee $(LOGS_DIR)/7_1_sdc_$*.log
+	SDC_MODE=$* SDC_INPUT=$@ sta -no_init -no_splash -exit flow/check_sdc.tcl 2>&1 | tee $(LOGS_DIR)/7_2_sdc_$*_read.log
+	if sed -n '/^Reading .*\.sdc$$/,$$p' $(LOGS_DIR)/7_2_sdc_$*_read.log | grep -E '^(Warning|Error)'; then
+	  echo "$@ does not read cleanly on its own"
+	  exit 1
+	fi
+
+# Slice registers against their sites
+$(REPORTS_DIR)/7_slice_check.txt: $(STAMPS)/slice_check.sha
+	$(OPENROAD_PYTHON) checks/check_slices.py $(BUILD)/6_final.odb --sites $(REPORTS_DIR)/slice_sites.csv \
+	  2>&1 | tee $(LOGS_DIR)/7_3_slice_check.log
+	cp $(LOGS_DIR)/7_3_slice_check.log $@
+
+# Idle power against the workload
+$(REPORTS_DIR)/7_idle_power.txt: $(STAMPS)/idle_power.sha
+	python3 checks/idle_power.py --database $(BUILD)/6_final.odb --spef $(BUILD)/6_final_slow.spef --sdc $(FUNC_SDC) \
+	  --work $(OBJECTS_DIR)/idle_power --threads $(THREADS) 2>&1 | tee $(LOGS_DIR)/7_4_idle_power.log
+	cp $(LOGS_DIR)/7_4_idle_power.log $@
+
+# Hand-off folder
+# The folder is emptied first, so that no file of an earlier hand-off stays
+# beside the new ones.
+hand-off: $(FINAL_VIEWS) views $(HANDOFF_SDC) $(REPORTS_DIR)/7_slice_check.txt $(REPORTS_DIR)/7_idle_power.txt
+	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
 	cp $(BUILD)/6_final.gds $(HANDOFF)/$(DESIGN).gds
 	cp $(BUILD)/6_final.lef $(HANDOFF)/$(DESIGN).lef
 	cp $(BUILD)/6_final.v $(HANDOFF)/$(DESIGN).v
-	cp $(BUILD)/6_final.sdc $(HANDOFF)/$(DESIGN).sdc
 	for corner in slow fast; do
 	  cp $(BUILD)/$(DESIGN)_$$corner.lib $(HANDOFF)/$(DESIGN)_$$corner.lib
 	  cp $(BUILD)/6_final_$$corner.spef $(HANDOFF)/$(DESIGN)_$$corner.spef
 	done
-	ls -l $(HANDOFF)
+	for mode in $(HANDOFF_MODES); do
+	  cp $(BUILD)/6_final_$$mode.sdc $(HANDOFF)/$(DESIGN)_$$mode.sdc
+	done
+	cp $(REPORTS_DIR)/scan_chains.csv $(REPORTS_DIR)/slice_sites.csv checks/check_slices.py $(HANDOFF)/
+	cp $(REPORTS_DIR)/7_slice_check.txt $(HANDOFF)/slice_check.txt
+	cp $(REPORTS_DIR)/7_idle_power.txt $(HANDOFF)/idle_power.txt
+	cd $(HANDOFF)
+	sha256sum $$(ls | grep -v '\.sha256$$') > $(DESIGN).sha256
+	ls -l

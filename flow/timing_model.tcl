@@ -5,6 +5,7 @@
 source [file join [file dirname [info script]] open_design.tcl]
 set corner $::env(CORNER)
 open_design $build_dir/6_final.odb [list $corner]
+puts "Reading $build_dir/6_final_$corner.spef"
 read_spef $build_dir/6_final_$corner.spef
 
 # Constrain without the port drivers
@@ -14,6 +15,7 @@ proc set_driving_cell {args} {}
 constrain
 set_clock_latency -source 0 [all_clocks]
 
+# Write the model
 set design $::env(DESIGN)
 write_timing_model -library_name ${design}_$corner -cell_name $design $build_dir/${design}_$corner.lib
 puts "Wrote $build_dir/${design}_$corner.lib"
