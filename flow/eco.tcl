@@ -24,14 +24,25 @@ if {[info exists ::env(ECO_SLOW_SPEF)] && [info exists ::env(ECO_FAST_SPEF)]} {
     set corner_files [list slow $build_dir/6_final_slow.spef fast $build_dir/6_final_fast.spef]
   }
 }
-dict for {corner file} $corner_files {
-  if {![file exists $file]} { error "missing parasitics $file" }
-  puts "Reading $file for the $corner corner"
-  set divider [lindex [exec grep -m1 {^\*DIVIDER} $file] 1]
-  sta::set_path_divider $divider
-  read_spef -corner $corner $file
-  sta::set_path_divider /
+proc read_parasitics {corner_files} {
+  dict for {corner file} $corner_files {
+    if {![file exists $file]} { error "missing parasitics $file" }
+    puts "Reading $file for the $corner corner"
+    set divider [lindex [exec grep -m1 {^\*DIVIDER} $file] 1]
+    sta::set_path_divider $divider
+    read_spef -corner $corner $file
+    sta::set_path_divider /
+  }
 }
+read_parasitics $corner_files
+
+# Constrain again on the extracted tree
+# The port budgets count from the mean register arrival, which the SDC reads
+# when it is sourced. Sourced on the estimate alone, they missed an output
+# hold that sign-off saw. The loads that the SDC sets count only once the
+# parasitics are read again.
+constrain
+read_parasitics $corner_files
 report_worst_slack -max
 report_worst_slack -min
 

@@ -61,6 +61,10 @@ if {$::env(ROUTE_STEP) eq "global"} {
   }
 
   # Report timing at global route
+  # The SDC is sourced again on the routed estimate, so that the port
+  # budgets count from the mean register arrival that sign-off will see.
+  estimate_parasitics -global_routing
+  constrain
   estimate_parasitics -global_routing
   report_checks -path_delay max -corner slow -digits 3 -format full_clock_expanded \
     > $report_dir/5_1_setup.rpt
@@ -89,18 +93,28 @@ if {$::env(ROUTE_STEP) eq "global"} {
     # global route missed after detailed routing in that run.
     # Buffer chains stay: remove_buffers inside the incremental global route
     # stopped OpenROAD (signal 11 in GlobalRouter::removeNet) on 7 of them.
-    global_route -start_incremental
-    repair_design -slew_margin 20 -cap_margin 20 -verbose
-    repair_timing -setup -setup_margin 0.1 -skip_buffer_removal -verbose
-    repair_timing -hold -hold_margin 0.05 -verbose
-    detailed_placement
-    check_placement -verbose
-    global_route -end_incremental -congestion_report_file $report_dir/5_1_congestion_repaired.rpt
-    if {[set overflow [congested_places $report_dir/5_1_congestion_repaired.rpt]]} {
-      write_db $::env(OBJECTS_DIR)/5_1_grt_congested.odb
-      error "global route after repair left $overflow congested places"
+    #
+    # A second round runs when the first leaves setup worse than -0.2 ns.
+    # The incremental route after the first round rerouted a repaired net of
+    # the receive path round a bank, 0.4 pF for 350 um, and setup fell from
+    # -0.17 to -3.4 ns in one scratch run.
+    for {set round 1} {$round <= 2} {incr round} {
+      global_route -start_incremental
+      repair_design -slew_margin 20 -cap_margin 20 -verbose
+      repair_timing -setup -setup_margin 0.1 -skip_buffer_removal -verbose
+      repair_timing -hold -hold_margin 0.08 -verbose
+      detailed_placement
+      check_placement -verbose
+      global_route -end_incremental -congestion_report_file $report_dir/5_1_congestion_repaired.rpt
+      if {[set overflow [congested_places $report_dir/5_1_congestion_repaired.rpt]]} {
+        write_db $::env(OBJECTS_DIR)/5_1_grt_congested.odb
+        error "global route after repair left $overflow congested places"
+      }
+      estimate_parasitics -global_routing
+      set setup_slack [sta::worst_slack_cmd max]
+      puts [format "Repair round %d at global route: setup %.3f ns" $round [expr {$setup_slack * 1e9}]]
+      if {$setup_slack > -0.2e-9} break
     }
-    estimate_parasitics -global_routing
     report_checks -path_delay max -corner slow -digits 3 -format full_clock_expanded \
       > $report_dir/5_1_setup.rpt
     report_checks -path_delay min -corner fast -digits 3 -format full_clock_expanded \
