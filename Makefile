@@ -85,6 +85,11 @@ export ROUTE_CONGESTED ?= 1
 export DRT_END_ITER ?= 64
 export ANTENNA_ROUNDS ?= 3
 export ECO_END_ITER ?= 8
+export CTS_FINE_GATES ?= clone
+export CTS_TRUNK_TAPS ?= *u_gate_correlator*
+export CTS_DISTRIBUTION ?= own
+export CTS_REPEAT_SPAN ?= 350
+export CTS_BALANCE_TOLERANCE ?= 0.06
 
 # Folders
 export BUILD_DIR := $(BUILD)

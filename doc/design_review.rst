@@ -3,7 +3,10 @@ Antares-FBC design review
 
 The plan was reviewed before design work by reviewers who had no part in it
 and were given only the requirements and the plan. A second review of the
-plan and requirements added the cases R2-1 to R2-5. Each row gives the failing
+plan and requirements added the cases R2-1 to R2-5. The clock tree of
+Antares-FBC implementation, section Clocking, was reviewed in the same way
+before its first full run, on a database built with it at the clock tree
+stage, and added the cases C-1 to C-8. Each row gives the failing
 case, its severity, the fix now in the specification (or the reason for none),
 and the bench run or flow run that covers it. Bench runs are named by their
 ``+test=`` argument (``tb/fbc_tb.sv``), and flow runs by their record in
@@ -160,3 +163,71 @@ and the bench run or flow run that covers it. Bench runs are named by their
      - The register file sends its whole configuration after ``hresetn`` is
        released, and the core applies it at the next slot start.
      - ``fabric_reset``
+   * - C-1
+     - The SRAM clock pins were hung after the subtrees had been balanced,
+       and two of them landed on a balancing stage, which then took 0.4 ns
+       instead of 0.09 ns and set the insertion delay of the whole tree.
+     - serious
+     - Balancing stages are no candidates for an SRAM pin, and the subtrees
+       are balanced again once the SRAM pins hang on the tree.
+     - ``route_12.rst`` (run G, subtree means after the SRAM pins)
+   * - C-2
+     - The latency targets summed to 2.41 ns, and routing had added 0.30
+       to 0.38 ns to the estimate after the tree in earlier runs, so the
+       budget did not close by its own figures.
+     - serious
+     - None in the plan. The insertion delay is measured on the routed
+       database of the full run, and the figure stands in the pending list
+       if it misses.
+     - ``route_13.rst`` (own insertion-delay check)
+   * - C-3
+     - The gate copies share the fine gates' test enables, and with
+       ``scan_en`` under case analysis repair_design left 37 nets on the
+       ``scan_en`` tree over the fanout of 8, up to 135 loads with a 4.9 ns
+       slew.
+     - serious
+     - The enables of the copies are repaired with the test inputs free, as
+       at placement.
+     - ``route_12.rst`` (run G, electrical report after the tree); sign-off
+       electrical in ``route_13.rst``
+   * - C-4
+     - A gate copy of the configuration branch hung straight on its gate's
+       driver, so its clock came 0.7 ns before its registers' reference, and
+       its enable from ``cnv_rx_valid`` met setup by -3 ps.
+     - serious
+     - Every branch gets at least one buffered level above the copies, so
+       each copy is in a balanced subtree.
+     - ``route_12.rst`` (run G); sign-off slack (gating checks) in
+       ``route_13.rst``
+   * - C-5
+     - The port registers spread 0.485 ns from the mean at the slow corner
+       after the tree, against 0.5 ns allowed, because balancing aligns
+       subtree means only.
+     - serious
+     - None in the plan beyond the balancing. The figure is tracked at
+       each stage.
+     - sign-off clocks (port skew) in ``route_13.rst``
+   * - C-6
+     - The subtree means spread 0.19 ns at the slow corner and 0.21 to
+       0.23 ns at the fast corner, where the tapped correlator branch is
+       made of delay stages and the lanes of wire.
+     - minor
+     - None. Hold repair runs at the fast corner after the tree, at global
+       route and after routing.
+     - sign-off slack (hold, both modes) in ``route_13.rst``
+   * - C-7
+     - Gate copies lag their ungated neighbours by 0.11 ns at the median
+       and 0.25 ns at worst, more than the plan's 0.1 ns, which hold repair
+       must absorb, in shift mode too.
+     - minor
+     - The Clocking section gives the measured lag. Shift-mode hold is
+       checked by sign-off.
+     - sign-off slack (``hold/shift``) in ``route_13.rst``
+   * - C-8
+     - The SRAM clock lead of 0.8 ns holds at the slow corner only, and is
+       0.33 to 0.39 ns at the fast corner against a macro input hold of
+       0.35 to 0.37 ns there.
+     - minor
+     - Hold repair buffers the SRAM inputs at the fast corner.
+     - sign-off slack (fast hold into ``A_DIN`` and ``B_DIN``) in
+       ``route_13.rst``

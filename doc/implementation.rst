@@ -380,32 +380,51 @@ Clocking
 
 The ``core_clk`` pin sits on the north edge over the east channel, between
 the SRAM rows and the core edge. A buf_16 beside it drives a trunk straight
-down that channel to the height of the band between the history banks,
-which holds the stream ports. There the four root clock gates
-(``sg13g2_slgcp_1``, test enable from ``scan_en``) sit together, held in
-place while the tree is built: one for the MAC lanes with the history and
-tap banks, one for the correlator with the accumulators, probe and tap
-update, one for the stream paths and counters, and one for the applied
-configuration. The always-on sinks (the slot sequencer, the strobe
-detectors, the synchronizers and the reset logic) hang on a buffer of their
-own beside the gates. Below the gates the tree builder makes region trees of
-buf_16 every 250 um, with at most eight loads a buffer, the fanout limit of
-the IHP Liberty. Synthesis adds fine gates for enabled registers of four or
-more flops.
+down that channel. The trunk ends at the height of the band between the
+history banks, which holds the stream ports, and four root clock gates
+(``sg13g2_slgcp_1``, test enable from ``scan_en``) and the always-on buffer
+hang on it. The gates serve the MAC lanes with the history and tap banks,
+the correlator with the accumulators, probe and tap update, the stream paths
+and counters, and the applied configuration. The always-on branch feeds the
+slot sequencer, the strobe detectors, the synchronizers and the reset logic.
+The correlator's registers lie 700 um north of the trunk end, beside the
+trunk itself, so its root gate taps the trunk at their mean height, where a
+second buf_16 repeats the trunk towards its end. Every root gate drives only
+a buf_16 one row above it, because the gate cell comes in one size and is
+too weak for a branch wire.
 
-The SRAM rows block Metal1 to Metal4 across most of the core, so a clock
-wire from one band to the next runs through a side channel. From a pin at
-the centre of the north edge, the trunk ran round the end of ``u_acc_i``,
-and every branch from a trunk end above ``u_acc_q`` ran round that row too.
-Global route then read 3.3 ns of insertion delay where placement estimated
-2.4 ns (``runs/route_10.rst``).
+Synthesis adds fine gates for enabled registers of four or more flops. Each
+fine gate is cloned for every group of up to four of its registers within
+40 um, and each copy stands at its group's centre and drives those
+registers directly. The copies share the gate's enable and test inputs. With
+seven or eight registers, a copy broke the 150 ps clock slew limit at the
+typical corner.
 
-The clock gate cell comes in one size, too weak for a long wire. Each root
-gate, and each fine gate whose sinks centre more than 40 um away, therefore
-drives only a buf_16 one row above it, and that buffer drives the branch;
-gates and buffers hold their places while the tree is built. Without them a
-root gate took 1.1 ns at the slow corner, and the tree builder padded the
-other branches with as much delay to balance it (``runs/route_07.rst``).
+Each branch below a root gate, and the always-on branch, is built bottom up
+by ``flow/cts.tcl``. Ungated registers in groups of up to eight within 60 um
+get a buf_8 at their centre. These leaf buffers and the gate copies form the
+first level, and each level is grouped again by up to eight under a buf_16
+at the group's centre, within 200 um at the first level and without a span
+limit above, until the gate's driver drives eight or fewer, and every branch gets at
+least one such level. A top group farther than 350 um from the driver gets
+buf_16 repeaters evenly along the way. A copy thus takes the place of a leaf
+buffer, and its registers came 0.11 ns after their ungated neighbours at the
+median and 0.25 ns at worst (placement parasitics, slow corner), which hold
+repair absorbs. The copies' enables are repaired with the test inputs free
+of case analysis, because their test enables hang on the ``scan_en`` tree.
+The tree builder still builds the ``hclk`` tree, and repairs long wires on
+every clock net. Eight loads a buffer is the fanout limit of the IHP
+Liberty, on clock nets too.
+
+The subtrees that hang on each branch are then balanced. Each subtree whose
+mean register arrival lies more than 60 ps before the latest subtree's gets
+buf_8 delay stages at its root, one at a time, each measured with placement
+parasitics, until it is within 60 ps. The subtrees are balanced again after the SRAM
+clock pins are hung, and no SRAM pin hangs on a balancing stage. In the run of ``e38ebf1`` the tree
+builder balanced its branches before the wide leaves got buffers of their
+own, and the receive-path registers were clocked 1.09 ns after the
+correlator registers that capture them, which cost 0.42 ns of setup
+(``runs/route_11.rst``).
 
 Each SRAM clock pin leads its flops by about 0.8 ns at the slow corner,
 which covers the macros' input hold of up to 1.2 ns and lengthens their read
@@ -416,15 +435,61 @@ on a buffer beside the macro fed from such a net.
 The stream gate's enable comes from the ``cnv_rx_valid`` and
 ``rpt_tx_valid`` pins, which arrive 3.3 and 3.6 ns into the period, while
 the gate's clock arrives about 2 ns before the registers' mean. The logic
-cells that feed only a root gate's enable are therefore moved to the trunk
-end, and long enable wires get buffers of their own. The other gates are
+cells that feed only a root gate's enable are therefore moved beside the
+gate, and long enable wires get buffers of their own. The other gates are
 enabled by always-on sequencer registers with 4 to 5 ns to spare.
 
-The tree builder gathers the sparse gated groups, such as the applied
-configuration's registers, into leaves several hundred microns across. Each
-leaf net wider than 100 um is cut into groups of at most 60 um, each driven
-by a buf_8 at its centre, to keep the clock slew at the typical corner
-under its 150 ps limit.
+Latency budget
+~~~~~~~~~~~~~~
+
+The specification allows 2.7 ns from the ``core_clk`` pin to the latest
+sink at the slow corner. The table gives each stage of the latest path in
+the routed database of ``e38ebf1`` (``flow/clock_stages.tcl`` on its slow
+extraction, with the SDC's derates), and the target of each stage in the
+present tree. Each cell's figure includes the wire that it drives. The
+targets sum to 2.41 ns and leave 0.29 ns for routed parasitics, which added
+0.30 to 0.38 ns to the estimate after the tree in earlier runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - ``e38ebf1`` (ns)
+     - Target (ns)
+   * - Pin to port buffer, wire
+     - 0.102
+     - 0.11
+   * - Port buffer, trunk and its repeater
+     - 0.260
+     - 0.40
+   * - Balancing delay above the root gate
+     - 0.176
+     - 0
+   * - Root gate
+     - 0.219
+     - 0.30
+   * - Gate driver and branch wire
+     - 0.277
+     - 0.35
+   * - Distribution to the fine gate (four levels, one a delay buffer)
+     - 0.884
+     - 0.90 (three levels)
+   * - Fine gate
+     - 0.304
+     - 0.35 (a copy with up to four registers)
+   * - Fine gate's driver and its three-level tree
+     - 1.284
+     - 0 (none)
+   * - Leaf buffer added after the tree
+     - 0.179
+     - 0 (none)
+   * - Total
+     - 3.685
+     - 2.41
+
+The two structural costs in ``e38ebf1`` were a fine gate that served 144
+registers in three bands through a tree of its own, and leaf buffers added
+below a tree that had already been balanced.
 
 Power grid
 ----------

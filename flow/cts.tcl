@@ -71,6 +71,29 @@ foreach cell $trunk_end {
   set x [expr {$x + [[$cell getMaster] getWidth]}]
 }
 
+# Tap the trunk for northern branches
+# The correlator's registers lie 700 um north of the trunk end, beside the
+# trunk itself. Its root gate sits on the trunk at their mean height, so that
+# its branch does not run down to the trunk end and back.
+set tapped_gates {}
+foreach gate $root_gates {
+  set tapped 0
+  foreach pattern $::env(CTS_TRUNK_TAPS) {
+    if {[string match $pattern [$gate getName]]} { set tapped 1 }
+  }
+  if {!$tapped} continue
+  set ys {}
+  foreach sink [clock_sinks [[$gate findITerm GCLK] getNet]] {
+    lassign [$sink getAvgXY] found x y
+    lappend ys $y
+  }
+  set tap_y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  set tap_y [expr {$tap_y - $tap_y % $row_height + $row_height / 2}]
+  $gate setLocation [expr {$centre_x - $width / 2}] [expr {$tap_y - $row_height / 2}]
+  lappend tapped_gates $gate
+  puts [format "Trunk tap for %s at %.1f um" [$gate getName] [ord::dbu_to_microns $tap_y]]
+}
+
 # Bring the root gates' enable logic to the trunk end
 # The placer put each enable's logic beside the gate's first place, and the
 # stream enable, which starts at ports on both side edges, then crossed the
@@ -144,63 +167,6 @@ foreach gate $root_gates {
 puts "Enable cells moved: $moved_enable_cells"
 detailed_placement
 
-# Drive each clock gate's branch by a buffer beside it
-# The clock gate cell has one size, too weak for the wire to the tree
-# builder's first buffer of its branch, which stands at the centre of the
-# branch's sinks: with that wire a gate took up to 1.1 ns at the slow corner,
-# with a 1.3 ns slew, and the tree builder padded the other branches with as
-# much delay to balance it. A buf_16 one row above each root gate, and above
-# each other gate whose sinks centre more than 40 um away, takes the wire
-# over, and the gate drives only that buffer. Gates and buffers hold their
-# places through the tree builder.
-set gate_drivers {}
-set far_gates {}
-foreach gate [$block getInsts] {
-  if {[[$gate getMaster] getName] ne "sg13g2_slgcp_1"} continue
-  set gclk [$gate findITerm GCLK]
-  set branch [$gclk getNet]
-  if {$branch eq "NULL"} continue
-  set xs {}
-  set ys {}
-  foreach iterm [$branch getITerms] {
-    if {![$iterm isInputSignal]} continue
-    lassign [$iterm getAvgXY] found x y
-    lappend xs $x
-    lappend ys $y
-  }
-  if {![llength $xs]} continue
-  lassign [$gate getLocation] x y
-  set distance [ord::dbu_to_microns [expr {abs([tcl::mathop::+ {*}$xs] / [llength $xs] - $x) + \
-    abs([tcl::mathop::+ {*}$ys] / [llength $ys] - $y)}]]
-  if {[lsearch $root_gates $gate] < 0} {
-    if {$distance <= 40} continue
-    lappend far_gates $gate
-  }
-  set index [llength $gate_drivers]
-  set driver [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] clkbuf_gate_$index]
-  set net [odb::dbNet_create $block clknet_gate_$index]
-  $net setSigType CLOCK
-  $gclk disconnect
-  $gclk connect $net
-  [$driver findITerm A] connect $net
-  [$driver findITerm X] connect $branch
-  $driver setLocation $x [expr {$y + $row_height}]
-  $driver setPlacementStatus PLACED
-  lappend gate_drivers $driver
-}
-puts "Clock gates with a driver buffer: [llength $gate_drivers], [llength $far_gates] of them below the roots"
-detailed_placement
-set trunk_end [concat $trunk_end $gate_drivers $far_gates]
-
-# Hold the trunk end in place
-# The tree builder moves each clock gate to the centre of its own branch,
-# which would part the root gates again.
-foreach cell $trunk_end {
-  $cell setPlacementStatus FIRM
-  lassign [$cell getLocation] x y
-  puts [format "  %s at %.1f %.1f um" [$cell getName] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
-}
-
 # Find the registers around each SRAM clock pin
 # A macro's capture flops load its DOUT pins and its launch flops drive its
 # other inputs. The clock pin will lead their mean arrival.
@@ -243,6 +209,174 @@ dict for {clock_pin entry} $sram_clocks {
   $clock_pin disconnect
 }
 
+# Clone the fine clock gates per cluster of their sinks
+# Each clock gate below the roots, and each gate that hangs on a clock port,
+# served up to 582 sinks spread over up to 800 um through a buffer of its own
+# and a tree of three levels: 1.8 ns of the latest sink's 3.7 ns in the run
+# of e38ebf1 (doc/implementation.rst, Clocking). Such a gate is cloned for
+# each group of up to 4 of its sinks within 40 um, and each copy stands at
+# its group's centre and drives its registers directly. The gate cell has
+# one size, and with 7 or 8 registers its copies broke the 150 ps clock slew
+# limit at the typical corner. The copies share the
+# gate's enable and test inputs, and the tree above counts them as sinks.
+# CTS_FINE_GATES = tree keeps one gate and builds a tree below it.
+set fine_gate_nets {}
+set clone_count 0
+proc sink_groups {loads limit size} {
+  set xs [lmap load $loads {lindex $load 0}]
+  set ys [lmap load $loads {lindex $load 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $loads] == 1 || (max($width, $height) <= $limit && [llength $loads] <= $size)} {
+    return [list $loads]
+  }
+  set loads [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $loads]
+  set half [expr {[llength $loads] / 2}]
+  return [concat [sink_groups [lrange $loads 0 [expr {$half - 1}]] $limit $size] \
+    [sink_groups [lrange $loads $half end] $limit $size]]
+}
+if {$::env(CTS_FINE_GATES) eq "clone"} {
+  set gate_master [[ord::get_db] findMaster sg13g2_slgcp_1]
+  set clone_limit [ord::microns_to_dbu 40]
+  foreach gate [$block getInsts] {
+    if {[$gate getMaster] ne $gate_master || [lsearch $root_gates $gate] >= 0} continue
+    set gclk [$gate findITerm GCLK]
+    set branch [$gclk getNet]
+    if {$branch eq "NULL"} continue
+    set loads {}
+    foreach iterm [$branch getITerms] {
+      if {![$iterm isInputSignal]} continue
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list $x $y $iterm]
+    }
+    if {![llength $loads]} continue
+    set groups [sink_groups $loads $clone_limit 4]
+    set index 0
+    foreach group $groups {
+      if {$index == 0} {
+        set copy $gate
+        set net $branch
+      } else {
+        set copy [odb::dbInst_create $block $gate_master [$gate getName]_clone_$index]
+        set net [odb::dbNet_create $block [$branch getName]_clone_$index]
+        $net setSigType CLOCK
+        foreach pin {CLK GATE SCE} {
+          set source [[$gate findITerm $pin] getNet]
+          if {$source ne "NULL"} { [$copy findITerm $pin] connect $source }
+        }
+        [$copy findITerm GCLK] connect $net
+        incr clone_count
+      }
+      set sum_x 0
+      set sum_y 0
+      foreach load $group {
+        lassign $load x y iterm
+        if {$index > 0} {
+          $iterm disconnect
+          $iterm connect $net
+        }
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+      }
+      $copy setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+      $copy setPlacementStatus PLACED
+      lappend fine_gate_nets $net
+      incr index
+    }
+  }
+  puts "Fine clock gates cloned: $clone_count copies, [llength $fine_gate_nets] gates in all"
+  detailed_placement
+
+  # Buffer the enables of the copies
+  # repair_design takes the gated nets for data nets, and put buffers of its
+  # own on the long branch nets. The clock nets are held while it runs.
+  set held_nets {}
+  set pending [list [[$block findBTerm core_clk] getNet] [[$block findBTerm hclk] getNet]]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    if {[$net isDoNotTouch]} continue
+    $net setDoNotTouch 1
+    lappend held_nets $net
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set master [[[$iterm getInst] getMaster] getName]
+      if {![regexp {^sg13g2_(buf|inv|slgcp)_} $master]} continue
+      foreach output [[$iterm getInst] getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend pending [$output getNet] }
+      }
+    }
+  }
+  # The test inputs are left free, because repair_design skips nets under
+  # case analysis, and the copies' test enables hang on the scan_en tree.
+  set test_inputs [get_ports {scan_en test_mode}]
+  unset_case_analysis $test_inputs
+  estimate_parasitics -placement
+  repair_design -verbose
+  set_case_analysis 0 $test_inputs
+  foreach net $held_nets { $net setDoNotTouch 0 }
+  puts "Clock nets held during enable buffering: [llength $held_nets]"
+  detailed_placement
+}
+
+
+# The clock gate cell has one size, too weak for the wire to the tree
+# builder's first buffer of its branch, which stands at the centre of the
+# branch's sinks: with that wire a gate took up to 1.1 ns at the slow corner,
+# with a 1.3 ns slew, and the tree builder padded the other branches with as
+# much delay to balance it. A buf_16 one row above each root gate, and above
+# each other gate whose sinks centre more than 40 um away, takes the wire
+# over, and the gate drives only that buffer. Gates and buffers hold their
+# places through the tree builder.
+set gate_drivers {}
+set root_drivers {}
+set far_gates {}
+foreach gate [$block getInsts] {
+  if {[[$gate getMaster] getName] ne "sg13g2_slgcp_1"} continue
+  set gclk [$gate findITerm GCLK]
+  set branch [$gclk getNet]
+  if {$branch eq "NULL"} continue
+  set xs {}
+  set ys {}
+  foreach iterm [$branch getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if {![llength $xs]} continue
+  lassign [$gate getLocation] x y
+  set distance [ord::dbu_to_microns [expr {abs([tcl::mathop::+ {*}$xs] / [llength $xs] - $x) + \
+    abs([tcl::mathop::+ {*}$ys] / [llength $ys] - $y)}]]
+  if {[lsearch $root_gates $gate] < 0} {
+    if {$distance <= 40 || $::env(CTS_FINE_GATES) eq "clone"} continue
+    lappend far_gates $gate
+  }
+  set index [llength $gate_drivers]
+  set driver [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] clkbuf_gate_$index]
+  set net [odb::dbNet_create $block clknet_gate_$index]
+  $net setSigType CLOCK
+  $gclk disconnect
+  $gclk connect $net
+  [$driver findITerm A] connect $net
+  [$driver findITerm X] connect $branch
+  $driver setLocation $x [expr {$y + $row_height}]
+  $driver setPlacementStatus PLACED
+  lappend gate_drivers $driver
+  if {[lsearch $root_gates $gate] >= 0} { lappend root_drivers $driver }
+}
+puts "Clock gates with a driver buffer: [llength $gate_drivers], [llength $far_gates] of them below the roots"
+detailed_placement
+set trunk_end [concat $trunk_end $gate_drivers $far_gates]
+
+# Hold the trunk end in place
+# The tree builder moves each clock gate to the centre of its own branch,
+# which would part the root gates again.
+foreach cell $trunk_end {
+  $cell setPlacementStatus FIRM
+  lassign [$cell getLocation] x y
+  puts [format "  %s at %.1f %.1f um" [$cell getName] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+}
+
 # Build the tree
 # The flags repeat the platform's limits, because the tree builder ignores
 # Liberty's fanout of 8 on clock nets. An H-tree level without a buffer can
@@ -254,15 +388,135 @@ dict for {clock_pin entry} $sram_clocks {
 # insertion delay. The root nets get no wide-spacing rule: the global router
 # drops it net by net under congestion, each time after a full round of its
 # extra iterations.
-clock_tree_synthesis \
-  -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
-  -root_buf sg13g2_buf_16 \
-  -sink_clustering_enable \
-  -sink_clustering_size 8 \
-  -sink_clustering_max_diameter 60 \
-  -distance_between_buffers 250 \
-  -apply_ndr none \
-  -repair_clock_nets
+#
+# With cloned fine gates, the tree builder gets only the nets above them: the
+# branch of each root gate, the always-on branch and the hclk port net. The
+# copies' own nets need no tree, and the core_clk net is the trunk. The
+# builder then balances no branch against another: that is done below.
+set cts_flags {-buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16 \
+  -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
+  -distance_between_buffers 250 -apply_ndr none -repair_clock_nets \
+  -macro_clustering_size 8 -macro_clustering_max_diameter 60}
+set top_branches {}
+foreach driver [concat $root_drivers [list $always_on_buffer]] {
+  lappend top_branches [[$driver findITerm X] getNet]
+}
+
+# Build the core branches level by level
+# The tree builder gave the 100 gate copies of the lanes five buffer levels
+# below the gate driver, where two reach them, and gave the registers five as
+# well. With CTS_DISTRIBUTION = own, each branch is built bottom up instead:
+# registers in groups of up to 8 within 60 um get a buf_8 at their centre,
+# and these leaf buffers and the gate copies, which drive their registers
+# directly, form the first level. Each level is grouped again, by up to 8
+# within a span that grows per level, under a buf_16 at the group's centre,
+# until the gate driver drives 8 or fewer.
+proc group_items {items limit size} {
+  set xs [lmap item $items {lindex $item 0}]
+  set ys [lmap item $items {lindex $item 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $items] == 1 || (max($width, $height) <= $limit && [llength $items] <= $size)} {
+    return [list $items]
+  }
+  set items [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $items]
+  set half [expr {[llength $items] / 2}]
+  return [concat [group_items [lrange $items 0 [expr {$half - 1}]] $limit $size] \
+    [group_items [lrange $items $half end] $limit $size]]
+}
+set distribution_buffers 0
+proc drive_group {group master level} {
+  global block distribution_buffers
+  incr distribution_buffers
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] clkdist_${level}_$distribution_buffers]
+  set net [odb::dbNet_create $block clkdist_net_${level}_$distribution_buffers]
+  $net setSigType CLOCK
+  [$buffer findITerm X] connect $net
+  set sum_x 0
+  set sum_y 0
+  foreach item $group {
+    lassign $item x y iterm
+    $iterm disconnect
+    $iterm connect $net
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set x [expr {$sum_x / [llength $group]}]
+  set y [expr {$sum_y / [llength $group]}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return [list $x $y [$buffer findITerm A]]
+}
+if {$::env(CTS_DISTRIBUTION) eq "own"} {
+  set gate_master [[ord::get_db] findMaster sg13g2_slgcp_1]
+  set spans {60 200 100000}
+  foreach net $top_branches {
+    set registers {}
+    set level_items {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      lassign [$iterm getAvgXY] found x y
+      if {[[$iterm getInst] getMaster] eq $gate_master} {
+        lappend level_items [list $x $y $iterm]
+      } else {
+        lappend registers [list $x $y $iterm]
+      }
+    }
+    if {[llength $registers]} {
+      foreach group [group_items $registers [ord::microns_to_dbu 60] 8] {
+        lappend level_items [drive_group $group sg13g2_buf_8 0]
+      }
+    }
+    set level 1
+    while {[llength $level_items] > 8 || $level == 1} {
+      set span [ord::microns_to_dbu [lindex $spans [expr {min($level, [llength $spans] - 1)}]]]
+      set next_items {}
+      foreach group [group_items $level_items $span 8] {
+        lappend next_items [drive_group $group sg13g2_buf_16 $level]
+      }
+      set level_items $next_items
+      incr level
+    }
+    foreach item $level_items {
+      [lindex $item 2] disconnect
+      [lindex $item 2] connect $net
+    }
+
+    # Repeat the long top wires
+    # The stream branch's northern group hung 900 um from its driver, and
+    # that wire alone took 0.49 ns at global route with a slow edge at its
+    # end. Each top item farther than CTS_REPEAT_SPAN gets buf_16 repeaters
+    # evenly along the way.
+    set span [ord::microns_to_dbu $::env(CTS_REPEAT_SPAN)]
+    lassign [[[$net getFirstOutput] getInst] getLocation] driver_x driver_y
+    foreach item $level_items {
+      lassign $item x y load
+      set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+      set count [expr {$distance / $span}]
+      for {set index $count} {$index >= 1} {incr index -1} {
+        set fraction [expr {double($index) / ($count + 1)}]
+        set repeater [lindex [drive_group [list [list $x $y $load]] sg13g2_buf_16 repeat] 2]
+        [$repeater getInst] setLocation [expr {round($driver_x + $fraction * ($x - $driver_x))}] \
+          [expr {round($driver_y + $fraction * ($y - $driver_y))}]
+        $repeater connect $net
+        set load $repeater
+      }
+    }
+    puts [format "Branch %s: %d registers, %d levels below the driver" [$net getName] [llength $registers] $level]
+  }
+  puts "Distribution buffers: $distribution_buffers"
+  detailed_placement
+  set hclk_net [[$block findBTerm hclk] getNet]
+  clock_tree_synthesis {*}$cts_flags -clk_nets [list [$hclk_net getName]]
+} elseif {$::env(CTS_FINE_GATES) eq "clone"} {
+  set built_nets [lmap net $top_branches {$net getName}]
+  set hclk_net [[$block findBTerm hclk] getNet]
+  lappend built_nets [$hclk_net getName]
+  puts "Nets for the tree builder: $built_nets"
+  clock_tree_synthesis {*}$cts_flags -clk_nets $built_nets
+} else {
+  clock_tree_synthesis {*}$cts_flags
+}
 set_propagated_clock [all_clocks]
 foreach cell $trunk_end {
   $cell setPlacementStatus PLACED
@@ -305,6 +559,25 @@ set top_buffers [lsort -unique $top_buffers]
 puts "Top buffers taken out: $top_buffers"
 if {[llength $top_buffers]} {
   remove_buffers {*}$top_buffers
+}
+
+# Repeat the trunk at its taps
+# The port buffer drives the tapped gates and a buf_16 beside them, and that
+# buffer drives the rest of the trunk.
+if {[llength $tapped_gates]} {
+  lassign [[lindex $tapped_gates 0] getLocation] tap_x tap_y
+  set repeater [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] clkbuf_trunk_1]
+  set trunk_net [odb::dbNet_create $block clknet_trunk_1]
+  $trunk_net setSigType CLOCK
+  [$repeater findITerm A] connect $clock_net
+  [$repeater findITerm X] connect $trunk_net
+  foreach iterm [$clock_net getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getInst] eq $repeater || [lsearch $tapped_gates [$iterm getInst]] >= 0} continue
+    $iterm disconnect
+    $iterm connect $trunk_net
+  }
+  $repeater setLocation [expr {$tap_x + [[[lindex $tapped_gates 0] getMaster] getWidth]}] $tap_y
+  $repeater setPlacementStatus PLACED
 }
 
 # Split clock nets over the fanout limit
@@ -414,6 +687,91 @@ global_connect
 detailed_placement
 estimate_parasitics -placement
 
+# Balance the subtrees
+# The tree builder built each root gate's branch and the always-on branch on
+# its own, and within a branch it gave the cloned gates a tree apart from the
+# registers' without counting the gates' own delay. The copies' registers
+# came 0.35 to 0.5 ns after their neighbours, which cost setup on the lanes.
+# Each subtree hanging on a branch net, whose mean register arrival lies more
+# than CTS_BALANCE_TOLERANCE before the latest subtree's, gets buf_8 delay
+# stages at its root, one at a time and each measured.
+proc subtree_mean {net corner} {
+  set total 0.0
+  set count 0
+  foreach sink [clock_sinks $net] {
+    set inst [$sink getInst]
+    if {[[$inst getMaster] isBlock]} continue
+    set arrival [clock_arrival $sink $corner]
+    if {$arrival eq ""} continue
+    set total [expr {$total + $arrival}]
+    incr count
+  }
+  return [expr {$count ? $total / $count : ""}]
+}
+set balance_stages 0
+proc balance_subtrees {top_branches} {
+  global block row_height balance_stages
+  set subtrees {}
+  foreach net $top_branches {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {![regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} continue
+      set mean [subtree_mean [[$inst findITerm X] getNet] slow]
+      if {$mean eq ""} continue
+      lappend subtrees [list $iterm $net $mean]
+    }
+  }
+  set target [tcl::mathfunc::max {*}[lmap subtree $subtrees {lindex $subtree 2}]]
+  set delay_master [[ord::get_db] findMaster sg13g2_buf_8]
+  set tolerance $::env(CTS_BALANCE_TOLERANCE)
+  foreach subtree $subtrees {
+    lassign $subtree load net mean
+    set root [$load getInst]
+    puts [format "Subtree %s on %s: mean register arrival %.3f ns (latest %.3f ns)" \
+      [$root getName] [$net getName] $mean $target]
+    set output [[$root findITerm X] getNet]
+    set stages 0
+    while {$target - $mean > $tolerance && $stages < 10} {
+      incr balance_stages
+      incr stages
+      set stage [odb::dbInst_create $block $delay_master clkbalance_$balance_stages]
+      set stage_net [odb::dbNet_create $block clkbalance_net_$balance_stages]
+      $stage_net setSigType CLOCK
+      $load disconnect
+      $load connect $stage_net
+      [$stage findITerm A] connect $net
+      [$stage findITerm X] connect $stage_net
+      lassign [[$load getInst] getLocation] x y
+      $stage setLocation $x [expr {$y + $row_height}]
+      $stage setPlacementStatus PLACED
+      estimate_parasitics -placement
+      set before $mean
+      set mean [subtree_mean $output slow]
+      puts [format "  delay stage %d: %.3f ns" $stages $mean]
+      if {$mean > $target + $tolerance} {
+        # Take the stage out again: it overshoots
+        [$stage findITerm A] disconnect
+        [$stage findITerm X] disconnect
+        $load disconnect
+        $load connect $net
+        odb::dbInst_destroy $stage
+        odb::dbNet_destroy $stage_net
+        incr balance_stages -1
+        estimate_parasitics -placement
+        set mean $before
+        puts "  stage taken out again"
+        break
+      }
+      set load [$stage findITerm A]
+    }
+  }
+}
+balance_subtrees $top_branches
+puts "Branch balancing stages: $balance_stages"
+detailed_placement
+estimate_parasitics -placement
+
 # Hang each SRAM clock pin on its branch
 # Every buffered net of the pin's gated branch with room under the fanout
 # limit, and a driver near the pin on the macro's pin side, is a candidate.
@@ -452,7 +810,7 @@ dict for {clock_pin entry} $sram_clocks {
   while {[llength $nets]} {
     set nets [lassign $nets net]
     set driver [$net getFirstOutput]
-    if {$driver ne "NULL" && [load_count $net] < 8} {
+    if {$driver ne "NULL" && [load_count $net] < 8 && ![string match clkbalance_* [[$driver getInst] getName]]} {
       lassign [$driver getAvgXY] found x y
       if {$pins_below ? $y <= [$outline yMin] : $y >= [$outline yMax]} {
         set distance [ord::dbu_to_microns [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
@@ -529,7 +887,7 @@ dict for {clock_pin trials} $measured {
     while {[llength $nets]} {
       set nets [lassign $nets candidate]
       set driver [$candidate getFirstOutput]
-      if {$driver ne "NULL" && [load_count $candidate] < 8} {
+      if {$driver ne "NULL" && [load_count $candidate] < 8 && ![string match clkbalance_* [[$driver getInst] getName]]} {
         lassign [$driver getAvgXY] found x y
         set distance [ord::dbu_to_microns [expr {abs($x - $pin_x) + abs($y - $buffer_y)}]]
         set predicted [expr {[clock_arrival $driver $corner] + $wire_delay * $distance + $buffer_delay}]
@@ -571,6 +929,14 @@ detailed_placement
 estimate_parasitics -placement
 close $report
 puts [exec cat $report_dir/4_cts_sram_clock.rpt]
+
+# Balance the subtrees again
+# An SRAM clock pin loads the net that it hangs on, which delays that
+# subtree. Balancing stages carry no SRAM pin.
+balance_subtrees $top_branches
+puts "Branch balancing stages after the SRAM pins: $balance_stages"
+detailed_placement
+estimate_parasitics -placement
 
 # Buffer the root gates' long enable wires
 # repair_timing leaves a weak gate driving several hundred microns into a
