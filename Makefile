@@ -87,7 +87,7 @@ export ANTENNA_ROUNDS ?= 3
 export ECO_END_ITER ?= 8
 export CTS_FINE_GATES ?= clone
 export CTS_TRUNK_TAPS ?= *u_gate_correlator*
-export CTS_DISTRIBUTION ?= own
+export CTS_DISTRIBUTION ?= builder
 export CTS_REPEAT_SPAN ?= 350
 export CTS_BALANCE_TOLERANCE ?= 0.06
 
@@ -228,14 +228,17 @@ ci-floorplan: place
 include flow/backend.mk
 
 # Sign-off: every stage from a clean checkout, the sign-off command, and the
-# project's own checks. Both run whatever the other gives. SIGNOFF_ARGS adds
+# project's own checks. Both run side by side, whatever the other gives. SIGNOFF_ARGS adds
 # options of the command (make signoff SIGNOFF_ARGS=--record).
 SIGNOFF_ARGS ?=
 .PHONY: signoff own-checks
 signoff: hand-off
 	status=0
+	$(MAKE) --no-print-directory own-checks > $(LOGS_DIR)/8_own_checks.log 2>&1 &
+	checks=$$!
 	signoff run signoff/fbc.toml -D build=$(BUILD) $(SIGNOFF_ARGS) || status=1
-	$(MAKE) --no-print-directory own-checks || status=1
+	wait $$checks || status=1
+	cat $(LOGS_DIR)/8_own_checks.log
 	exit $$status
 
 # Every own check runs, so that one miss does not hide the others.
