@@ -170,7 +170,7 @@ and the bench run or flow run that covers it. Bench runs are named by their
      - serious
      - Balancing stages are no candidates for an SRAM pin, and the subtrees
        are balanced again once the SRAM pins hang on the tree.
-     - ``route_12.rst`` (run G, subtree means after the SRAM pins)
+     - ``route_12.rst`` (runs G and H, subtree means after the SRAM pins)
    * - C-2
      - The latency targets summed to 2.41 ns, and routing had added 0.30
        to 0.38 ns to the estimate after the tree in earlier runs, so the
@@ -188,16 +188,17 @@ and the bench run or flow run that covers it. Bench runs are named by their
      - serious
      - The enables of the copies are repaired with the test inputs free, as
        at placement.
-     - ``route_12.rst`` (run G, electrical report after the tree); sign-off
-       electrical in ``route_13.rst``
+     - ``route_12.rst`` (runs G and H, electrical report after the tree);
+       sign-off electrical in ``route_13.rst``
    * - C-4
      - A gate copy of the configuration branch hung straight on its gate's
        driver, so its clock came 0.7 ns before its registers' reference, and
        its enable from ``cnv_rx_valid`` met setup by -3 ps.
      - serious
-     - Every branch gets at least one buffered level above the copies, so
-       each copy is in a balanced subtree.
-     - ``route_12.rst`` (run G); sign-off slack (gating checks) in
+     - Every copy hangs below at least one buffer of its branch, the tree
+       builder's root buffer (or a scripted level, with
+       ``CTS_DISTRIBUTION = own``), so each copy is in a balanced subtree.
+     - ``route_12.rst`` (runs G and H); sign-off slack (gating checks) in
        ``route_13.rst``
    * - C-5
      - The port registers spread 0.485 ns from the mean at the slow corner

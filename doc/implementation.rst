@@ -400,31 +400,29 @@ registers directly. The copies share the gate's enable and test inputs. With
 seven or eight registers, a copy broke the 150 ps clock slew limit at the
 typical corner.
 
-Each branch below a root gate, and the always-on branch, is built bottom up
-by ``flow/cts.tcl``. Ungated registers in groups of up to eight within 60 um
-get a buf_8 at their centre. These leaf buffers and the gate copies form the
-first level, and each level is grouped again by up to eight under a buf_16
-at the group's centre, within 200 um at the first level and without a span
-limit above, until the gate's driver drives eight or fewer, and every branch gets at
-least one such level. A top group farther than 350 um from the driver gets
-buf_16 repeaters evenly along the way. A copy thus takes the place of a leaf
-buffer, and its registers came 0.11 ns after their ungated neighbours at the
-median and 0.25 ns at worst (placement parasitics, slow corner), which hold
-repair absorbs. The copies' enables are repaired with the test inputs free
-of case analysis, because their test enables hang on the ``scan_en`` tree.
-The tree builder still builds the ``hclk`` tree, and repairs long wires on
-every clock net. Eight loads a buffer is the fanout limit of the IHP
-Liberty, on clock nets too.
+The tree builder then builds each branch below a root gate, the always-on
+branch and the ``hclk`` tree, with buf_16 every 250 um, clusters of up to
+eight registers within 60 um, and clusters of up to eight gate copies,
+which it treats as macros, within 60 um. Eight loads a buffer is the fanout
+limit of the IHP Liberty, on clock nets too. The ``core_clk`` net itself is
+the trunk and gets no tree. A copy takes the place of a leaf buffer, and its
+registers come about 0.1 ns after their ungated neighbours. In a scratch run
+that built every branch bottom up by script instead (``CTS_DISTRIBUTION =
+own``), the upper levels gathered eight buffers from across a branch on one
+net, and at global route the insertion delay was 0.27 ns longer and setup
+0.62 ns worse than with the tree builder (``runs/route_12.rst``, runs G and
+H). The copies' enables are repaired with the test inputs free of case
+analysis, because their test enables hang on the ``scan_en`` tree.
 
 The subtrees that hang on each branch are then balanced. Each subtree whose
 mean register arrival lies more than 60 ps before the latest subtree's gets
 buf_8 delay stages at its root, one at a time, each measured with placement
-parasitics, until it is within 60 ps. The subtrees are balanced again after the SRAM
-clock pins are hung, and no SRAM pin hangs on a balancing stage. In the run of ``e38ebf1`` the tree
-builder balanced its branches before the wide leaves got buffers of their
-own, and the receive-path registers were clocked 1.09 ns after the
-correlator registers that capture them, which cost 0.42 ns of setup
-(``runs/route_11.rst``).
+parasitics, until it is within 60 ps. The subtrees are balanced again after
+the SRAM clock pins are hung, and no SRAM pin hangs on a balancing stage. In
+the run of ``e38ebf1`` the tree builder balanced its branches before the
+wide leaves got buffers of their own, and the receive-path registers were
+clocked 1.09 ns after the correlator registers that capture them, which
+cost 0.42 ns of setup (``runs/route_11.rst``).
 
 Each SRAM clock pin leads its flops by about 0.8 ns at the slow corner,
 which covers the macros' input hold of up to 1.2 ns and lengthens their read

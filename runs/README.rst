@@ -201,3 +201,21 @@ first column.
      - 0
      - 0 markers; DRC passes
      - 624,594
+   * - ``route_12.rst`` (run G, ``build/scratch/G``)
+     - ``aa2c57e`` (tree), placed database of ``e38ebf1``
+     - global route
+     - -0.769
+     - -6.2
+     - +0.071 (fast)
+     - 0
+     - not run
+     - see record
+   * - ``route_12.rst`` (run H, ``build/scratch/H``)
+     - ``a73aed5`` (tree), placed database of ``e38ebf1``
+     - global route
+     - -0.151
+     - -0.23
+     - +0.069 (fast)
+     - 0
+     - not run
+     - see record
