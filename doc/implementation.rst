@@ -177,7 +177,8 @@ The sign-off of that database counted 18 exceptions over 7,256 endpoints,
 mode now holds ``core_rst_n`` high by case analysis instead, because a shift
 needs the reset released, and ``flow/exception_endpoints.tcl`` counts 17
 exceptions over 300 endpoints on the same database (172 in functional mode,
-128 in shift mode).
+128 in shift mode). The sign-off of the run of ``a73aed5`` counted 17
+exceptions over 302 endpoints (``runs/route_13.rst``).
 
 The sign-off command counts at the slow corner, with every ``set_max_delay``
 applied and no false path yet. It takes the paths that the exception's
@@ -442,11 +443,12 @@ Latency budget
 
 The specification allows 2.7 ns from the ``core_clk`` pin to the latest
 sink at the slow corner. The table gives each stage of the latest path in
-the routed database of ``e38ebf1`` (``flow/clock_stages.tcl`` on its slow
-extraction, with the SDC's derates), and the target of each stage in the
-present tree. Each cell's figure includes the wire that it drives. The
-targets sum to 2.41 ns and leave 0.29 ns for routed parasitics, which added
-0.30 to 0.38 ns to the estimate after the tree in earlier runs.
+the routed database of ``e38ebf1`` and in that of the run of ``a73aed5``
+(``flow/clock_stages.tcl`` on each run's slow extraction, with the SDC's
+derates), and the target of each stage in the present tree. Each cell's
+figure includes the wire that it drives. The targets sum to 2.41 ns and
+leave 0.29 ns for routed parasitics, which added 0.30 to 0.38 ns to the
+estimate after the tree in earlier runs.
 
 .. list-table::
    :header-rows: 1
@@ -454,40 +456,58 @@ targets sum to 2.41 ns and leave 0.29 ns for routed parasitics, which added
    * - Stage
      - ``e38ebf1`` (ns)
      - Target (ns)
+     - ``a73aed5`` (ns)
    * - Pin to port buffer, wire
      - 0.102
      - 0.11
+     - 0.101
    * - Port buffer, trunk and its repeater
      - 0.260
      - 0.40
+     - 0.378
    * - Balancing delay above the root gate
      - 0.176
+     - 0
      - 0
    * - Root gate
      - 0.219
      - 0.30
+     - 0.268
    * - Gate driver and branch wire
      - 0.277
      - 0.35
-   * - Distribution to the fine gate (four levels, one a delay buffer)
-     - 0.884
+     - 0.315
+   * - Distribution to the fine gate
+     - 0.884 (four levels, one a delay buffer)
      - 0.90 (three levels)
+     - 1.540 (five levels)
    * - Fine gate
      - 0.304
      - 0.35 (a copy with up to four registers)
+     - 0.244
    * - Fine gate's driver and its three-level tree
      - 1.284
      - 0 (none)
+     - 0
    * - Leaf buffer added after the tree
      - 0.179
      - 0 (none)
+     - 0
    * - Total
      - 3.685
      - 2.41
+     - 2.846
 
 The two structural costs in ``e38ebf1`` were a fine gate that served 144
 registers in three bands through a tree of its own, and leaf buffers added
-below a tree that had already been balanced.
+below a tree that had already been balanced. Both are gone. What misses now
+is the distribution: the lanes' branch holds about 220 gate copies and 1,000
+registers over the whole core, and the tree builder gives its copies five
+buffer levels, 0.64 ns over the target, with 0.51 ns of wire on the
+upper levels. A script that built the branches bottom up saved levels after
+the tree but lost them to long wires at global route (``runs/route_12.rst``,
+runs D to G). Three trees were tried (``runs/route_12.rst``, attempts 1 to
+3), and the insertion delay stands in the pending list at 2.846 ns.
 
 Power grid
 ----------

@@ -130,9 +130,52 @@ it failing on a bad input.
      - ``scan_shift.py``
      - ``check-scan-shift``
 
-Their results on the first routed database are in ``runs/route_05.rst``.
 The block is one level, so there is no flat-timing script across a
 hierarchy.
+
+State at release 1.0
+--------------------
+
+The figures below come from ``make signoff`` of the run of ``a73aed5``,
+recorded at commit ``c397627`` (``runs/route_13.rst``). The sign-off
+command ran the bench on the RTL and, from three random starts and from all
+ones, on the synthesized and the final netlist, and the own checks ran on
+the final database beside it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Bench, twelve runs on the RTL
+     - all pass (sign-off bench, 16 of 16 items)
+   * - Coverage
+     - 913 of 913 lines and 377 of 377 branches
+   * - Mutants
+     - 26 of 30 caught over all modules, 18 of 20 in control logic, with 4
+       of each drawing proved equivalent
+   * - Gate-level bench
+     - 24 of 24 runs pass on the synthesized and the final netlist
+   * - Equivalence and RTL comparison
+     - both pass, compared with ``scan_en`` at 0
+   * - Floorplan and scan chains
+     - pass (54.04% starting utilization, 13 chains)
+   * - Slice registers
+     - pass, 1,272 registers, largest distance 0.00 um
+   * - Insertion delay
+     - fails, 2.846 ns against 2.7 ns at ``u_core.u_taps.rb_data_reg[21]``
+   * - Idle power
+     - passes, 5.33% of the workload's standard-cell power
+   * - Four-state run after reset
+     - passes on the RTL and on the final netlist
+   * - Scan shift
+     - passes through all 13 chains (12 of 292 flops, 1 of 112)
+
+The six survivors are those of the table in Coverage and mutants above,
+with the same reasons. None has a better test yet.
+
+The bench, coverage and mutant figures of that run equal those of the CI run
+at commit ``7cc8395``.
 
 Known limits of the bench
 -------------------------

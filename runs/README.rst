@@ -219,3 +219,12 @@ first column.
      - 0
      - not run
      - see record
+   * - ``route_13.rst`` (``make signoff``)
+     - ``a73aed5``, signed off at ``c397627``
+     - sign-off, OPEN (slack, clocks)
+     - -0.191
+     - -0.44 (sign-off, setup in func at the slow corner)
+     - +0.078 (fast)
+     - 0
+     - 0 markers; DRC passes
+     - 625,910
