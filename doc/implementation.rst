@@ -425,9 +425,12 @@ wide leaves got buffers of their own, and the receive-path registers were
 clocked 1.09 ns after the correlator registers that capture them, which
 cost 0.42 ns of setup (``runs/route_11.rst``).
 
-Each SRAM clock pin leads its flops by about 0.8 ns at the slow corner,
-which covers the macros' input hold of up to 1.2 ns and lengthens their read
-path by the same amount. The SRAM clock pins are taken off the tree while it
+Each SRAM clock pin is meant to lead its flops by about 0.8 ns at the slow
+corner, which covers the macros' input hold of up to 1.2 ns and lengthens
+their read path by the same amount. Because the subtrees are balanced again
+after the SRAM pins hang, the routed leads came out at 0.81 to 1.34 ns in
+the run of ``a73aed5`` (``runs/route_13.rst``), and every SRAM input met
+setup and hold. The SRAM clock pins are taken off the tree while it
 is built and then hung on the branch net whose arrival gives that lead, or
 on a buffer beside the macro fed from such a net.
 

@@ -89,8 +89,13 @@ the slow corner (0.310 before), and the mean core-clock latency fell from
 2.704 to 2.267 ns. The excepted endpoints fell from 7,256 to 302 with the
 shift mode's case analysis on ``core_rst_n``.
 
-The six setup misses all end at the stream root gate's enable, from the
-``rpt_tx_valid`` and ``cnv_rx_valid`` pins. The port budgets count from the
+The worst of the six setup misses ends at the stream root gate's enable,
+from the ``rpt_tx_valid`` pin (-0.191 ns). The other five are
+``u_core.u_lane1.product_sum_q_reg[14]`` (-0.167 ns) and ``[13]``
+(-0.026 ns), ``u_core.u_correlator.symbol_reg[1]`` (-0.026 ns),
+``u_core.u_slot_ctrl.queue_count_reg[2]`` from ``rpt_tx_valid``
+(-0.022 ns) and ``u_core.u_lane2.product_sum_q_reg[14]`` (about
+-0.01 ns). At the gate, the port budgets count from the
 reference register ``u_core.u_tx_path.in_push_reg`` at 2.380 ns, while the
 gate's clock arrives at 0.427 ns, straight from the trunk. The enable logic
 takes 1.48 ns, 0.53 ns of it in two enable buffers. The stream branch's
@@ -114,6 +119,12 @@ SRAM pins hung; every SRAM input meets hold and setup.
 
 ``make hand-off`` built every view of the hand-off in this run, and the
 integration notes list them.
+
+``signoff run signoff/fbc.toml --release`` ran on this build (own out
+folder, 4 cores) and gave ``SIGNOFF FAIL fbc (not signed off): 27 passed;
+failed: slack, clocks``, the same two items, which a release does not
+allow to stay open. Its ``record`` check compared the 17 figures with
+``runs/signoff.csv`` and passed.
 
 What comes next
 ---------------
