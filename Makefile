@@ -90,6 +90,8 @@ export CTS_TRUNK_TAPS ?= *u_gate_correlator*
 export CTS_DISTRIBUTION ?= builder
 export CTS_REPEAT_SPAN ?= 350
 export CTS_BALANCE_TOLERANCE ?= 0.06
+export CTS_SPLIT_GAP ?= 150
+export CTS_ROOT_DELAY ?= *u_gate_stream*
 
 # Folders
 export BUILD_DIR := $(BUILD)

@@ -6,7 +6,10 @@ and were given only the requirements and the plan. A second review of the
 plan and requirements added the cases R2-1 to R2-5. The clock tree of
 Antares-FBC implementation, section Clocking, was reviewed in the same way
 before its first full run, on a database built with it at the clock tree
-stage, and added the cases C-1 to C-8. Each row gives the failing
+stage, and added the cases C-1 to C-8. The split branches and the delay
+above the stream gate were reviewed the same way before they were built,
+from the requirements and a description of the changed tree, and added the
+cases C-9 to C-19. Each row gives the failing
 case, its severity, the fix now in the specification (or the reason for none),
 and the bench run or flow run that covers it. Bench runs are named by their
 ``+test=`` argument (``tb/fbc_tb.sv``), and flow runs by their record in
@@ -232,3 +235,95 @@ and the bench run or flow run that covers it. Bench runs are named by their
      - Hold repair buffers the SRAM inputs at the fast corner.
      - sign-off slack (fast hold into ``A_DIN`` and ``B_DIN``) in
        ``route_13.rst``
+   * - C-9
+     - The delay put above the stream gate only moves the gap between the
+       stream branch and the latest subtree, which the split changes, and
+       the stream copy's enable crosses about 870 um from the logic at the
+       trunk end. Both gates could still miss enable setup.
+     - serious
+     - The stream gate and its copy both take their delay above the gate,
+       measured stage by stage, so the copy's clock arrives late as well.
+       The enable slack at both gates is read at global route.
+     - ``route_14.rst`` (runs S5 and S6, setup at the stream gates);
+       sign-off slack in ``route_15.rst``
+   * - C-10
+     - Splitting off the far bands alone moves only 32 of the lanes' 1,734
+       loads, which saves about 0.1 ns of the lanes' latency while 0.15 ns
+       plus routing growth is needed.
+     - serious
+     - Confirmed by run S1 (the lanes' latest subtree fell from 2.30 to
+       2.22 ns). The gate copies now cluster within 150 um, which halves the
+       lanes' leaf clusters (76 to 43) and removes an H-tree level.
+     - ``route_14.rst`` (runs S1, S5 and S6); own insertion-delay check in
+       ``route_15.rst``
+   * - C-11
+     - With the delay above the gates, a branch holding an SRAM may have no
+       net that leads the macro's registers by 0.8 ns, and lost lead comes
+       straight off the macro's read path.
+     - serious
+     - Delay goes above a gate only for the stream gates, whose branch holds
+       no SRAM, and for the always-on buffer. Every other gate keeps its
+       delay below it.
+     - SRAM lead report after the tree (``4_cts_sram_clock.rpt``) in
+       ``route_14.rst``; sign-off slack in ``route_15.rst``
+   * - C-12
+     - Delay stages above a gate are never gated. Applied to every branch,
+       60 to 80 stages would add 0.7 to 1 mW to the idle figure.
+     - serious
+     - Applied to the stream gates and the always-on buffer only: 10 stages
+       above the gates in runs S5 and S6.
+     - own idle-power check in ``route_15.rst``
+   * - C-13
+     - A buffer placed beside a far register leaves the long wire on the
+       level net, and the slew moves to the buffer's input (161 ps against
+       158 ps at the typical corner).
+     - serious
+     - The buffer for far registers stands beside the net's driver and is a
+       buf_16, so the long wire leaves the level net.
+     - sign-off clocks in ``route_15.rst``
+   * - C-14
+     - A copy of a root gate on the trunk moves the common clock point of
+       paths between the two bands up to the trunk, and 5% derating then
+       costs about 0.1 ns of setup on such paths.
+     - serious
+     - A second gate driver beside the one gate, with the far band on its
+       own net, was built instead (runs S3 and S4). Its 900 um wire north
+       made the stream's far band the latest of the tree (2.38 to 2.48 ns
+       against 2.29 ns), so the copies on the trunk stay. Setup between the
+       bands is read at global route and by sign-off.
+     - ``route_14.rst`` (runs S3 to S6); sign-off slack in
+       ``route_15.rst``
+   * - C-15
+     - A delay stage (about 0.1 ns) is larger than the 60 ps tolerance, so
+       a branch could end later than the latest subtree and raise it.
+     - minor
+     - The target is fixed before the delay is added, and a stage that
+       takes a branch more than 60 ps past it is taken out again.
+     - ``route_14.rst`` (balancing log of runs S5 and S6)
+   * - C-16
+     - Registers hung on the nets between the tree builder's levels stay
+       early, and a buffer there would cut an SRAM pin's lead.
+     - minor
+     - SRAM pins are off the tree at that step and are never buffered by
+       it. The early registers are left to hold repair.
+     - sign-off slack in ``route_15.rst``
+   * - C-17
+     - A copy on the trunk's lower segment would run back up to the
+       repeater, and constraints that name a root gate would miss its copy.
+     - minor
+     - None needed. The copies stay on the trunk above the repeater, driven
+       by the pin's buffer, and no constraint names a gate instance.
+     - ``flow/constraints``; ``route_14.rst``
+   * - C-18
+     - The gap rule has no minimum band size, so the configuration branch
+       splits off 13 registers for an extra gate and buffer.
+     - minor
+     - None. The copy costs one gate cell and one buf_16.
+     - ``route_14.rst``
+   * - C-19
+     - The skew between branches changes in scan shift, where hops between
+       bands have almost no logic.
+     - minor
+     - None beyond hold repair. Sign-off checks shift-mode hold at the fast
+       corner.
+     - sign-off slack (``hold/shift``) in ``route_15.rst``

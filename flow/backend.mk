@@ -14,7 +14,7 @@ ECO_INPUTS = $(BUILD)/5_route.odb flow/extract.tcl flow/eco.tcl $(BACKEND_LOAD)
 FINISH_INPUTS = $(BUILD)/5_3_eco.odb flow/finish.tcl flow/stream_gds.py $(BACKEND_LOAD)
 VIEWS_INPUTS = $(BUILD)/6_final.odb $(BUILD)/6_final_slow.spef $(BUILD)/6_final_fast.spef \
   flow/timing_model.tcl $(BACKEND_LOAD)
-BACKEND_SETTINGS = $(DONT_USE_CELLS) $(CTS_FINE_GATES) $(CTS_TRUNK_TAPS) $(CTS_DISTRIBUTION) $(CTS_REPEAT_SPAN) $(CTS_BALANCE_TOLERANCE) $(DETOUR_ROUNDS) $(ROUTE_CONGESTED) $(DRT_END_ITER) $(ANTENNA_ROUNDS)
+BACKEND_SETTINGS = $(DONT_USE_CELLS) $(CTS_FINE_GATES) $(CTS_TRUNK_TAPS) $(CTS_DISTRIBUTION) $(CTS_REPEAT_SPAN) $(CTS_BALANCE_TOLERANCE) $(CTS_SPLIT_GAP) $(CTS_ROOT_DELAY) $(DETOUR_ROUNDS) $(ROUTE_CONGESTED) $(DRT_END_ITER) $(ANTENNA_ROUNDS)
 
 FINAL_VIEWS = $(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final.sdc \
   $(BUILD)/6_final_slow.spef $(BUILD)/6_final_fast.spef $(BUILD)/6_final.lef \

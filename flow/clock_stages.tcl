@@ -58,6 +58,7 @@ proc stage_of {inst} {
     return "fine gate"
   }
   if {[string match clkbuf_gate_* $name]} { return "gate driver" }
+  if {[string match clkbalance_root_* $name]} { return "balancing above the gate" }
   if {[string match clkleaf_* $name] || [string match clkfine_* $name]} { return "leaf buffer" }
   if {[string match clksplit_* $name]} { return "fanout split" }
   if {[string match clkbuf_sram_* $name]} { return "SRAM lead buffer" }

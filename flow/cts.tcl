@@ -319,6 +319,82 @@ if {$::env(CTS_FINE_GATES) eq "clone"} {
 }
 
 
+# Split the branches whose loads lie in two bands
+# The lanes' and the stream's loads lie in two bands, one around the trunk
+# end and one 600 to 900 um north of it, with an empty stretch of 200 to
+# 300 um between them. The tree builder roots such a branch between the two
+# bands and takes the whole branch to the far band's depth: in the run of
+# a73aed5 the lanes' first tree buffer stood 730 um from the gate driver and
+# their gate copies sat five buffer levels below it. Where a root gate's
+# direct loads (registers and gate copies) leave an empty stretch in y wider
+# than CTS_SPLIT_GAP, the band farther from the trunk end gets a copy of the
+# root gate. The copy taps the trunk at that band's mean height, as the
+# correlator's gate does, and shares the gate's enable and test inputs. A
+# second gate driver at the trunk end was tried instead, and its 900 um wire
+# north made the stream's far band the latest of the tree.
+# CTS_SPLIT_GAP = 0 splits none.
+set split_gap [ord::microns_to_dbu $::env(CTS_SPLIT_GAP)]
+set split_copies {}
+foreach gate $root_gates {
+  if {$split_gap <= 0 || [lsearch $tapped_gates $gate] >= 0} continue
+  set branch [[$gate findITerm GCLK] getNet]
+  set loads {}
+  foreach iterm [$branch getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [$iterm getAvgXY] found x y
+    lappend loads [list $y $iterm]
+  }
+  if {[llength $loads] < 2} continue
+  set loads [lsort -integer -index 0 $loads]
+  set widest 0
+  set cut 0
+  for {set index 1} {$index < [llength $loads]} {incr index} {
+    set gap [expr {[lindex $loads $index 0] - [lindex $loads [expr {$index - 1}] 0]}]
+    if {$gap > $widest} {
+      set widest $gap
+      set cut $index
+    }
+  }
+  if {$widest <= $split_gap} continue
+  lassign [$gate getLocation] gate_x gate_y
+  set south [lrange $loads 0 [expr {$cut - 1}]]
+  set north [lrange $loads $cut end]
+  set south_y [expr {[tcl::mathop::+ {*}[lmap load $south {lindex $load 0}]] / [llength $south]}]
+  set north_y [expr {[tcl::mathop::+ {*}[lmap load $north {lindex $load 0}]] / [llength $north]}]
+  if {abs($north_y - $gate_y) > abs($south_y - $gate_y)} {
+    set far $north
+    set far_y $north_y
+  } else {
+    set far $south
+    set far_y $south_y
+  }
+  set copy [odb::dbInst_create $block [$gate getMaster] [$gate getName]_tap]
+  set net [odb::dbNet_create $block [$branch getName]_tap]
+  $net setSigType CLOCK
+  foreach pin {CLK GATE SCE} {
+    set source [[$gate findITerm $pin] getNet]
+    if {$source ne "NULL"} { [$copy findITerm $pin] connect $source }
+  }
+  [$copy findITerm GCLK] connect $net
+  foreach load $far {
+    set iterm [lindex $load 1]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  set tap_y [expr {$far_y - $far_y % $row_height + $row_height / 2}]
+  $copy setLocation [expr {$centre_x - $width / 2}] [expr {$tap_y - $row_height / 2}]
+  $copy setPlacementStatus PLACED
+  lappend split_copies $copy
+  puts [format "Root gate %s split at a %.0f um gap: %d loads stay, %d go to %s, trunk tap at %.1f um" \
+    [$gate getName] [ord::dbu_to_microns $widest] [expr {[llength $loads] - [llength $far]}] \
+    [llength $far] [$copy getName] [ord::dbu_to_microns $tap_y]]
+}
+set root_gates [concat $root_gates $split_copies]
+set tapped_gates [concat $tapped_gates $split_copies]
+set trunk_end [concat $trunk_end $split_copies]
+set trunk_cells [concat $trunk_cells $split_copies]
+detailed_placement
+
 # The clock gate cell has one size, too weak for the wire to the tree
 # builder's first buffer of its branch, which stands at the centre of the
 # branch's sinks: with that wire a gate took up to 1.1 ns at the slow corner,
@@ -387,7 +463,10 @@ foreach cell $trunk_end {
 # corners with fewer stages than a buf_8 every 100 um, for 0.15 ns less
 # insertion delay. The root nets get no wide-spacing rule: the global router
 # drops it net by net under congestion, each time after a full round of its
-# extra iterations.
+# extra iterations. The gate copies are the tree builder's macro sinks, and
+# within 60 um the lanes' 291 copies fell into 76 leaf clusters, so that the
+# H-tree above them took five levels. Clusters of up to 150 um fill to the
+# fanout limit and need a level less.
 #
 # With cloned fine gates, the tree builder gets only the nets above them: the
 # branch of each root gate, the always-on branch and the hclk port net. The
@@ -396,7 +475,7 @@ foreach cell $trunk_end {
 set cts_flags {-buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16 \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
   -distance_between_buffers 250 -apply_ndr none -repair_clock_nets \
-  -macro_clustering_size 8 -macro_clustering_max_diameter 60}
+  -macro_clustering_size 8 -macro_clustering_max_diameter 150}
 set top_branches {}
 foreach driver [concat $root_drivers [list $always_on_buffer]] {
   lappend top_branches [[$driver findITerm X] getNet]
@@ -625,7 +704,12 @@ foreach net [$block getNets] {
 # typical corner. A leaf net wider than 100 um is cut in halves along its
 # longer side until each group spans at most 60 um, and each group gets a
 # buf_8 at its centre. The tree builder's balancing loads (clkload*) stay on
-# the leaf net.
+# the leaf net. The tree builder also hangs a few registers on the nets
+# between its levels: in the run of a73aed5 one of them stood 290 um from
+# its level buffer, across an SRAM row, and its pin saw 158 ps at the
+# typical corner. Such registers farther than 100 um from their driver are
+# grouped the same way, and each group gets a buf_16 beside the driver, so
+# that the long wire leaves the level net.
 proc pin_groups {loads limit} {
   set xs [lmap load $loads {lindex $load 0}]
   set ys [lmap load $loads {lindex $load 1}]
@@ -656,15 +740,30 @@ foreach net [$block getNets] {
     lassign [$iterm getAvgXY] found x y
     lappend loads [list $x $y $iterm]
   }
-  if {!$leaf || ![llength $loads]} continue
+  if {![llength $loads]} continue
   lassign [$driver getAvgXY] found driver_x driver_y
-  set xs [concat $driver_x [lmap load $loads {lindex $load 0}]]
-  set ys [concat $driver_y [lmap load $loads {lindex $load 1}]]
-  if {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs], \
-      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) <= $leaf_limit} continue
+  if {!$leaf} {
+    set far {}
+    foreach load $loads {
+      lassign $load x y iterm
+      set master [[$iterm getInst] getMaster]
+      if {[regexp {^sg13g2_(buf|inv|s?lgcp)_} [$master getName]] || [$master isBlock]} continue
+      if {abs($x - $driver_x) + abs($y - $driver_y) > $leaf_limit} { lappend far $load }
+    }
+    if {![llength $far]} continue
+    puts "Registers far from their level buffer on [$net getName]: [llength $far]"
+    set loads $far
+    set master [[ord::get_db] findMaster sg13g2_buf_16]
+  } else {
+    set master $leaf_buffer
+    set xs [concat $driver_x [lmap load $loads {lindex $load 0}]]
+    set ys [concat $driver_y [lmap load $loads {lindex $load 1}]]
+    if {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs], \
+        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) <= $leaf_limit} continue
+  }
   foreach group [pin_groups $loads $group_limit] {
     incr leaf_buffers
-    set buffer [odb::dbInst_create $block $leaf_buffer clkleaf_$leaf_buffers]
+    set buffer [odb::dbInst_create $block $master clkleaf_$leaf_buffers]
     set branch [odb::dbNet_create $block clkleaf_net_$leaf_buffers]
     $branch setSigType CLOCK
     [$buffer findITerm A] connect $net
@@ -678,7 +777,11 @@ foreach net [$block getNets] {
       set sum_x [expr {$sum_x + $x}]
       set sum_y [expr {$sum_y + $y}]
     }
-    $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+    if {$leaf} {
+      $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+    } else {
+      $buffer setLocation $driver_x $driver_y
+    }
     $buffer setPlacementStatus PLACED
   }
 }
@@ -725,6 +828,85 @@ proc balance_subtrees {top_branches} {
   set target [tcl::mathfunc::max {*}[lmap subtree $subtrees {lindex $subtree 2}]]
   set delay_master [[ord::get_db] findMaster sg13g2_buf_8]
   set tolerance $::env(CTS_BALANCE_TOLERANCE)
+
+  # Delay the stream gate's clock instead of its registers'
+  # In the run of a73aed5 all of the stream branch's subtrees took three
+  # stages each below its gate driver, so that the root gate's clock came
+  # 0.45 ns before its registers' and the gate's enable, which comes from
+  # ports through 1.5 ns of logic, missed setup by 0.19 ns. For the gates in
+  # CTS_ROOT_DELAY and for the always-on buffer, the delay that every subtree
+  # below them needs goes in front of their clock input, one measured stage
+  # at a time, and only the rest below. Other gates keep their delay below
+  # them, where it is gated.
+  set branches {}
+  foreach net $top_branches {
+    set driver [[$net getFirstOutput] getInst]
+    set input [$driver findITerm A]
+    set source [[$input getNet] getFirstOutput]
+    if {$source ne "NULL" && [[$source getInst] findITerm CLK] ne "NULL"} {
+      set input [[$source getInst] findITerm CLK]
+    }
+    set delayed [string match clkbuf_always_on [[$input getInst] getName]]
+    foreach pattern $::env(CTS_ROOT_DELAY) {
+      if {[string match $pattern [[$input getInst] getName]]} { set delayed 1 }
+    }
+    if {!$delayed} continue
+    foreach subtree $subtrees {
+      if {[lindex $subtree 1] eq $net} {
+        dict lappend branches $input [[[lindex $subtree 0] getInst] findITerm X]
+      }
+    }
+  }
+  dict for {input roots} $branches {
+    set branch_mean {}
+    foreach root $roots { lappend branch_mean [subtree_mean [$root getNet] slow] }
+    set latest [tcl::mathfunc::max {*}$branch_mean]
+    puts [format "Root input %s: latest subtree mean %.3f ns (latest %.3f ns)" \
+      [iterm_name $input] $latest $target]
+    set stages 0
+    while {$target - $latest > $tolerance && $stages < 12} {
+      incr balance_stages
+      incr stages
+      set trunk_net [$input getNet]
+      set stage [odb::dbInst_create $block $delay_master clkbalance_root_$balance_stages]
+      set stage_net [odb::dbNet_create $block clkbalance_root_net_$balance_stages]
+      $stage_net setSigType CLOCK
+      $input disconnect
+      $input connect $stage_net
+      [$stage findITerm A] connect $trunk_net
+      [$stage findITerm X] connect $stage_net
+      lassign [[$input getInst] getLocation] x y
+      $stage setLocation $x [expr {$y - $row_height}]
+      $stage setPlacementStatus PLACED
+      estimate_parasitics -placement
+      set before $latest
+      set branch_mean {}
+      foreach root $roots { lappend branch_mean [subtree_mean [$root getNet] slow] }
+      set latest [tcl::mathfunc::max {*}$branch_mean]
+      puts [format "  root stage %d: %.3f ns" $stages $latest]
+      if {$latest > $target + $tolerance} {
+        # Take the stage out again: it overshoots
+        [$stage findITerm A] disconnect
+        [$stage findITerm X] disconnect
+        $input disconnect
+        $input connect $trunk_net
+        odb::dbInst_destroy $stage
+        odb::dbNet_destroy $stage_net
+        incr balance_stages -1
+        estimate_parasitics -placement
+        set latest $before
+        puts "  stage taken out again"
+        break
+      }
+      set input [$stage findITerm A]
+    }
+  }
+  set measured {}
+  foreach subtree $subtrees {
+    lassign $subtree load net mean
+    lappend measured [list $load $net [subtree_mean [[[$load getInst] findITerm X] getNet] slow]]
+  }
+  set subtrees $measured
   foreach subtree $subtrees {
     lassign $subtree load net mean
     set root [$load getInst]
