@@ -53,10 +53,12 @@ Bench runs
    * - ``registers``
      - every register, every ERROR case and its wait state, readback with
        strobes stopped and in traffic, back-to-back configuration writes,
-       counters past 65,535
+       counters past 65,535 and past 2^20
    * - ``reset_edges``
      - output ports change only on ``core_clk`` edges while ``core_rst_n``
-       asserts at every sub-cycle time, and the scan-mode reset bypass
+       asserts at every sub-cycle time, the scan-mode reset bypass, and two
+       ``core_rst_n`` pulses sampled low at exactly three edges with strobes
+       right after them
 
 Every run also checks that data outputs are zero while their valid is low,
 that ``scan_out`` is low in functional mode, and the AHB outputs during
@@ -65,35 +67,63 @@ that ``scan_out`` is low in functional mode, and the AHB outputs during
 Coverage and mutants
 --------------------
 
-The twelve runs reach 100% of the RTL's lines and branches, and catch 26 of
-30 mutants over all modules and 18 of 20 in control logic. The survivors were
-each read against the RTL:
+The twelve runs reach 100% of the RTL's lines and branches (913 of 913 and
+377 of 377). They catch 27 of 30 mutants over all modules and 20 of 20 in
+control logic, with 4 of each drawing proved equivalent. Three mutants that
+had survived are now caught by two checks:
+
+* The ``registers`` run ends with strobes on every edge until both overrun
+  counters pass 2^20 (1,067,000 strobes of each stream), and reads them back.
+  This adds about 9 s to the run on the RTL.
+* The ``reset_edges`` run ends with two ``core_rst_n`` pulses that are
+  sampled low at exactly three edges. The internal reset then lasts one cycle
+  and starts as the port clear ends, so a sample that entered the first stage
+  just before it reaches the output unless that stage was reset. Receive and
+  transmit strobes fall on the fourth and fifth edge, and the outputs must
+  stay clear until the core is ready again. The bench accepts a pulse below
+  100 ns only here, and writes CTRL after the memory clear because such a
+  pulse need not send the configuration again.
 
 .. list-table::
    :header-rows: 1
 
    * - Mutant
-     - Why no short test reaches it
+     - Result
+     - Test, or why no test reaches it
    * - counter readback bit 31 stuck at 0
+     - survives
      - needs 2^31 counted events, about 15.6 s of real time
    * - counter readback bit 20 stuck at 0
-     - needs 1,048,576 counted events, about 12 s of RTL simulation and far
-       more at gate level; the carry into bit 16 is checked
-   * - a root clock gate's test enable stuck at 1
-     - the gate stays open, which costs power only: every register behind it
-       has its own load condition
+     - caught
+     - ``registers``, ``rx_overrun`` read back past 2^20
+   * - test enable of the lanes root clock gate stuck at 1
+     - survives
+     - the gate stays open, which costs power only, because every register
+       behind it has its own load condition. No port shows the gated clock,
+       and the bench may not reach inside the design.
    * - ``push_previous`` never reset
-     - it reloads 0 on the first edge of the reset, and it matters only
-       together with a queue count of 1, which is reset
+     - survives
+     - no input sequence shows it. It matters only together with a queue
+       count of 1, the queue count is reset, and the next edge reloads it
+       with 0 because the core queues nothing while it is not ready. The
+       equivalence proof does not finish within its time.
    * - ``residual_valid`` never reset
-     - it reloads 0 on the first edge of the internal reset, while the port
-       register is held clear
+     - caught
+     - ``reset_edges``, receive strobe at the fourth edge of the short pulse
    * - transmit ``in_valid`` never reset
-     - as above, for the transmit port register
+     - caught
+     - ``reset_edges``, transmit strobe at the fifth edge of the short pulse
 
-The mutant and coverage figures come from
-``signoff run signoff/fbc.toml --only lock,design,bench,mutants,coverage`` at
-commit ``7f1c5ec``.
+The figures come from
+``signoff run signoff/fbc.toml -j 4 --only lock,design,bench,mutants,coverage``
+on the bench of commit ``50219c4`` with the two checks above added, as they
+were then committed. The runs take 27.8 s together on the RTL (16.1 s
+before), and the mutant check took 752 s (688 s before). With the same bench,
+``signoff run signoff/fbc.toml -j 3 --only gatesim`` on the netlists of the
+run of ``a73aed5`` passed 24 of 24 runs in 1,744 s, and each ``registers``
+run took 340 to 465 s on the final netlist, against a limit of 20 minutes a
+run. To repeat a mutant's last run, use ``mutants/runs/NUMBER.log.cmd`` in
+the sign-off output folder.
 
 Own checks
 ----------

@@ -881,9 +881,10 @@ module fbc_tb;
 
   // Core reset pulses shorter than 100 ns are not seen by the fabric domain
   realtime core_reset_at = 0.0;
+  bit      short_reset = 0;
 
   always @(posedge core_rst_n) begin
-    if ($realtime - core_reset_at < 100.0)
+    if (!short_reset && $realtime - core_reset_at < 100.0)
       fail($sformatf("bench drove a core_rst_n pulse of %0.1f ns, below the 100 ns minimum",
                      $realtime - core_reset_at));
   end
@@ -1348,38 +1349,55 @@ module fbc_tb;
     note($sformatf("%0d transmit and %0d receive samples checked", tx_checked, rx_checked));
 
     back_to_back_config();
-    counter_upper_half();
+    counter_high_bits();
   endtask
 
-  // Strobes on every edge until both overrun counters carry into their upper half
-  task automatic counter_upper_half();
+  // Strobes on every edge until both overrun counters carry into their upper half, then past 2^20
+  task automatic counter_high_bits();
     logic [31:0] rx_base, tx_base;
-    longint rx_first, tx_first, rx_count, tx_count, rx_expected, tx_expected;
+    longint rx_first, tx_first, rx_count, tx_count, rx_expected, tx_expected, next_note;
+    longint run_strobes [2];
 
-    note("phase overrun counters past 65535");
+    note("phase overrun counters past 65535 and past 2^20");
     readback(256, rx_base);
     readback(257, tx_base);
     rx_mode = 1;
     tx_mode = 0;
-    wait_edges(200);
-    rx_first = rx_strobes;
-    tx_first = tx_strobes;
-    rx_every = 1;
-    tx_every = 1;
-    while (rx_strobes - rx_first < 67000) @(posedge core_clk);
-    rx_every = 0;
-    tx_every = 0;
-    wait_edges(200);
+    run_strobes = '{67000, 1000000};
+    foreach (run_strobes[run]) begin
+      // Skip the long count once the run has failed, to save mutant runs
+      if (errors > 0) break;
+      wait_edges(200);
+      rx_first = rx_strobes;
+      tx_first = tx_strobes;
+      next_note = 250000;
+      rx_every = 1;
+      tx_every = 1;
+      while (rx_strobes - rx_first < run_strobes[run]) begin
+        @(posedge core_clk);
+        if (rx_strobes - rx_first >= next_note) begin
+          note($sformatf("%0d of %0d strobes on every edge", next_note, run_strobes[run]));
+          next_note = next_note + 250000;
+        end
+      end
+      rx_every = 0;
+      tx_every = 0;
+      wait_edges(200);
 
-    // Only every 64th strobe of an unbroken run is accepted
-    rx_count = rx_strobes - rx_first;
-    tx_count = tx_strobes - tx_first;
-    rx_expected = longint'(rx_base) + rx_count - (rx_count + 63) / 64;
-    tx_expected = longint'(tx_base) + tx_count - (tx_count + 63) / 64;
-    check_readback(256, rx_expected[31:0], "rx_overrun after strobes on every edge");
-    check_readback(257, tx_expected[31:0], "tx_overrun after strobes on every edge");
-    note($sformatf("rx_overrun %0d, tx_overrun %0d after %0d and %0d strobes", rx_expected, tx_expected, rx_count,
-                   tx_count));
+      // Only every 64th strobe of an unbroken run is accepted
+      rx_count = rx_strobes - rx_first;
+      tx_count = tx_strobes - tx_first;
+      rx_expected = longint'(rx_base) + rx_count - (rx_count + 63) / 64;
+      tx_expected = longint'(tx_base) + tx_count - (tx_count + 63) / 64;
+      check_readback(256, rx_expected[31:0], "rx_overrun after strobes on every edge");
+      check_readback(257, tx_expected[31:0], "tx_overrun after strobes on every edge");
+      note($sformatf("rx_overrun %0d, tx_overrun %0d after %0d and %0d strobes", rx_expected, tx_expected, rx_count,
+                     tx_count));
+      rx_base = rx_expected[31:0];
+      tx_base = tx_expected[31:0];
+    end
+    if (errors == 0 && (rx_base < 32'h0010_0000 || tx_base < 32'h0010_0000))
+      fail($sformatf("overrun counters %0d and %0d did not pass 2^20", rx_base, tx_base));
   endtask
 
   // Three configuration writes back to back, then STATUS reads on every cycle, started at a
@@ -1788,7 +1806,47 @@ module fbc_tb;
     quiet_to = core_edges;
     check_readback(256, 32'd0, "rx_overrun after the reset in scan test mode");
     check_readback(260, 32'd0, "tx_dropped after the reset in scan test mode");
+
+    short_core_reset(10, 1'b0);
+    short_core_reset(11, 1'b1);
     note($sformatf("%0d rpt_rx and %0d cnv_tx samples checked", rx_checked, tx_checked));
+  endtask
+
+  // Hold the pin low for exactly three edges, so that the internal reset lasts from the fifth edge to
+  // the sixth and the port clear ends as it starts. Strobes at the fourth and fifth edge reach the
+  // first stage, but the core is no longer ready, so no output valid may follow from them.
+  task automatic short_core_reset(input int episode, input bit tx_first);
+    longint before_edge, at_edge;
+    logic [31:0] status;
+    string first_stream;
+
+    wait_edges(70);
+    @(posedge core_clk);
+    at_edge = core_edges + 6;
+    add_shot(at_edge + 4, tx_first, 1'b0, rand_sample());
+    add_shot(at_edge + 5, !tx_first, 1'b0, rand_sample());
+    add_shot(at_edge + 7, 1'b0, 1'b0, rand_sample());
+    add_shot(at_edge + 7, 1'b1, 1'b0, rand_sample());
+    while (core_edges < at_edge - 1) @(posedge core_clk);
+    short_reset = 1;
+    assert_core_reset(1.5, before_edge);
+    while (core_edges < before_edge + 3) @(posedge core_clk);
+    #1 core_rst_n = 1'b1;
+    first_stream = tx_first ? "transmit" : "receive";
+    note($sformatf("episode %0d: core_rst_n low at edges %0d to %0d only, %s strobe first after it", episode,
+                   before_edge + 1, before_edge + 3, first_stream));
+
+    // Check that the short pulse reset the core
+    wait_edges(60);
+    short_reset = 0;
+    reg_read(STATUS, status);
+    if (status[0]) fail($sformatf("STATUS 0x%08h after a core reset pulse of three edges: core_ready must be 0", status));
+
+    // Write CTRL after the memory clear, since a pulse this short need not send the configuration again
+    wait_edges(300);
+    reg_write(CTRL, 32'h4);
+    wait_ready();
+    quiet_to = core_edges;
   endtask
 
   // Main
@@ -1819,7 +1877,7 @@ module fbc_tb;
       "idle": test_idle();
       "core_reset": begin watchdog_ns = 4.0e6; test_core_reset(); end
       "fabric_reset": test_fabric_reset();
-      "registers": test_registers();
+      "registers": begin watchdog_ns = 1.2e7; test_registers(); end
       "reset_edges": test_reset_edges();
       default: begin
         note("unknown test");
