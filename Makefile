@@ -85,6 +85,7 @@ export ROUTE_CONGESTED ?= 1
 export DRT_END_ITER ?= 64
 export ANTENNA_ROUNDS ?= 3
 export ECO_END_ITER ?= 8
+export ECO_GATE_SLEW ?= 0.22
 export CTS_FINE_GATES ?= clone
 export CTS_TRUNK_TAPS ?= *u_gate_correlator*
 export CTS_DISTRIBUTION ?= builder

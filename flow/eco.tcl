@@ -56,10 +56,64 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 set edits [expr {[info exists ::env(ECO_EDITS)] ? $::env(ECO_EDITS) : ""}]
+set eco_nets {}
 if {$edits ne ""} {
   puts "Sourcing $edits"
   source $edits
 } else {
+  # Split gate copies with a slow clock output
+  # The gate cell comes in one size, and a copy whose register wires take a
+  # detour drives more than it can: at global route in runs/route_14.rst,
+  # one copy's four registers with 28 fF of wire saw 168 ps at the typical
+  # corner, against the 150 ps allowed. Each copy whose output slew at the
+  # slow corner passes ECO_GATE_SLEW (0.22 ns there is about 135 ps at the
+  # typical corner) gets a second copy for half of its registers, at their
+  # centre.
+  set gate_master [[ord::get_db] findMaster sg13g2_slgcp_1]
+  set split_gates 0
+  foreach inst [$block getInsts] {
+    if {[$inst getMaster] ne $gate_master || [string match *u_cell* [$inst getName]]} continue
+    set gclk [$inst findITerm GCLK]
+    set branch [$gclk getNet]
+    if {$branch eq "NULL" || [get_property [sta_pin $gclk] slew_max] <= $::env(ECO_GATE_SLEW)} continue
+    set loads {}
+    foreach iterm [$branch getITerms] {
+      if {![$iterm isInputSignal]} continue
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list $x $y $iterm]
+    }
+    if {[llength $loads] < 2} continue
+    set xs [lmap load $loads {lindex $load 0}]
+    set ys [lmap load $loads {lindex $load 1}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set loads [lsort -integer -index $axis $loads]
+    set moved [lrange $loads [expr {[llength $loads] / 2}] end]
+    incr split_gates
+    set copy [odb::dbInst_create $block $gate_master [$inst getName]_split]
+    set net [odb::dbNet_create $block [$branch getName]_split]
+    $net setSigType CLOCK
+    foreach pin {CLK GATE SCE} {
+      set source [[$inst findITerm $pin] getNet]
+      if {$source ne "NULL"} { [$copy findITerm $pin] connect $source }
+    }
+    [$copy findITerm GCLK] connect $net
+    lappend eco_nets $branch
+    set sum_x 0
+    set sum_y 0
+    foreach load $moved {
+      lassign $load x y iterm
+      $iterm disconnect
+      $iterm connect $net
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    $copy setLocation [expr {$sum_x / [llength $moved]}] [expr {$sum_y / [llength $moved]}]
+    $copy setPlacementStatus PLACED
+    puts [format "  %s: %d of %d registers to %s" [$inst getName] [llength $moved] [llength $loads] [$copy getName]]
+  }
+  puts "Gate copies split for clock slew: $split_gates"
+
   # Upsize the drivers of slew and capacitance misses
   # repair_design split nets that only antenna diodes took over a fanout of
   # 8, with sg13g2_buf_1 buffers that cost a lane path 1.1 ns, and a later
@@ -168,6 +222,9 @@ foreach inst [$block getInsts] {
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
     dict set touched [$net getName] $net
   }
+}
+foreach net $eco_nets {
+  dict set touched [$net getName] $net
 }
 dict for {name net} $touched {
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
