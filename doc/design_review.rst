@@ -270,8 +270,9 @@ and the bench run or flow run that covers it. Bench runs are named by their
      - Delay stages above a gate are never gated. Applied to every branch,
        60 to 80 stages would add 0.7 to 1 mW to the idle figure.
      - serious
-     - Applied to the stream gates and the always-on buffer only: 10 stages
-       above the gates in runs S5 and S6.
+     - Applied to the stream gates and the always-on buffer only. Run S6
+       put 12 stages above the two stream gates and 3 above the always-on
+       buffer.
      - own idle-power check in ``route_15.rst``
    * - C-13
      - A buffer placed beside a far register leaves the long wire on the

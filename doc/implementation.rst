@@ -390,21 +390,31 @@ and counters, and the applied configuration. The always-on branch feeds the
 slot sequencer, the strobe detectors, the synchronizers and the reset logic.
 The correlator's registers lie 700 um north of the trunk end, beside the
 trunk itself, so its root gate taps the trunk at their mean height, where a
-second buf_16 repeats the trunk towards its end. Every root gate drives only
-a buf_16 one row above it, because the gate cell comes in one size and is
-too weak for a branch wire.
+second buf_16 repeats the trunk towards its end. The lanes', the stream's
+and the configuration's loads each lie in two bands, with an empty stretch
+of 210 to 900 um between them. Where that stretch is wider than 150 um
+(``CTS_SPLIT_GAP``), the band farther from the trunk end gets a copy of its
+root gate, which shares the gate's enable and test enable and taps the
+trunk at that band's mean height. Otherwise the tree builder roots the
+branch between the bands and takes all of it to the far band's depth.
+Every root gate drives only a buf_16 one row above it, because the gate
+cell comes in one size and is too weak for a branch wire.
 
 Synthesis adds fine gates for enabled registers of four or more flops. Each
 fine gate is cloned for every group of up to four of its registers within
 40 um, and each copy stands at its group's centre and drives those
 registers directly. The copies share the gate's enable and test inputs. With
 seven or eight registers, a copy broke the 150 ps clock slew limit at the
-typical corner.
+typical corner. A copy whose register wires detour can still break it, so
+the repair round on the routed database splits every copy whose output slew
+passes 0.22 ns at the slow corner (about 135 ps at the typical corner,
+``ECO_GATE_SLEW``), with a second copy for half of its registers.
 
 The tree builder then builds each branch below a root gate, the always-on
 branch and the ``hclk`` tree, with buf_16 every 250 um, clusters of up to
 eight registers within 60 um, and clusters of up to eight gate copies,
-which it treats as macros, within 60 um. Eight loads a buffer is the fanout
+which it treats as macros, within 150 um. Within 60 um the lanes' 291
+copies formed 76 clusters, and the H-tree above them took a level more. Eight loads a buffer is the fanout
 limit of the IHP Liberty, on clock nets too. The ``core_clk`` net itself is
 the trunk and gets no tree. A copy takes the place of a leaf buffer, and its
 registers come about 0.1 ns after their ungated neighbours. In a scratch run
@@ -415,10 +425,18 @@ net, and at global route the insertion delay was 0.27 ns longer and setup
 H). The copies' enables are repaired with the test inputs free of case
 analysis, because their test enables hang on the ``scan_en`` tree.
 
+A register that the tree builder hangs on a net between its levels, more
+than 100 um from that net's buffer, gets a buf_16 beside the buffer, so
+that its long wire leaves the level net.
+
 The subtrees that hang on each branch are then balanced. Each subtree whose
 mean register arrival lies more than 60 ps before the latest subtree's gets
 buf_8 delay stages at its root, one at a time, each measured with placement
-parasitics, until it is within 60 ps. The subtrees are balanced again after
+parasitics, until it is within 60 ps. For the stream gate and its copy
+(``CTS_ROOT_DELAY``), and for the always-on buffer, the delay that all of
+their subtrees need goes in front of the gate's clock pin instead, so that
+the gate's clock arrives later and its enable from the ports has that much
+more time. The other gates keep their delay below them, where it is gated. The subtrees are balanced again after
 the SRAM clock pins are hung, and no SRAM pin hangs on a balancing stage. In
 the run of ``e38ebf1`` the tree builder balanced its branches before the
 wide leaves got buffers of their own, and the receive-path registers were
@@ -436,9 +454,10 @@ on a buffer beside the macro fed from such a net.
 
 The stream gate's enable comes from the ``cnv_rx_valid`` and
 ``rpt_tx_valid`` pins, which arrive 3.3 and 3.6 ns into the period, while
-the gate's clock arrives about 2 ns before the registers' mean. The logic
-cells that feed only a root gate's enable are therefore moved beside the
-gate, and long enable wires get buffers of their own. The other gates are
+the gate's clock arrives well before the registers' mean. The logic cells
+that feed only a root gate's enable are therefore moved beside the gate,
+long enable wires get buffers of their own, and the stream gate's clock
+passes the delay stages described above. The other gates are
 enabled by always-on sequencer registers with 4 to 5 ns to spare.
 
 Latency budget
