@@ -228,3 +228,12 @@ first column.
      - 0
      - 0 markers; DRC passes
      - 625,910
+   * - ``route_14.rst`` (runs S1 to S6, ``build/scratch``)
+     - ``f40e69e`` (tree, run S6), placed database of ``a73aed5``
+     - global route
+     - +0.023
+     - 0
+     - +0.080 (fast)
+     - 0
+     - not run
+     - see record
