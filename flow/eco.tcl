@@ -125,9 +125,19 @@ if {$edits ne ""} {
   set drivers {}
   foreach line [split $rule_report "\n"] {
     if {![regexp {^(\S+)\s.*\(VIOLATED\)} $line -> name]} continue
+    # A register's name holds escaped brackets, while a macro's bus pin
+    # (A_DIN[22] of an SRAM) and a port are found only as written.
     set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
-    if {$pin eq ""} { error "no pin $name from the design-rule report" }
-    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
+    if {$pin eq ""} { set pin [get_pins -quiet $name] }
+    if {$pin ne ""} {
+      set net [get_nets -of_objects $pin]
+    } elseif {[get_ports -quiet $name] ne ""} {
+      set net [get_nets -quiet $name]
+    } else {
+      error "no pin or port $name from the design-rule report"
+    }
+    if {$net eq ""} { error "no net at $name from the design-rule report" }
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
       set cell [get_cells -of_objects $driver]
       dict set drivers [get_full_name $cell] $cell
     }
