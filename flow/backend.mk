@@ -39,7 +39,8 @@ $(STAMPS)/route.sha: $(BUILD)/5_1_grt.odb FORCE
 	$(call stamp,$(ROUTE_INPUTS),$(BACKEND_SETTINGS))
 
 $(STAMPS)/route_eco.sha: $(BUILD)/5_route.odb FORCE
-	$(call stamp,$(ECO_INPUTS),$(BACKEND_SETTINGS) $(ECO_END_ITER) $(ECO_GATE_SLEW))
+	$(call stamp,$(ECO_INPUTS),$(BACKEND_SETTINGS) $(ECO_END_ITER) $(ECO_GATE_SLEW) \
+	  $(ECO_LEAF_WINDOW) $(ECO_LEAF_REACH) $(ECO_SETUP_MARGIN) $(ECO_WIRE_REACH))
 
 $(STAMPS)/finish.sha: $(BUILD)/5_3_eco.odb FORCE
 	$(call stamp,$(FINISH_INPUTS),$(BACKEND_SETTINGS))

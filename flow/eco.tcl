@@ -114,6 +114,71 @@ if {$edits ne ""} {
   }
   puts "Gate copies split for clock slew: $split_gates"
 
+  # Re-hang the latest far leaf buffers of a register tree
+  # In the routed database of fee3bcb the tree builder had split the lanes'
+  # register tree at about y = 640 um, so three leaf buffers of capture
+  # registers at y = 624 um hung on level-5 buffers 264 to 293 um south of
+  # them, behind the slowest branch. Their twelve registers were the latest
+  # sinks, 2.701 ns against the 2.7 ns insertion limit, while the level-5
+  # buffers of the northern half, 75 to 180 um from them, gave their output
+  # 0.45 ns earlier. A leaf buffer whose output comes within ECO_LEAF_WINDOW
+  # of the latest leaf's and which lies more than ECO_LEAF_REACH from its
+  # driver moves to the nearest driver of another leaf of the same tree that
+  # is within half that distance, is earlier, and stays under the fanout
+  # limit of 8. The hold repair below then sees the new arrivals.
+  set leaf_drivers {}
+  set leaf_outputs {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^clkbuf_leaf_\d+_(.+)$} [$inst getName] -> tree]} continue
+    set source [[$inst findITerm A] getNet]
+    set output [$inst findITerm X]
+    if {$source eq "NULL" || $output eq "NULL" || [$source getFirstOutput] eq "NULL"} continue
+    set driver [[$source getFirstOutput] getInst]
+    if {[$driver findITerm X] eq "NULL"} continue
+    dict set leaf_drivers $tree [$driver getName] $driver
+    lappend leaf_outputs [list [clock_arrival $output slow max] $inst $tree]
+  }
+  if {![llength $leaf_outputs]} { error "no leaf buffers of a register tree" }
+  set latest_leaf [tcl::mathfunc::max {*}[lmap leaf $leaf_outputs {lindex $leaf 0}]]
+  set leaf_moves 0
+  foreach leaf $leaf_outputs {
+    lassign $leaf arrival inst tree
+    if {$arrival < $latest_leaf - $::env(ECO_LEAF_WINDOW)} continue
+    set input [$inst findITerm A]
+    set old_net [$input getNet]
+    set driver [[$old_net getFirstOutput] getInst]
+    lassign [$input getAvgXY] found x y
+    lassign [[$driver findITerm X] getAvgXY] found driver_x driver_y
+    set reach [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / 1000.0}]
+    if {$reach <= $::env(ECO_LEAF_REACH)} continue
+    set driver_arrival [clock_arrival [$driver findITerm X] slow max]
+    set best ""
+    dict for {name candidate} [dict get $leaf_drivers $tree] {
+      if {$candidate eq $driver} continue
+      set output [$candidate findITerm X]
+      if {[llength [[$output getNet] getITerms]] - 1 >= 8} continue
+      lassign [$output getAvgXY] found candidate_x candidate_y
+      set distance [expr {(abs($x - $candidate_x) + abs($y - $candidate_y)) / 1000.0}]
+      if {$distance > $reach / 2 || [clock_arrival $output slow max] >= $driver_arrival} continue
+      if {$best eq "" || $distance < $best_distance} {
+        set best $candidate
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} {
+      puts [format "  %s: %.0f um from %s, no nearer driver" [$inst getName] $reach [$driver getName]]
+      continue
+    }
+    set new_net [[$best findITerm X] getNet]
+    $input disconnect
+    $input connect $new_net
+    lappend eco_nets $old_net $new_net
+    incr leaf_moves
+    puts [format "  %s (%.3f ns): from %s, %.0f um, to %s, %.0f um" [$inst getName] $arrival \
+      [$driver getName] $reach [$best getName] $best_distance]
+  }
+  puts "Leaf buffers re-hung: $leaf_moves"
+
   # Upsize the drivers of slew and capacitance misses
   # repair_design split nets that only antenna diodes took over a fanout of
   # 8, with sg13g2_buf_1 buffers that cost a lane path 1.1 ns, and a later
@@ -159,6 +224,45 @@ if {$edits ne ""} {
   # net's tree from its global route (RSZ-0074), and buffer removal merges
   # nets under the incremental global route.
   repair_timing -setup -skip_buffering -skip_buffer_removal -skip_gate_cloning -verbose
+
+  # Drive long single-load wires at the setup misses
+  # In the routed database of fee3bcb three lane product registers, placed
+  # in their slice 415 um from the adder cells that feed them, each hung on
+  # one sg13g2_xnor2_1 through up to 150 fF of wire: 1.57 ns of delay and
+  # 1.9 ns of slew, which also doubled the register's setup time. The gate
+  # has no larger size, so sizing could not mend it, and sign-off read them
+  # 0.1 ns worse than this round's extraction (-0.126 ns against -0.030 ns).
+  # Every endpoint within ECO_SETUP_MARGIN of a setup miss whose data net
+  # has one load more than ECO_WIRE_REACH from its driver gets an
+  # sg13g2_buf_4 for that wire: beside a logic driver, or halfway along
+  # when the driver is a buffer already.
+  set wire_buffers 0
+  foreach path [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 \
+      -slack_max $::env(ECO_SETUP_MARGIN) -sort_by_slack] {
+    set pin [get_property $path endpoint]
+    if {[get_ports -quiet [get_full_name $pin]] ne ""} continue
+    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    if {[llength [$net getBTerms]] || [$net getSigType] eq "CLOCK"} continue
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    set driver [$net getFirstOutput]
+    if {[llength $loads] != 1 || $driver eq "NULL"} continue
+    lassign [$driver getAvgXY] found driver_x driver_y
+    lassign [[lindex $loads 0] getAvgXY] found load_x load_y
+    set reach [expr {(abs($load_x - $driver_x) + abs($load_y - $driver_y)) / 1000.0}]
+    if {$reach <= $::env(ECO_WIRE_REACH)} continue
+    set share [expr {[regexp {^sg13g2_buf_} [[[$driver getInst] getMaster] getName]] ? 0.5 : 0.0}]
+    set x [expr {($driver_x + $share * ($load_x - $driver_x)) / 1000.0}]
+    set y [expr {($driver_y + $share * ($load_y - $driver_y)) / 1000.0}]
+    incr wire_buffers
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [list $pin] -location [list $x $y] \
+      -buffer_name eco_wire_$wire_buffers -net_name eco_wire_net_$wire_buffers
+    puts [format "  %s: %.0f um from %s, slack %.3f ns, buffer at (%.1f, %.1f)" [get_full_name $pin] \
+      $reach [[$driver getInst] getName] [get_property $path slack] $x $y]
+  }
+  puts "Long wires buffered at setup misses: $wire_buffers"
+  if {$wire_buffers} {
+    repair_timing -setup -skip_buffering -skip_buffer_removal -skip_gate_cloning -verbose
+  }
   repair_timing -hold -hold_margin 0.08 -verbose
 
   # Delay each scan input at its chain's first flop
