@@ -223,46 +223,53 @@ if {$edits ne ""} {
   # Buffering a routed net stopped repair_timing when it could not build the
   # net's tree from its global route (RSZ-0074), and buffer removal merges
   # nets under the incremental global route.
-  repair_timing -setup -skip_buffering -skip_buffer_removal -skip_gate_cloning -verbose
+  # The sizing aims ECO_REPAIR_MARGIN above zero, since sign-off's
+  # extraction read the worst paths about 0.1 ns slower than the round's own.
+  repair_timing -setup -setup_margin $::env(ECO_REPAIR_MARGIN) -skip_buffering -skip_buffer_removal \
+    -skip_gate_cloning -verbose
 
-  # Drive long single-load wires at the setup misses
-  # In the routed database of fee3bcb three lane product registers, placed
-  # in their slice 415 um from the adder cells that feed them, each hung on
-  # one sg13g2_xnor2_1 through up to 150 fF of wire: 1.57 ns of delay and
-  # 1.9 ns of slew, which also doubled the register's setup time. The gate
-  # has no larger size, so sizing could not mend it, and sign-off read them
+  # Drive long single-load wires on the paths near a setup miss
+  # In the routed database of fee3bcb lane product registers, placed in
+  # their slice about 400 um from the adder cells that feed them, each hung
+  # on one sg13g2_xnor2_1 through up to 150 fF of wire: 1.57 ns of delay and
+  # 1.9 ns of slew, which also doubled the register's setup time, and a
+  # correlator path had the same on an sg13g2_o21ai_1. These gates have no
+  # larger size, so sizing could not mend them, and sign-off read such paths
   # 0.1 ns worse than this round's extraction (-0.126 ns against -0.030 ns).
-  # Every endpoint within ECO_SETUP_MARGIN of a setup miss whose data net
-  # has one load more than ECO_WIRE_REACH from its driver gets an
-  # sg13g2_buf_4 for that wire: beside a logic driver, or halfway along
-  # when the driver is a buffer already.
+  # On every path within ECO_SETUP_MARGIN of a setup miss, each net with one
+  # load more than ECO_WIRE_REACH from a logic driver gets an sg13g2_buf_4
+  # beside the driver. Nets driven by a buffer are left to sizing: a second
+  # buffer halfway along the stream gate's 711 um enable wire cost that
+  # path 0.1 ns in sign-off. The buffers come after the sizing, which thus
+  # works on the extracted wires only.
   set wire_buffers 0
+  set buffered {}
   foreach path [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 \
       -slack_max $::env(ECO_SETUP_MARGIN) -sort_by_slack] {
-    set pin [get_property $path endpoint]
-    if {[get_ports -quiet [get_full_name $pin]] ne ""} continue
-    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
-    if {[llength [$net getBTerms]] || [$net getSigType] eq "CLOCK"} continue
-    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-    set driver [$net getFirstOutput]
-    if {[llength $loads] != 1 || $driver eq "NULL"} continue
-    lassign [$driver getAvgXY] found driver_x driver_y
-    lassign [[lindex $loads 0] getAvgXY] found load_x load_y
-    set reach [expr {(abs($load_x - $driver_x) + abs($load_y - $driver_y)) / 1000.0}]
-    if {$reach <= $::env(ECO_WIRE_REACH)} continue
-    set share [expr {[regexp {^sg13g2_buf_} [[[$driver getInst] getMaster] getName]] ? 0.5 : 0.0}]
-    set x [expr {($driver_x + $share * ($load_x - $driver_x)) / 1000.0}]
-    set y [expr {($driver_y + $share * ($load_y - $driver_y)) / 1000.0}]
-    incr wire_buffers
-    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [list $pin] -location [list $x $y] \
-      -buffer_name eco_wire_$wire_buffers -net_name eco_wire_net_$wire_buffers
-    puts [format "  %s: %.0f um from %s, slack %.3f ns, buffer at (%.1f, %.1f)" [get_full_name $pin] \
-      $reach [[$driver getInst] getName] [get_property $path slack] $x $y]
+    foreach point [get_property $path points] {
+      set pin [sta::sta_to_db_pin [get_property $point pin]]
+      if {$pin eq "NULL" || ![$pin isOutputSignal]} continue
+      set net [$pin getNet]
+      if {$net eq "NULL" || [dict exists $buffered [$net getName]]} continue
+      if {[llength [$net getBTerms]] || [$net getSigType] eq "CLOCK"} continue
+      if {[regexp {^sg13g2_buf_} [[[$pin getInst] getMaster] getName]]} continue
+      set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+      if {[llength $loads] != 1} continue
+      lassign [$pin getAvgXY] found driver_x driver_y
+      lassign [[lindex $loads 0] getAvgXY] found load_x load_y
+      set reach [expr {(abs($load_x - $driver_x) + abs($load_y - $driver_y)) / 1000.0}]
+      if {$reach <= $::env(ECO_WIRE_REACH)} continue
+      dict set buffered [$net getName] 1
+      incr wire_buffers
+      set load [sta_pin [lindex $loads 0]]
+      insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [list $load] \
+        -location [list [expr {$driver_x / 1000.0}] [expr {$driver_y / 1000.0}]] \
+        -buffer_name eco_wire_$wire_buffers -net_name eco_wire_net_$wire_buffers
+      puts [format "  %s to %s: %.0f um, path slack %.3f ns" [[$pin getInst] getName] \
+        [get_full_name $load] $reach [get_property $path slack]]
+    }
   }
-  puts "Long wires buffered at setup misses: $wire_buffers"
-  if {$wire_buffers} {
-    repair_timing -setup -skip_buffering -skip_buffer_removal -skip_gate_cloning -verbose
-  }
+  puts "Long wires buffered near setup misses: $wire_buffers"
   repair_timing -hold -hold_margin 0.08 -verbose
 
   # Delay each scan input at its chain's first flop
