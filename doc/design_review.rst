@@ -182,7 +182,8 @@ and the bench run or flow run that covers it. Bench runs are named by their
      - None in the plan. The insertion delay is measured on the routed
        database of the full run, and the figure stands in the pending list
        if it misses.
-     - ``route_13.rst`` (own insertion-delay check)
+     - ``route_13.rst`` (own insertion-delay check, 2.846 ns);
+       ``route_15.rst`` (2.583 ns)
    * - C-3
      - The gate copies share the fine gates' test enables, and with
        ``scan_en`` under case analysis repair_design left 37 nets on the

@@ -465,9 +465,10 @@ Latency budget
 
 The specification allows 2.7 ns from the ``core_clk`` pin to the latest
 sink at the slow corner. The table gives each stage of the latest path in
-the routed database of ``e38ebf1`` and in that of the run of ``a73aed5``
-(``flow/clock_stages.tcl`` on each run's slow extraction, with the SDC's
-derates), and the target of each stage in the present tree. Each cell's
+the routed database of ``e38ebf1``, in that of the run of ``a73aed5`` and in
+that of the run of ``e4104c2`` (``flow/clock_stages.tcl`` on each run's slow
+extraction, with the SDC's derates), and the target of each stage in the
+present tree. Each cell's
 figure includes the wire that it drives. The targets sum to 2.41 ns and
 leave 0.29 ns for routed parasitics, which added 0.30 to 0.38 ns to the
 estimate after the tree in earlier runs.
@@ -479,57 +480,80 @@ estimate after the tree in earlier runs.
      - ``e38ebf1`` (ns)
      - Target (ns)
      - ``a73aed5`` (ns)
+     - ``e4104c2`` (ns)
    * - Pin to port buffer, wire
      - 0.102
      - 0.11
+     - 0.101
      - 0.101
    * - Port buffer, trunk and its repeater
      - 0.260
      - 0.40
      - 0.378
+     - 0.382
    * - Balancing delay above the root gate
      - 0.176
+     - 0
      - 0
      - 0
    * - Root gate
      - 0.219
      - 0.30
      - 0.268
+     - 0.256
    * - Gate driver and branch wire
      - 0.277
      - 0.35
      - 0.315
+     - 0.302
    * - Distribution to the fine gate
      - 0.884 (four levels, one a delay buffer)
      - 0.90 (three levels)
      - 1.540 (five levels)
+     - 1.542 (six levels of the register tree, leaf included)
    * - Fine gate
      - 0.304
      - 0.35 (a copy with up to four registers)
      - 0.244
+     - 0 (a register, no fine gate, is the latest sink)
    * - Fine gate's driver and its three-level tree
      - 1.284
      - 0 (none)
+     - 0
      - 0
    * - Leaf buffer added after the tree
      - 0.179
      - 0 (none)
      - 0
+     - 0
    * - Total
      - 3.685
      - 2.41
      - 2.846
+     - 2.583
 
 The two structural costs in ``e38ebf1`` were a fine gate that served 144
 registers in three bands through a tree of its own, and leaf buffers added
-below a tree that had already been balanced. Both are gone. What misses now
-is the distribution: the lanes' branch holds about 220 gate copies and 1,000
+below a tree that had already been balanced. Both are gone. What missed in
+``a73aed5`` was the distribution: the lanes' branch holds about 220 gate copies and 1,000
 registers over the whole core, and the tree builder gives its copies five
 buffer levels, 0.64 ns over the target, with 0.51 ns of wire on the
 upper levels. A script that built the branches bottom up saved levels after
 the tree but lost them to long wires at global route (``runs/route_12.rst``,
 runs D to G). Three trees were tried (``runs/route_12.rst``, attempts 1 to
-3), and the insertion delay stands in the pending list at 2.846 ns.
+3), and the routed tree of ``a73aed5`` missed at 2.846 ns.
+
+The tree of ``f40e69e`` (``runs/route_14.rst``) gives the lanes' far band a
+root gate copy of its own on the trunk and clusters the gate copies within
+150 um, so the lanes' copies need one level fewer. Routed, its latest sinks
+were twelve capture registers whose three leaf buffers the tree builder had
+hung 264 to 293 um south across its split line: 2.701 ns. The repair round
+re-hangs such leaves on a nearer, earlier driver of the same tree (see
+Repair on the routed database), and the run of ``e4104c2`` reads 2.583 ns
+at ``u_core.u_lane2.product_carry_q_reg[19]``, 0.117 ns inside the limit
+(``runs/route_15.rst``). The latest path is now one of the register tree's
+six levels below the lanes' gate driver, with no fine gate; its two upper
+distribution wires (0.143 and 0.188 ns) are the largest single items left.
 
 Power grid
 ----------
@@ -568,6 +592,48 @@ every net with its driver on one side of a macro and loads on the other.
 ``DETOUR_ROUNDS`` sets how many times the global route step buffers the nets
 that it left over a bank (``flow/detour_buffers.tcl``) and routes them again.
 The state of routability is recorded in ``runs/``.
+
+Repair on the routed database
+-----------------------------
+
+``flow/eco.tcl`` is the flow's last repair round (``make route-eco``), on
+the routed database with the flow's own extraction (``flow/extract.tcl``),
+and the final views come from its result. It runs these steps in order:
+
+#. Gate copies whose clock output slew passes ``ECO_GATE_SLEW`` (0.22 ns at
+   the slow corner) are split in two (see Clocking).
+#. Leaf buffers of a register tree whose output comes within
+   ``ECO_LEAF_WINDOW`` (0.15 ns) of the latest leaf's, and which lie more
+   than ``ECO_LEAF_REACH`` (200 um) from their driver, move to the nearest
+   driver of another leaf of the same tree that is within half that
+   distance, has an earlier output and stays within the fanout limit of 8.
+#. Drivers of slew and capacitance misses go up one size.
+#. Setup is repaired by sizing and pin swaps only, aiming 0.1 ns above zero
+   (``ECO_REPAIR_MARGIN``), since sign-off's extraction read the worst paths
+   about 0.1 ns slower than the flow's own. Buffering on routed nets stopped
+   the repair (RSZ-0074).
+#. On each path within ``ECO_SETUP_MARGIN`` (0.3 ns) of a setup miss, a net
+   with one load more than ``ECO_WIRE_REACH`` (150 um) from a logic driver
+   gets an sg13g2_buf_4 beside that driver. Lane product registers sit in
+   their slices about 400 um from the adder cells of their lane, and an
+   sg13g2_xnor2_1, which comes in one size, took 1.57 ns and 1.9 ns of slew
+   on such a wire. Nets already driven by a buffer are left to sizing: a
+   second buffer halfway along the stream gate's 711 um enable wire cost
+   that path 0.1 ns.
+#. Hold is repaired with a margin of 0.08 ns, and each scan chain's first
+   scan data pin gets a delay cell for the shift mode.
+#. Only new and resized cells are legalized, the wires of every touched net
+   are cleared, and the nets are routed again, with up to three antenna
+   rounds. A round that leaves routing markers is discarded, and the markers
+   go on to sign-off.
+
+The new buffers' wires have no extracted parasitics until the round ends,
+so the round judges them only by the next extraction. In the run of
+``e4104c2`` three rounds on the same routed database read, in sign-off:
+setup -0.126 ns without steps 2 and 5 and with sizing to zero (``fee3bcb``),
+-0.108 ns with buffers at the missing endpoints only, halfway along where a
+buffer drove the wire (``183408e``), and +0.016 ns with the steps above
+(``e4104c2``, ``runs/route_15.rst``).
 
 Scan
 ----
