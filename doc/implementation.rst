@@ -178,7 +178,8 @@ mode now holds ``core_rst_n`` high by case analysis instead, because a shift
 needs the reset released, and ``flow/exception_endpoints.tcl`` counts 17
 exceptions over 300 endpoints on the same database (172 in functional mode,
 128 in shift mode). The sign-off of the run of ``a73aed5`` counted 17
-exceptions over 302 endpoints (``runs/route_13.rst``).
+exceptions over 302 endpoints (``runs/route_13.rst``), and that of release
+1.1 over 304 (``runs/route_15.rst``).
 
 The sign-off command counts at the slow corner, with every ``set_max_delay``
 applied and no false path yet. It takes the paths that the exception's

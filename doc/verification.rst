@@ -163,14 +163,14 @@ it failing on a bad input.
 The block is one level, so there is no flat-timing script across a
 hierarchy.
 
-State at release 1.0
+State at release 1.1
 --------------------
 
-The figures below come from ``make signoff`` of the run of ``a73aed5``,
-recorded at commit ``c397627`` (``runs/route_13.rst``). The sign-off
-command ran the bench on the RTL and, from three random starts and from all
-ones, on the synthesized and the final netlist, and the own checks ran on
-the final database beside it.
+The figures below come from ``make signoff`` of the run recorded at commit
+``9e04305`` (``runs/route_15.rst``). The sign-off command ran the bench on
+the RTL and, from three random starts and from all ones, on the synthesized
+and the final netlist, and the own checks ran on the final database beside
+it.
 
 .. list-table::
    :header-rows: 1
@@ -180,9 +180,9 @@ the final database beside it.
    * - Bench, twelve runs on the RTL
      - all pass (sign-off bench, 16 of 16 items)
    * - Coverage
-     - 913 of 913 lines and 377 of 377 branches
+     - passes, no line or branch left uncovered
    * - Mutants
-     - 26 of 30 caught over all modules, 18 of 20 in control logic, with 4
+     - 27 of 30 caught over all modules, 20 of 20 in control logic, with 4
        of each drawing proved equivalent
    * - Gate-level bench
      - 24 of 24 runs pass on the synthesized and the final netlist
@@ -193,19 +193,19 @@ the final database beside it.
    * - Slice registers
      - pass, 1,272 registers, largest distance 0.00 um
    * - Insertion delay
-     - fails, 2.846 ns against 2.7 ns at ``u_core.u_taps.rb_data_reg[21]``
+     - passes, 2.583 ns against 2.7 ns at
+       ``u_core.u_lane2.product_carry_q_reg[19]``
    * - Idle power
-     - passes, 5.33% of the workload's standard-cell power
+     - passes, 5.65% of the workload's standard-cell power
    * - Four-state run after reset
      - passes on the RTL and on the final netlist
    * - Scan shift
      - passes through all 13 chains (12 of 292 flops, 1 of 112)
 
-The six survivors are those of the table in Coverage and mutants above,
-with the same reasons. None has a better test yet.
-
-The bench, coverage and mutant figures of that run equal those of the CI run
-at commit ``7cc8395``.
+The three survivors are those of the table in Coverage and mutants above
+(counter bit 31, the lanes' root gate test enable stuck at 1, and
+``push_previous`` never reset), with the same reasons. None has a better
+test yet.
 
 Known limits of the bench
 -------------------------

@@ -237,3 +237,13 @@ first column.
      - 0
      - not run
      - see record
+   * - ``route_15.rst`` (``make signoff``)
+     - ``2280457`` to routing, repair round of ``e4104c2``, signed off at
+       ``9e04305``
+     - sign-off, PASS
+     - +0.016
+     - 0 (sign-off)
+     - +0.055 (fast)
+     - 0
+     - 0 markers; DRC passes
+     - 620,227

@@ -11,9 +11,11 @@ detailed routing were not run again after that; the repair round on the
 routed database (``make route-eco``) and the stages after it ran three
 times, at ``fee3bcb``, ``183408e`` and ``e4104c2``, each from the same
 ``5_route.odb``, because each result pointed at a change of the round
-(below). The sign-off step then ran at SIGNOFF_COMMIT (make signoff with
-``--record``), which changes only ``signoff/pending``, documents and run
-records after ``e4104c2``.
+(below). Before the sign-off step the clone was fast-forwarded to
+``9e04305``, which changes only ``signoff/pending``, documents and run
+records after ``e4104c2``, and ``make signoff THREADS=14
+SIGNOFF_ARGS=--record`` then ran the sign-off command and the own checks on
+that build (2,013 s), so the recorded run names ``9e04305``.
 
 .. list-table::
    :header-rows: 1
@@ -114,4 +116,44 @@ The routed layout (``doc/fbc_layout.png``):
    :width: 400
    :alt: Routed fbc of this run, north up
 
-SIGNOFF_RESULT
+Sign-off of this run (``9e04305``):
+
+.. code-block:: text
+
+   SIGNOFF PASS fbc: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+   figures: synth_cells=34222 die_area_um2=1.6176e+06 core_area_um2=1.5547e+06
+     cell_area_um2=6.2023e+05 wire_length_um=2.7469e+06 power_mw=61.067
+     period_ns=7.2727 setup_slack_ns=0.015572 hold_slack_ns=0.055013
+     timed_endpoints=21007 exceptions=17 excepted_endpoints=304
+
+The lock item is not applicable in a clone outside the project's home,
+which has no lock beside it; ``signoff run signoff/fbc.toml --only lock``
+in the project's checkout passed (2 of 2 items). The worst paths in the
+sign-off reports (``timing/func/slow_1p08V_125C/setup.rpt`` and
+``timing/func/fast_1p32V_m40C/hold.rpt``):
+
+.. code-block:: text
+
+   setup, slow corner
+    0.0156  u_core.g_lane3.u_lane3.operand_booth_q_reg[19] -> u_core.g_lane3.u_lane3.product_sum_q_reg[15]
+    0.1256  u_core.u_lane0.operand_booth_q_reg[2]  -> u_core.u_lane0.product_sum_q_reg[18]
+    0.1276  u_core.u_lane0.operand_booth_q_reg[2]  -> u_core.u_lane0.product_carry_q_reg[19]
+    0.1284  u_core.u_lane0.operand_booth_q_reg[2]  -> u_core.u_lane0.product_carry_q_reg[18]
+    0.1342  u_core.u_lane0.operand_booth_q_reg[16] -> u_core.u_lane0.product_sum_q_reg[15]
+   recovery, slow corner
+    0.3973  u_core_reset.reset_reg_reg -> u_core.u_lane1.product_carry_q_reg[29]
+   hold, fast corner
+    0.0550  u_core.u_lane2.accum_i_reg[7] -> u_core.u_lane2.product_carry_q_reg[9]
+    0.0793  u_core.u_correlator.write_data_reg[24] -> u_core.u_correlator.u_acc_q.u_macro
+
+The worst setup path still ends in a lane product register whose data pin
+sees a slow slew from a long wire (setup time 0.641 ns); its net has more
+than one load, so the repair round did not buffer it. Its clock arrives through the
+southern half of the lanes' register tree, whose two upper wires take
+0.350 and 0.389 ns at ``clkbuf_1_0_0`` and ``clkbuf_3_3_0``.
+
+The own checks, run beside it on the same build: floorplan and scan chains
+pass (54.04%, 13 chains), slice registers pass (1,272 registers, largest
+distance 0.00 um), insertion delay passes (2.583 ns), idle power passes
+(5.65%), the four-state runs pass on the RTL and on the final netlist, and
+scan shift passes through all 13 chains.
