@@ -9,10 +9,11 @@ block delivers, what it expects from its neighbours and what has not been
 checked. The ports and registers are described in the *Antares-FBC
 interface*, and the behaviour in the *Antares-FBC specification*.
 
-The figures on this page come from the run of commit ``a73aed5``, the
-release candidate, whose record is ``runs/route_13.rst``. The hand-off
-figures are from its build folder and the sign-off figures from its sign-off
-run, which ran ``make signoff`` from a clean checkout of that commit.
+The figures on this page come from the run of commit ``9e04305``, release
+1.1, whose record is ``runs/route_15.rst``. The hand-off figures are from its
+build folder and the sign-off figures from ``make signoff`` on that build.
+The build was made in steps at earlier commits whose inputs to those steps
+are unchanged at ``9e04305``, as the record describes.
 
 Hand-off files
 --------------
@@ -32,7 +33,7 @@ with its extracted parasitics loaded.
    * - ``fbc.gds``
      - all
      - ``make finish``
-     - sign-off DRC and LVS in the run of commit ``a73aed5``
+     - sign-off DRC and LVS in the run of commit ``9e04305``
    * - ``fbc.lef``
      - all
      - ``make finish``
@@ -41,7 +42,7 @@ with its extracted parasitics loaded.
      - all
      - ``make finish``
      - sign-off equivalence with the RTL and gate-level bench runs, and the
-       own scan shift check, in the run of commit ``a73aed5``
+       own scan shift check, in the run of commit ``9e04305``
    * - ``fbc_slow.lib``
      - slow_1p08V_125C, ``func``
      - ``make views``
@@ -69,7 +70,7 @@ with its extracted parasitics loaded.
    * - ``scan_chains.csv``
      - ``shift``
      - ``make place``
-     - own scan shift check in the run of commit ``a73aed5``
+     - own scan shift check in the run of commit ``9e04305``
    * - ``slice_sites.csv``, ``check_slices.py``
      - all
      - ``make place``
@@ -94,7 +95,7 @@ they read without the project's Tcl files. Each one is then read in a fresh
 OpenSTA session with the final netlist, both SPEF files and the kit's cell
 and macro Liberty, and any warning from that reading fails the target.
 
-In the run of commit ``a73aed5`` the read-back gave the worst slack below.
+In the run of commit ``9e04305`` the read-back gave the worst slack below.
 Both worst setup figures are at the slow corner and both worst hold figures
 at the fast corner.
 
@@ -105,32 +106,29 @@ at the fast corner.
      - Setup, worst over both corners
      - Hold, worst over both corners
    * - ``func``
-     - -0.192 ns (total -0.445 ns) at the stream gate's enable,
-       ``u_core.u_gate_stream.u_cell/GATE``
-     - +0.078 ns at ``u_core.u_lane2.product_carry_q_reg[14]/SCD``
+     - +0.016 ns at ``u_core.g_lane3.u_lane3.product_sum_q_reg[15]/D``
+     - +0.055 ns at ``u_core.u_lane2.product_carry_q_reg[9]/SCD``
    * - ``shift``
-     - +5.486 ns at ``u_cdc.u_core_ready_sync.stage1_reg/D``, a
+     - +5.417 ns at ``u_cdc.u_core_ready_sync.stage1_reg/D``, a
        ``set_max_delay`` bound
-     - +0.078 ns at ``u_core.u_lane2.product_carry_q_reg[14]/SCD``
+     - +0.055 ns at ``u_core.u_lane2.product_carry_q_reg[9]/SCD``
 
-The worst output hold in functional mode is +0.083 ns at ``cnv_tx_q[6]``.
-The functional setup miss is the sign-off miss of the same run, described
-under *What was not run or not checked*.
+The worst output hold in functional mode is +0.149 ns at ``rpt_rx_q[5]``.
+No path has negative slack in either mode.
 
 Sign-off reads the source SDC once for each corner and picks each budget's
 reference register at that corner alone. The hand-off SDC picks one register
 for both corners. The two can differ by a few picoseconds. In the run of
-commit ``a73aed5`` sign-off gave a setup slack of -0.191 ns (total
--0.443 ns) where the read-back gives -0.192 ns (total -0.445 ns), and an
-output hold of +0.082 ns at ``cnv_tx_q[6]`` where the read-back gives
-+0.083 ns. Both give the same worst hold and the same worst setup in shift
-mode.
+commit ``9e04305`` sign-off and the read-back both give a setup slack of
++0.016 ns at the same endpoint, and sign-off gives an output hold of +0.147 ns
+at ``rpt_rx_q[5]`` where the read-back gives +0.149 ns. Both give the same
+worst hold and the same worst setup in shift mode.
 
 The target also runs two of the project's own checks on the final database
 and keeps their reports. A check that fails or cannot run fails the target,
 and its output is then left in the build folder's ``logs/``. A second run
 with the same inputs copies the stored reports instead of running the checks
-again. The hand-off of the run of commit ``a73aed5`` gave these results.
+again. The hand-off of the run of commit ``9e04305`` gave these results.
 
 .. list-table::
    :header-rows: 1
@@ -143,7 +141,7 @@ again. The hand-off of the run of commit ``a73aed5`` gave these results.
      - 5 um
    * - idle power of the standard cells against the workload, typical
        corner
-     - 5.33% (2.464 mW against 46.221 mW)
+     - 5.65% (2.472 mW against 43.723 mW)
      - 15%
 
 The slice registers are the lanes' capture, operand, product and accumulator
@@ -171,7 +169,7 @@ block.
 The tables below give each pin's centre along its edge, with the bit at
 each end of a bus. ``flow/pin_table.py`` prints them from the LEF abstract
 (``$PYTHON_EXE flow/pin_table.py --rst --edge north build/fbc/handoff/fbc.lef``),
-and the figures are from the abstract of the run of commit ``a73aed5``.
+and the figures are from the abstract of the run of commit ``9e04305``.
 Every signal pin is a 0.24 x 0.8 um rectangle at the die edge. No pin is on
 the south edge.
 
@@ -358,8 +356,8 @@ the chip's.
 
 Sign-off checks the static drop inside the block against 3% of the supply on
 each rail, with ideal supplies at the 17 strap pins of each net. The power
-behind it is 63.4 mW at the typical corner on the bench's workload, about
-53 mA.
+behind it is 61.1 mW at the typical corner on the bench's workload, about
+51 mA.
 
 .. list-table::
    :header-rows: 1
@@ -369,13 +367,13 @@ behind it is 63.4 mW at the typical corner on the bench's workload, about
      - Where
      - Share of the 3% limit
    * - ``VDD``
-     - 0.068% (0.818 mV)
-     - ``clkbuf_4_5_0_u_core.clk_lanes``, (470.6, 766.8) um
-     - 2.3%
+     - 0.059% (0.709 mV)
+     - tie cell ``u_core.u_rx_path.out_q_reg[2]_1311``, (1026.4, 510.4) um
+     - 2.0%
    * - ``VSS``
-     - 0.075% (0.898 mV)
-     - ``_40379_``, (817.0, 1247.6) um
-     - 2.5%
+     - 0.083% (0.997 mV)
+     - ``clkbuf_gate_2``, (961.7, 514.5) um
+     - 2.8%
 
 The block therefore leaves about 97% of each rail's 3% to the chip's grid.
 Only the static drop was analysed.
@@ -409,9 +407,9 @@ latest sink in two ways. The Liberty views count from the pin with an ideal
 edge. The timing session reads the hand-off netlist, SPEF and
 ``fbc_func.sdc``, so it counts from the clock source ahead of the SDC's
 ``sg13g2_buf_2`` port driver and applies the 5% derates, which adds
-0.30 ns to the latest ``core_clk`` sink and 0.39 ns to the latest ``hclk``
+0.29 ns to the latest ``core_clk`` sink and 0.43 ns to the latest ``hclk``
 sink at the slow corner. All figures come from the run of commit
-``a73aed5``, the ranges from its hand-off and the means from its sign-off.
+``9e04305``, the ranges from its hand-off and the means from its sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -423,35 +421,37 @@ sink at the slow corner. All figures come from the run of commit
      - Mean register arrival (sign-off)
    * - ``core_clk``
      - slow
-     - 0.972 to 2.512 ns
-     - 1.081 to 2.812 ns
-     - 2.267 ns
+     - 0.974 to 2.261 ns
+     - 1.084 to 2.549 ns
+     - 2.098 ns
    * - ``core_clk``
      - fast
-     - 0.446 to 1.266 ns
-     - 0.484 to 1.395 ns
-     - 1.040 ns
+     - 0.450 to 1.139 ns
+     - 0.488 to 1.262 ns
+     - 0.952 ns
    * - ``hclk``
      - slow
-     - 0.460 to 0.568 ns
-     - 0.765 to 0.957 ns
-     - 0.860 ns
+     - 0.468 to 0.570 ns
+     - 0.813 to 1.001 ns
+     - 0.905 ns
    * - ``hclk``
      - fast
-     - 0.206 to 0.256 ns
-     - 0.312 to 0.397 ns
-     - 0.356 ns
+     - 0.212 to 0.258 ns
+     - 0.329 to 0.411 ns
+     - 0.370 ns
 
 All figures are rising edges. At the typical corner sign-off measured a
-mean arrival of 1.493 ns for ``core_clk`` and 0.540 ns for ``hclk``. At both
+mean arrival of 1.375 ns for ``core_clk`` and 0.565 ns for ``hclk``. At both
 corners the earliest ``core_clk`` sink is the clock pin of the SRAM
 ``u_hist_bank1``, because each SRAM clock leads its flops (*Antares-FBC
 implementation*, section *Clocking*). The latest is
-``u_core.u_taps.rb_data_reg[21]/CLK`` at the slow corner and
-``u_core.u_lane1.capture_hist_reg[20]/CLK`` at the fast corner. The
+``u_core.u_lane2.product_carry_q_reg[20]/CLK`` at the slow corner and
+``u_core.u_lane2.capture_tap_reg[0]/CLK`` at the fast corner. The
 core-clock insertion delay was planned at 2.7 ns, and the own
-insertion-delay check fails on the slow corner's latest register at
-2.846 ns.
+insertion-delay check passes at 2.583 ns on
+``u_core.u_lane2.product_carry_q_reg[19]/CLK`` at the slow corner. That
+check reads the routed database with the project's own constraints, not the
+hand-off files.
 
 The skew at the port registers is the spread that your budgets must absorb.
 Sign-off measures it as the furthest port register from the mean arrival.
@@ -467,21 +467,23 @@ Sign-off measures it as the furthest port register from the mean arrival.
      - Limit
    * - ``core_clk``
      - 152
-     - 0.306 ns
-     - 0.212 ns
-     - 0.152 ns
+     - 0.219 ns
+     - 0.153 ns
+     - 0.117 ns
      - 0.5 ns
    * - ``hclk``
      - 112
-     - 0.054 ns
-     - 0.038 ns
-     - 0.028 ns
+     - 0.050 ns
+     - 0.034 ns
+     - 0.024 ns
      - 0.6 ns
 
-The furthest ``core_clk`` port register is ``u_core.u_rx_path.out_i_reg[7]``
-at every corner, and it is clocked early. In shift mode the scan ports add
-24 port registers on ``core_clk``. The skew at the slow corner stays
-0.306 ns, and at the fast corner it is 0.164 ns, against a limit of 1.2 ns.
+The furthest ``core_clk`` port register is
+``u_core.u_tx_path.out_valid_reg`` at every corner, and it is clocked late.
+In shift mode the scan ports add 24 port registers on ``core_clk``. The
+furthest is then ``u_core.probe_symbols[554]_reg``, clocked early, and the
+skew is 0.254 ns at the slow corner and 0.153 ns at the fast corner, against
+a limit of 1.2 ns.
 
 Timing budgets at the ports
 ---------------------------
@@ -541,11 +543,11 @@ have 10 ns of the 40 ns period outside the block, both ways, against
 ``scan_en``, ``test_mode`` and ``core_rst_n`` at 1.
 
 The written SDC names the reference registers. In the hand-off of the run
-of commit ``a73aed5`` they are ``u_core.u_counters.count_reg[33]/CLK`` for
-``core_clk`` and ``u_cdc.rb_hold_address_reg[1]/CLK`` for ``hclk``, in both
+of commit ``9e04305`` they are ``u_core.u_history.write_data_reg[89]/CLK``
+for ``core_clk`` and ``u_regs.data_write_reg/CLK`` for ``hclk``, in both
 modes. The block was closed with ``sg13g2_buf_2`` driving every input and
 20 fF on every port. The slow Liberty view gives each input pin's
-capacitance, from 24 fF to 39 fF, and 95 fF for ``hclk``. The inputs that
+capacitance, from 24 fF to 39 fF, and 109 fF for ``hclk``. The inputs that
 the register file does not read (``ahb_hburst``, ``ahb_hprot``,
 ``ahb_htrans[0]`` and ``ahb_hwdata[31:9]``) are connected to nothing inside
 the block and load the bus with no capacitance.
@@ -617,7 +619,7 @@ flops of each chain from the scan input onwards.
      - ``scan_in[12]``
      - ``scan_out[12]``
 
-The lengths are from the hand-off of the run of commit ``a73aed5``. To
+The lengths are from the hand-off of the run of commit ``9e04305``. To
 shift, hold ``test_mode`` high for the whole test, and hold ``scan_en`` high
 while shifting. Run both clocks at 40 ns or slower, with ``core_rst_n`` and
 ``hresetn`` high. In test mode ``core_rst_n`` reaches every core register's
@@ -676,8 +678,9 @@ nominal only, so ``fbc_slow.spef`` and ``fbc_fast.spef`` hold the same
 nominal parasitics and differ only in their ``*C_UNIT`` line, which scales
 every capacitance by 1.12 and 0.88. The resistances are nominal in both.
 OpenSTA honours the scale. The wire capacitance of ``clknet_port``, the
-trunk from the port buffer to the correlator's root gate and the trunk
-repeater, reads 0.040 pF from the slow file and 0.031 pF from the fast one.
+trunk from the port buffer to the correlator's root gate, two root gate
+copies, a balancing buffer and the trunk repeater, reads 0.047 pF from the
+slow file and 0.037 pF from the fast one.
 A reader that ignores the multiplier of ``*C_UNIT`` sees both files as the
 same nominal corner, so check one net at both corners after you read
 them. Sign-off
@@ -686,23 +689,18 @@ extracts its own parasitics with the same scaling.
 What was not run or not checked
 -------------------------------
 
-- The sign-off verdict of the run of commit ``a73aed5`` is OPEN, with 26
-  checks passed. Setup misses by 0.191 ns at the slow corner on 6 of 8,620
-  endpoints, 0.443 ns in all. The worst path runs from ``rpt_tx_valid`` into
-  the enable of the stream root gate, whose clock arrives about 2 ns before
-  that of the budget's reference register. A second path from
-  ``rpt_tx_valid``, into ``u_core.u_slot_ctrl.queue_count_reg[2]``, misses by
-  0.022 ns. The other four are inside the block: three lane product
-  registers, the worst ``u_core.u_lane1.product_sum_q_reg[14]`` at
-  -0.167 ns, and ``u_core.u_correlator.symbol_reg[1]`` at -0.026 ns. Hold,
-  recovery and shift mode pass. One clock pin,
-  ``u_core.u_history.write_pending_reg[0]/CLK``, has a slew of 158 ps at the
-  typical corner against 150 ps.
-- The own insertion-delay check fails at 2.846 ns against 2.7 ns. The other
-  own checks of that run pass: floorplan, slices, idle power, four-state
-  simulation of the RTL and of the final netlist, and scan shift.
-- Sign-off's lock check had no reference to compare the locked sign-off
-  files with in that run, so it compared nothing.
+- The sign-off verdict of the run of commit ``9e04305`` is SIGNOFF PASS,
+  with 28 checks passed. Setup passes with +0.016 ns at the slow corner and
+  hold with +0.055 ns at the fast corner. Recovery, removal and shift mode
+  pass, and the clock slew at the typical corner passes at every register
+  clock pin. The frozen, rebuilt, levels, faults and record items were not
+  applicable, so they checked nothing.
+- Every own check of that run passes. These are the floorplan, the slices,
+  the insertion delay at 2.583 ns against 2.7 ns, the idle power at 5.65%,
+  four-state simulation of the RTL and of the final netlist, and scan shift.
+- Sign-off's lock check was not applicable in the build's clone, which has
+  no lock beside it. Run in the project's checkout, it compared 2 of 2 items
+  and passed.
 - The LEF abstract is not compared with the GDS by any check.
 - The Liberty views are not compared with the timing of the netlist in any
   wrapper or chip context, and no typical view is handed off.
