@@ -1,19 +1,19 @@
 Antares-FBC design review
 =========================
 
-The plan was reviewed before design work by reviewers who had no part in it
-and were given only the requirements and the plan. A second review of the
-plan and requirements added the cases R2-1 to R2-5. The clock tree of
-Antares-FBC implementation, section Clocking, was reviewed in the same way
-before its first full run, on a database built with it at the clock tree
-stage, and added the cases C-1 to C-8. The split branches and the delay
-above the stream gate were reviewed the same way before they were built,
-from the requirements and a description of the changed tree, and added the
-cases C-9 to C-19. Each row gives the failing
-case, its severity, the fix now in the specification (or the reason for none),
-and the bench run or flow run that covers it. Bench runs are named by their
-``+test=`` argument (``tb/fbc_tb.sv``), and flow runs by their record in
-``runs/``.
+The table lists the failing cases that reviews of the design found before
+each part was built or first run in full. Cases DR-1 to DR-12 come from a
+review of the implementation plan against the requirements alone, and R2-1
+to R2-5 from a second review of the same kind. Cases C-1 to C-8 come from a review of the clock tree of Antares-FBC
+implementation, section Clocking, on a database built with it at the clock
+tree stage, before its first full run. Cases C-9 to C-19 come from a review
+of the split branches and the delay above the stream gate, made from the
+requirements and a description of the changed tree before it was built.
+
+Each row gives the failing case, its severity, the fix now in the
+specification (or the reason for none), and the bench run or flow run that
+checks it. Bench runs are named by their ``+test=`` argument
+(``tb/fbc_tb.sv``), and flow runs by their record in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -23,7 +23,7 @@ and the bench run or flow run that covers it. Bench runs are named by their
      - Failing case
      - Severity
      - Fix
-     - Cover
+     - Checked by
    * - DR-1
      - At the DAB spacing of 67 and 68 cycles, a history write started in
        the gap between slots collided with the sweep of the next slot on the
@@ -42,7 +42,7 @@ and the bench run or flow run that covers it. Bench runs are named by their
        need a split history field, a third tap bank and a floorplan band.
        The first synthesis chose ``LANES`` (see Antares-FBC implementation,
        Lane count).
-     - first synthesis cell counts; ``workload`` adapts every lane
+     - first synthesis cell counts, and ``workload`` adapts every lane
    * - DR-3
      - History write staging sat on the pinless side of both history banks,
        so about 200 row-shift nets looped round 784 um banks.
@@ -50,9 +50,9 @@ and the bench run or flow run that covers it. Bench runs are named by their
      - Each bank's write staging sits at its own pin edge. Every north-south
        connection uses the west and east channels.
      - placed layout picture and global-route congestion maps
-       (``runs/route_01.rst``, ``runs/route_04.rst``); with the lanes kept in
+       (``runs/route_01.rst``, ``runs/route_04.rst``). With the lanes kept in
        their bands and the channels' vertical tracks kept for routing, the
-       global route has no overflow (``runs/route_06.rst``)
+       global route has no overflow (``runs/route_06.rst``).
    * - DR-4
      - The first AHB transfer after ``hresetn`` rose was lost behind a
        two-flop synchronizer.
@@ -107,9 +107,9 @@ and the bench run or flow run that covers it. Bench runs are named by their
        delay over every core-clock sink.
      - ``checks/insertion_delay.tcl`` after clock tree synthesis (2.365 ns
        on the placement of ``runs/place_03.rst``), seen to fail with a 0.5 ns
-       limit; on the routed database of ``runs/route_11.rst`` it fails at
-       3.684 ns (3.303 ns after the tree with estimated parasitics), an open
-       row of ``signoff/pending``
+       limit. It failed at 3.684 ns on the routed database of
+       ``runs/route_11.rst`` (3.303 ns after the tree with estimated
+       parasitics) and passes at 2.583 ns on that of ``runs/route_15.rst``.
    * - DR-11
      - SRAM input hold at the slow corner (0.7 to 1.2 ns) fails on about 700
        pins against 0.3 ns of flop clock-to-output.
@@ -182,7 +182,7 @@ and the bench run or flow run that covers it. Bench runs are named by their
      - None in the plan. The insertion delay is measured on the routed
        database of the full run, and the figure stands in the pending list
        if it misses.
-     - ``route_13.rst`` (own insertion-delay check, 2.846 ns);
+     - ``route_13.rst`` (own insertion-delay check, 2.846 ns) and
        ``route_15.rst`` (2.583 ns)
    * - C-3
      - The gate copies share the fine gates' test enables, and with
@@ -192,8 +192,8 @@ and the bench run or flow run that covers it. Bench runs are named by their
      - serious
      - The enables of the copies are repaired with the test inputs free, as
        at placement.
-     - ``route_12.rst`` (runs G and H, electrical report after the tree);
-       sign-off electrical in ``route_13.rst``
+     - ``route_12.rst`` (runs G and H, electrical report after the tree),
+       and sign-off electrical in ``route_13.rst``
    * - C-4
      - A gate copy of the configuration branch hung straight on its gate's
        driver, so its clock came 0.7 ns before its registers' reference, and
@@ -202,8 +202,8 @@ and the bench run or flow run that covers it. Bench runs are named by their
      - Every copy hangs below at least one buffer of its branch, the tree
        builder's root buffer (or a scripted level, with
        ``CTS_DISTRIBUTION = own``), so each copy is in a balanced subtree.
-     - ``route_12.rst`` (runs G and H); sign-off slack (gating checks) in
-       ``route_13.rst``
+     - ``route_12.rst`` (runs G and H), and sign-off slack (gating checks)
+       in ``route_13.rst``
    * - C-5
      - The port registers spread 0.485 ns from the mean at the slow corner
        after the tree, against 0.5 ns allowed, because balancing aligns
@@ -245,7 +245,7 @@ and the bench run or flow run that covers it. Bench runs are named by their
      - The stream gate and its copy both take their delay above the gate,
        measured stage by stage, so the copy's clock arrives late as well.
        The enable slack at both gates is read at global route.
-     - ``route_14.rst`` (runs S5 and S6, setup at the stream gates);
+     - ``route_14.rst`` (runs S5 and S6, setup at the stream gates), and
        sign-off slack in ``route_15.rst``
    * - C-10
      - Splitting off the far bands alone moves only 32 of the lanes' 1,734
@@ -255,8 +255,8 @@ and the bench run or flow run that covers it. Bench runs are named by their
      - Confirmed by run S1 (the lanes' latest subtree fell from 2.30 to
        2.22 ns). The gate copies now cluster within 150 um, which halves the
        lanes' leaf clusters (76 to 43) and removes an H-tree level.
-     - ``route_14.rst`` (runs S1, S5 and S6); own insertion-delay check in
-       ``route_15.rst``
+     - ``route_14.rst`` (runs S1, S5 and S6), and own insertion-delay check
+       in ``route_15.rst``
    * - C-11
      - With the delay above the gates, a branch holding an SRAM may have no
        net that leads the macro's registers by 0.8 ns, and lost lead comes
@@ -266,7 +266,7 @@ and the bench run or flow run that covers it. Bench runs are named by their
        no SRAM, and for the always-on buffer. Every other gate keeps its
        delay below it.
      - SRAM lead report after the tree (``4_cts_sram_clock.rpt``) in
-       ``route_14.rst``; sign-off slack in ``route_15.rst``
+       ``route_14.rst``, and sign-off slack in ``route_15.rst``
    * - C-12
      - Delay stages above a gate are never gated. Applied to every branch,
        60 to 80 stages would add 0.7 to 1 mW to the idle figure.
@@ -293,7 +293,7 @@ and the bench run or flow run that covers it. Bench runs are named by their
        made the stream's far band the latest of the tree (2.38 to 2.48 ns
        against 2.29 ns), so the copies on the trunk stay. Setup between the
        bands is read at global route and by sign-off.
-     - ``route_14.rst`` (runs S3 to S6); sign-off slack in
+     - ``route_14.rst`` (runs S3 to S6), and sign-off slack in
        ``route_15.rst``
    * - C-15
      - A delay stage (about 0.1 ns) is larger than the 60 ps tolerance, so
@@ -315,7 +315,7 @@ and the bench run or flow run that covers it. Bench runs are named by their
      - minor
      - None needed. The copies stay on the trunk above the repeater, driven
        by the pin's buffer, and no constraint names a gate instance.
-     - ``flow/constraints``; ``route_14.rst``
+     - ``flow/constraints`` and ``route_14.rst``
    * - C-18
      - The gap rule has no minimum band size, so the configuration branch
        splits off 13 registers for an extra gate and buffer.

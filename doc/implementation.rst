@@ -1,10 +1,9 @@
 Antares-FBC implementation
 ==========================
 
-This is the plan of the hardened ``fbc``: how the behaviour of the
-Antares-FBC specification is built, and how its sizes, budgets, floorplan,
-clocking and power grid were derived. Figures name the run in ``runs/`` that
-produced them.
+The hardened ``fbc`` is built from the units below, each a module of the
+RTL, around six SRAM macros. Each figure in this guide names the run in
+``runs/`` that produced it.
 
 Units
 -----
@@ -98,8 +97,8 @@ and another floorplan band, which the RTL does not provide.
      - 3,120
      - ``make synth SYNTH_PARAMETERS="-G LANES=3"`` at commit ``7ba2e39``
 
-Four lanes are the nearest, 3,000 cells above the plan with the final
-mapping against 4,000 below it with three. The count moves with the mapping:
+Four lanes are the nearest, 3,000 cells above the planned count with the
+final mapping against 4,000 below it with three. The count moves with the mapping:
 once the correlator's priority chain was replaced (``runs/place_02.rst``),
 ABC's delay-oriented mapping had a shorter critical path to work to and
 duplicated more logic, which the 5.5 ns delay target of
@@ -185,8 +184,8 @@ The sign-off command counts at the slow corner, with every ``set_max_delay``
 applied and no false path yet. It takes the paths that the exception's
 ``-from``, ``-to`` and ``-through`` lists select, whatever its setup, hold,
 rise or fall options, and counts once each pin where one of them ends. Case
-analysis adds no endpoint to the count. ``flow/exception_endpoints.tcl`` counts one mode the
-same way:
+analysis adds no endpoint to the count. ``flow/exception_endpoints.tcl``
+counts one mode the same way:
 
 .. code-block:: text
 
@@ -196,9 +195,10 @@ same way:
 It prints each exception's count with the launch and capture clocks of its
 endpoints, and for each case analysis the pins that it alone holds constant.
 Add ``-endpoints`` to list the pins. Under ``openroad -no_init -exit`` you
-give the same arguments in ``EXCEPTION_ENDPOINTS_ARGS``. It ends with ``PASS``, or with ``FAIL``
-and exit status 1 on a missing input or on an exception that it cannot read,
-such as one that names a port the design lacks. On the build of the
+give the same arguments in ``EXCEPTION_ENDPOINTS_ARGS``. It ends with
+``PASS``, or with ``FAIL`` and exit status 1 on a missing input or on an
+exception that it cannot read, such as one that names a port the design
+lacks. On the build of the
 ``e38ebf1`` round it gives the sign-off figures of both modes exactly,
 although it reads the kit's Liberty where sign-off reads the platform's copy.
 No make target runs it yet.
@@ -366,14 +366,15 @@ global placement runs at a target density of 0.75. At 0.65 the lanes spilled
 into the channels and across the banks, and half the nets that crossed
 ``u_tap_bank0`` and ``u_hist_bank1`` were a lane's own operand and product
 wiring (``runs/route_04.rst``). Each macro has a 2 um hard halo and a 12 um
-soft keep-out at its pin edge. The 784 um banks leave channels of about 110 um at
-the west and east, which carry every north-south connection, because the
-macros block Metal1 to Metal4.
+soft keep-out at its pin edge. The 784 um banks leave channels of about
+110 um at the west and east, which carry every north-south connection,
+because the macros block Metal1 to Metal4.
 
 The slice script ``flow/place_slices.py`` finds each lane's registers by
-name and places them with status FIRM: capture flops beside the DOUT pins
-that feed them, and operand, product and accumulator registers in bit-ordered
-rows between the banks, lanes in the order of the banks' data pins. It writes
+name and places them with status FIRM. The capture flops stand beside the
+DOUT pins that feed them, and the operand, product and accumulator registers
+lie in bit-ordered rows between the banks, with the lanes in the order of
+the banks' data pins. It writes
 every site to ``slice_sites.csv``, against which the routed database is held
 within 5 um.
 
@@ -415,8 +416,9 @@ The tree builder then builds each branch below a root gate, the always-on
 branch and the ``hclk`` tree, with buf_16 every 250 um, clusters of up to
 eight registers within 60 um, and clusters of up to eight gate copies,
 which it treats as macros, within 150 um. Within 60 um the lanes' 291
-copies formed 76 clusters, and the H-tree above them took a level more. Eight loads a buffer is the fanout
-limit of the IHP Liberty, on clock nets too. The ``core_clk`` net itself is
+copies formed 76 clusters, and the H-tree above them took a level more.
+Eight loads a buffer is the fanout limit of the IHP Liberty, on clock nets
+too. The ``core_clk`` net itself is
 the trunk and gets no tree. A copy takes the place of a leaf buffer, and its
 registers come about 0.1 ns after their ungated neighbours. In a scratch run
 that built every branch bottom up by script instead (``CTS_DISTRIBUTION =
@@ -437,8 +439,9 @@ parasitics, until it is within 60 ps. For the stream gate and its copy
 (``CTS_ROOT_DELAY``), and for the always-on buffer, the delay that all of
 their subtrees need goes in front of the gate's clock pin instead, so that
 the gate's clock arrives later and its enable from the ports has that much
-more time. The other gates keep their delay below them, where it is gated. The subtrees are balanced again after
-the SRAM clock pins are hung, and no SRAM pin hangs on a balancing stage. In
+more time. The other gates keep their delay below them, where it is gated.
+The subtrees are balanced again after the SRAM clock pins are hung, and no
+SRAM pin hangs on a balancing stage. In
 the run of ``e38ebf1`` the tree builder balanced its branches before the
 wide leaves got buffers of their own, and the receive-path registers were
 clocked 1.09 ns after the correlator registers that capture them, which
@@ -469,8 +472,7 @@ sink at the slow corner. The table gives each stage of the latest path in
 the routed database of ``e38ebf1``, in that of the run of ``a73aed5`` and in
 that of the run of ``e4104c2`` (``flow/clock_stages.tcl`` on each run's slow
 extraction, with the SDC's derates), and the target of each stage in the
-present tree. Each cell's
-figure includes the wire that it drives. The targets sum to 2.41 ns and
+present tree. Each cell's figure includes the wire that it drives. The targets sum to 2.41 ns and
 leave 0.29 ns for routed parasitics, which added 0.30 to 0.38 ns to the
 estimate after the tree in earlier runs.
 
@@ -535,25 +537,25 @@ estimate after the tree in earlier runs.
 
 The two structural costs in ``e38ebf1`` were a fine gate that served 144
 registers in three bands through a tree of its own, and leaf buffers added
-below a tree that had already been balanced. Both are gone. What missed in
-``a73aed5`` was the distribution: the lanes' branch holds about 220 gate copies and 1,000
-registers over the whole core, and the tree builder gives its copies five
-buffer levels, 0.64 ns over the target, with 0.51 ns of wire on the
-upper levels. A script that built the branches bottom up saved levels after
+below a tree that had already been balanced. Both are gone. In
+``a73aed5`` the distribution missed its target. The lanes' branch holds
+about 220 gate copies and 1,000 registers over the whole core, and the tree
+builder gives its copies five buffer levels, 0.64 ns over the target, with
+0.51 ns of wire on the upper levels. A script that built the branches bottom up saved levels after
 the tree but lost them to long wires at global route (``runs/route_12.rst``,
 runs D to G). Three trees were tried (``runs/route_12.rst``, attempts 1 to
 3), and the routed tree of ``a73aed5`` missed at 2.846 ns.
 
 The tree of ``f40e69e`` (``runs/route_14.rst``) gives the lanes' far band a
 root gate copy of its own on the trunk and clusters the gate copies within
-150 um, so the lanes' copies need one level fewer. Routed, its latest sinks
-were twelve capture registers whose three leaf buffers the tree builder had
-hung 264 to 293 um south across its split line: 2.701 ns. The repair round
+150 um, so the lanes' copies need one level fewer. Routed, it read
+2.701 ns at twelve capture registers whose three leaf buffers the tree
+builder had hung 264 to 293 um south across its split line. The repair round
 re-hangs such leaves on a nearer, earlier driver of the same tree (see
 Repair on the routed database), and the run of ``e4104c2`` reads 2.583 ns
 at ``u_core.u_lane2.product_carry_q_reg[19]``, 0.117 ns inside the limit
 (``runs/route_15.rst``). The latest path is now one of the register tree's
-six levels below the lanes' gate driver, with no fine gate; its two upper
+six levels below the lanes' gate driver, with no fine gate. Its two upper
 distribution wires (0.143 and 0.188 ns) are the largest single items left.
 
 Power grid
@@ -564,7 +566,7 @@ which are also the block's supply pins. Each SRAM has a macro grid of Metal5
 straps across its Metal4 supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``),
 joined to the TopMetal1 straps. Nothing is drawn on TopMetal2.
 
-The plan had Metal5 straps over the logic as well. Where they lay beside the
+Metal5 straps were planned over the logic as well. Where they lay beside the
 TopMetal1 straps, the grid generator could not join the Metal1 rails to
 TopMetal1 (PDN-0178 and PDN-0179), so Metal5 carries power only over the
 macros and stays free for signals elsewhere. The static drop is checked by
@@ -629,12 +631,26 @@ and the final views come from its result. It runs these steps in order:
    go on to sign-off.
 
 The new buffers' wires have no extracted parasitics until the round ends,
-so the round judges them only by the next extraction. In the run of
-``e4104c2`` three rounds on the same routed database read, in sign-off:
-setup -0.126 ns without steps 2 and 5 and with sizing to zero (``fee3bcb``),
--0.108 ns with buffers at the missing endpoints only, halfway along where a
-buffer drove the wire (``183408e``), and +0.016 ns with the steps above
-(``e4104c2``, ``runs/route_15.rst``).
+so the round judges them only by the next extraction. Three rounds ran on
+the same routed database (``runs/route_15.rst``), with these sign-off setup
+figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Steps
+     - Setup (ns)
+   * - ``fee3bcb``
+     - without steps 2 and 5, sizing to zero
+     - -0.126
+   * - ``183408e``
+     - buffers at the missing endpoints only, halfway along where a buffer
+       drove the wire
+     - -0.108
+   * - ``e4104c2``
+     - the steps above
+     - +0.016
 
 Scan
 ----
@@ -643,7 +659,7 @@ Every flop is replaced by its scan twin before the power grid is built, and
 the chains are stitched by location after global placement: twelve chains
 on ``core_clk`` of about 290 flops each and one on ``hclk`` of about 110.
 The first placement had eight core chains of 437 flops, because synthesis
-gave 3,500 core-clock flops where the plan had counted 2,700, so four chains
-were added to keep the shift time near that of 300-flop chains. No chain ends on a synchronizer's first
-stage, and the SRAMs stay out of the chains. ``scan_en`` drives every scan
+gave 3,500 core-clock flops where 2,700 had been planned. Four chains were
+added to keep the shift time near that of 300-flop chains. No chain ends on
+a synchronizer's first stage, and the SRAMs stay out of the chains. ``scan_en`` drives every scan
 enable and the test enable of every clock gate.
