@@ -23,7 +23,7 @@ placement of commit ``aaa874e`` with estimated parasitics, slow corner
      - kept
    * - buf_16 at the clock pin, always-on sinks on a buffer of their own
      - 2.81 / 2.60
-     - kept: the port's buf_2 driver alone took 0.32 ns
+     - kept, because the port's buf_2 driver alone took 0.32 ns
    * - root gates held together at the trunk end
      - 2.73
      - kept, which also keeps review finding DR-12
@@ -32,7 +32,7 @@ placement of commit ``aaa874e`` with estimated parasitics, slow corner
      - kept
    * - ``repair_clock_nets -max_wire_length 300`` for clock slew
      - 3.35
-     - rejected: skew 0.66 ns and setup -0.078 ns
+     - rejected for a skew of 0.66 ns and setup of -0.078 ns
 
 After timing repair the final tree gives:
 
@@ -56,8 +56,9 @@ After timing repair the final tree gives:
 
 The stream gate's enable check failed by 1.35 ns until its enable wires,
 which come straight from the strobe pins across about 900 um, got buffers of
-their own. Still open: 11 register clock pins exceed the 150 ps clock slew
-at the typical corner (worst 214 ps at ``u_core.u_counters.events_reg[0]``),
-on four leaf nets that reach counter and configuration registers scattered
-over 900 um, and ``A_BM[63]`` of both tap banks has 0.72 and 0.63 ns of
-slew against 0.60 ns. None of this was routed or extracted.
+their own. Two misses were left open. At the typical corner 11 register
+clock pins exceed the 150 ps clock slew (worst 214 ps at
+``u_core.u_counters.events_reg[0]``), on four leaf nets that reach counter
+and configuration registers scattered over 900 um. ``A_BM[63]`` of both tap
+banks has 0.72 and 0.63 ns of slew against 0.60 ns. None of this was
+routed or extracted.

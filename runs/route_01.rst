@@ -49,11 +49,11 @@ Diagnosis
 
 2,817 of the 2,987 congested GCells are vertical, in stripes across the full
 height of ``u_acc_i``, ``u_acc_q``, ``u_tap_bank0`` and both history banks.
-Over ``u_acc_i`` only 46 nets cause 574 of them: each crosses the bank on a
-layer the bank blocks, one GCell of overflow per 7.2 um of bank. The
+Over ``u_acc_i`` only 46 nets cause 574 of them, because each crosses the
+bank on a layer the bank blocks, one GCell of overflow per 7.2 um of bank. The
 channels beside the same banks were almost empty once cells were kept out of
-them (``build/run6/reports/grt_congestion.png``). So capacity is not the
-limit: the router will not detour a net several hundred microns sideways
+them (``build/run6/reports/grt_congestion.png``). Capacity is therefore not
+the limit. The router will not detour a net several hundred microns sideways
 into a channel, and accepts the overflow instead. Wider layer adjustments do
 not help (a flat 0.3 still left 1,671 on an earlier placement). Holding each
 unit in its band with placement regions failed in this OpenROAD version,

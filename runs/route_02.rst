@@ -48,7 +48,7 @@ The channel buffers did not move the overflow off the banks. In
 ``build/run8`` the nets that the buffers drive (``channel_net_*``) are the
 largest group in the congestion report, and the stripes over ``u_acc_q``,
 ``u_tap_bank0`` and both history banks gained horizontal overflow as well
-(``build/run8/reports/5_1_grt_congested_congestion.png``): from a buffer
+(``build/run8/reports/5_1_grt_congested_congestion.png``). From a buffer
 placed beside a bank at the bank's height, the router runs east-west across
 the bank first and then north-south over it, although the channel beside
 the buffer has free tracks. The buffers therefore cost 2 ns of placed
@@ -61,7 +61,7 @@ routes and says little.
 With the defaults (``route_02_congestion.png``, from ``make congestion``)
 most of the overflow lies over the stack of ``u_acc_q`` and ``u_tap_bank0``,
 which are 210 um tall together with no band between them, and over
-``u_hist_bank1``; ``u_hist_bank0`` carries only a few stripes now that the
+``u_hist_bank1``. ``u_hist_bank0`` carries only a few stripes now that the
 lane pairs are summed in their band. The stack's traffic is the tap update's
 writes to bank 0, whose pins face the lanes, and the captured taps it reads
 back, which all pass between the correlator band and the lanes 0 and 1 band.

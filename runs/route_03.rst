@@ -76,14 +76,14 @@ vertical tracks at the default adjustments (Metal2 5, Metal4 12), and 7 or 8
 where cell pins use Metal2. Counting nets from their pin positions in
 ``build/run11/4_cts.odb``, 534 cross the row of ``u_tap_bank0`` against about
 544 vertical tracks in its two channels, which leaves nothing for the lane
-cells that fill those channels; 270 of the 534 start at lane cells placed
+cells that fill those channels. 270 of the 534 start at lane cells placed
 beside ``u_acc_q``. The other rows carry 216 (``u_acc_i``), 264
 (``u_acc_q``), 373 (``u_hist_bank0``) and 408 (``u_hist_bank1``).
 
 Where the channels are empty the router does detour: in ``stack`` 518 nets
 cross the stack and only about 45 overflow over it. Where they are full, an
 overflow over the bank costs no more than a detour of 40 to 55 GCells into a
-crowded channel, so the router crosses. Capacity alone does not cure it:
+crowded channel, so the router crosses. Capacity alone does not cure it.
 ``stack_low`` had no overflow in the channels but more over the banks, and
 the router's result moves by about 30% between settings. Emptying the stack's
 channels pushed lane cells beside ``u_hist_bank0``, whose crossings rose from

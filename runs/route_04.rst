@@ -3,8 +3,9 @@ Global route 4: band heights, placement density and channel buffers
 
 Experiments on commits ``6ff9872`` (A to E) and ``c368000`` (F to H), from the
 synthesized netlist of ``route_02.rst``, each run through placement, the clock
-tree and global route at four to six threads in a scratch worktree. Crossings count the nets with pins on both sides of a bank row,
-from pin positions after the clock tree. Overflow is the router's final
+tree and global route at four to six threads in a scratch worktree.
+Crossings count the nets with pins on both sides of a bank row, from pin
+positions after the clock tree. Overflow is the router's final
 congestion report, in tracks.
 
 .. list-table::
@@ -118,7 +119,8 @@ route off the bank. On G it added 175 buffers. Inside the routing session
 (``DETOUR_ROUNDS=1``, run GD) the incremental reroute had not finished after
 50 minutes and was stopped. Applied to the clock-tree database and routed
 again from scratch (run GO) it gave 2,190 (Metal2 625, Metal3 314, Metal4
-1,090, Metal5 161): other nets took the buffered nets' place over the banks.
+1,090, Metal5 161), because other nets took the buffered nets' place over
+the banks.
 The rounds are off by default.
 
 With the overflow still about 2,000 after three different remedies (band

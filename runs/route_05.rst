@@ -53,9 +53,9 @@ The router started from 18,357 violations and ended its second pass with
      - over ``u_acc_q`` mostly
      - 16
 
-Two thirds of the markers are the nets that the global router left over a
-bank: their Metal4 wires cross the macros' own Metal4 supply and obstruction
-shapes. The route is not clean, and the GDS is streamed from it only so that
+Two thirds of the markers are on the nets that the global router left over
+a bank, whose Metal4 wires cross the macros' own Metal4 supply and
+obstruction shapes. The route is not clean, and the GDS is streamed from it only so that
 every later check runs once on the real design.
 
 Timing and clock
@@ -127,10 +127,10 @@ What this run leaves open
   on Metal2 to Metal5 cut its overflow from 3,229 to 1,548 (FastRoute was not
   rerun with them). Anchoring the tap update at ``u_tap_bank0`` and the probe
   register in the correlator band would keep G's arrangement, which the
-  placer otherwise changes from run to run: with the pair-sum registers also
+  placer otherwise changes from run to run. With the pair-sum registers also
   placed by the slice script (run P, not kept), the probe moved into the lane
-  band, the crossings at ``u_tap_bank0`` rose from 315 to 447 and the overflow
-from 2,547 to 5,832.
+  band, the crossings at ``u_tap_bank0`` rose from 315 to 447 and the
+  overflow from 2,547 to 5,832.
 * Antenna repair and the timing ECO on the routed database were not run.
-* The sign-off run on this database is recorded in ``runs/signoff.csv``; its
-  misses are listed in ``signoff/pending``.
+* The sign-off run on this database is recorded in ``runs/signoff.csv``, and
+  its misses are listed in ``signoff/pending``.

@@ -50,7 +50,7 @@ Repair at global route
      - -0.712 (TNS -12.1)
      - -0.225, -0.259
 
-repair_design inserted 46 buffers, setup repair 61 and hold repair 16; four
+repair_design inserted 46 buffers, setup repair 61 and hold repair 16. Four
 ``rebuffer`` cells in a chain were removed and repaired again. The worst
 remaining setup path ends at the enable of the stream clock gate
 (``u_core.u_gate_stream.u_cell/GATE``), from the ``cnv_rx_valid`` input.

@@ -78,8 +78,8 @@ C2's latest sink at global route is ``u_core.u_lane1.capture_hist_reg[20]``:
 port buffer and root gate 0.72 ns, the gate's buffer 0.17 ns, four delay
 buffers and a register-branch buffer 0.95 ns (one of them 0.50 ns behind a
 0.36 pF wire), and five tree levels 1.18 ns. The insertion delay is still
-over the specification's 2.7 ns; the delay buffers that balance the branches
-and the tree's long wires are what is left to shorten.
+over the specification's 2.7 ns, and the delay buffers that balance the
+branches and the tree's long wires are what is left to shorten.
 
 RTL comparison names
 --------------------
@@ -94,7 +94,7 @@ on synthesized netlists alone, written as databases without placement:
   proved, 289 and 220 without a partner.
 
 Most registers without a partner are such set flops (194 of the probe's
-symbol bits): after mapping they sit between inverters, so their output net
+symbol bits). After mapping they sit between inverters, so their output net
 is not the register's, and the comparison reads the flop's own name with
 ``_reg``. Giving the flop the register's exact name fails, since Yosys then
 reads a cell and a net of one name (tried in the final database, in

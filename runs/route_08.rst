@@ -62,14 +62,14 @@ corner is -4.448 ns (TNS -397), hold -0.051 ns slow and -0.148 ns fast, and
 the core-clock insertion delay 3.320 ns. Global route had read -0.412 ns.
 The worst path runs from ``u_core.u_estimate.total_q_reg[35]`` through a
 ``nor4_1`` whose output net carries 0.193 pF (nominal) on 869 um of wire,
-between pins 115 um apart; global route had estimated 0.094 pF for it.
+between pins 115 um apart. Global route had estimated 0.094 pF for it.
 
 The global route detours such nets. In a scratch copy of the global step
 (``build/scratch/D1``), 195 nets had guides spanning more than twice their pin
 box plus 150 um already in the first global route, before any repair, and
 the same count (189) stood in the routed database. Most of them have their
 pins around the history banks (135 of the 195 centred in x 400 to 700 um,
-y 400 to 600 um): ``u_hist_bank1`` spans x 127 to 911 um at y 401 to 465 um,
+y 400 to 600 um). ``u_hist_bank1`` spans x 127 to 911 um at y 401 to 465 um,
 and a net with pins on both sides of it must go round an end of the bank,
 as ``_04810_`` does (pins at y 372 and 478 um, wire out to x 948 um). Global
 route's parasitics, from the layer figures of the platform, also read
@@ -81,13 +81,13 @@ Timing repair on the routed database
 
 The ECO stage (``5_3_eco.odb``) resized 635 cells and added 130 hold buffers
 and 6 buffers for slew, capacitance and fanout, and took setup to -1.958 ns
-(TNS -332) against the extracted parasitics: repair_timing cannot buffer a
+(TNS -332) against the extracted parasitics. repair_timing cannot buffer a
 net that has extracted parasitics (RSZ-0075 on every attempt), so the
-detoured nets kept their wire. It rerouted 1,440 nets to no violation and
-ran two antenna rounds, and then stopped at ``check_placement`` after fill
-(DPL-0033): 22 upsized capture registers that the slice script had placed
-FIRM overlapped their neighbours, since the detailed placer never moves FIRM
-cells. ``make signoff`` ended there, after 2 hours 54 minutes. Commit
+detoured nets kept their wire. The round rerouted 1,440 nets to no
+violation and ran two antenna rounds, and then stopped at
+``check_placement`` after fill (DPL-0033), because 22 upsized capture
+registers that the slice script had placed FIRM overlapped their
+neighbours. The detailed placer does not move FIRM cells. ``make signoff`` ended there, after 2 hours 54 minutes. Commit
 ``a4c549c`` frees such registers for the legalization. A rerun of the
 round at that commit on the same routed database (a scratch clone, eight
 threads) freed 34 registers and was still in its detailed route when this
@@ -103,7 +103,7 @@ The final views were then written from the routed database
 checkout. The pending list was brought to that run's results (commit
 ``1db5906``, which changes only documents and ``signoff/pending`` against
 ``38db63e``), and ``signoff run signoff/fbc.toml -D build=build/fb --record``
-judged the result in both modes; ``runs/signoff.csv`` holds its record.
+judged the result in both modes. ``runs/signoff.csv`` holds its record.
 
 .. code-block:: text
 

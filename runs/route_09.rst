@@ -204,9 +204,9 @@ committed files through GDS, the hand-off views and the sign-off run.
      - setup -0.781 ns (TNS -1.84), hold +0.106 ns slow and +0.031 ns fast,
        by the flow's own extraction
 
-Detailed routing now kept to its global route's timing: -0.78 ns extracted
-against -0.787 ns estimated, where ``route_08.rst`` read -4.448 ns against
--0.412 ns. The stages from synthesis to the final views took 79 minutes
+Detailed routing now kept to its global route's timing, with -0.78 ns
+extracted against -0.787 ns estimated, where ``route_08.rst`` read
+-4.448 ns against -0.412 ns. The stages from synthesis to the final views took 79 minutes
 (4,727 s) at ten threads.
 
 Sign-off

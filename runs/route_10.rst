@@ -156,8 +156,8 @@ setup after the repair at global route:
 
 A buffer in each band added a level, and the tree builder a tree of its own
 above each, so every variant with them came out slower. No variant brought
-the latest sink under 2.7 ns at global route: the pair sums' fine gate stays
-the latest in each.
+the latest sink under 2.7 ns at global route, and the pair sums' fine gate
+stays the latest in each.
 
 The stream gate's enable starts at ``rpt_tx_valid`` on the east edge and
 ``cnv_rx_valid`` on the west edge, in the band between the history banks.

@@ -5,8 +5,8 @@ Route 11: the clock trunk down the east channel
 commit ``56a776c``, which moves the core clock pin over the east channel,
 ends the trunk in that channel at the stream ports' band, moves the root
 gates' enable logic to them and buffers wide clock leaves
-(``route_10.rst``). The checkout was brought to ``2d2da59`` before its repair
-round started; that commit changes only ``flow/eco.tcl``.
+(``route_10.rst``). The checkout was brought to ``2d2da59``, which changes
+only ``flow/eco.tcl``, before its repair round started.
 
 .. list-table::
    :header-rows: 1
@@ -55,7 +55,7 @@ Sign-off of this run:
 Setup improved by 0.29 ns and its total by 24 ns, and the clock pins over
 150 ps at the typical corner fell from 77 to 2. The insertion delay grew by
 0.3 ns. The leaf buffers came after the tree builder had balanced the
-branches, so their 0.26 ns is unbalanced: the worst path at global route
+branches, so their 0.26 ns is unbalanced. The worst path at global route
 launches from a receive-path register behind one of them, 1.09 ns after its
 correlator capture register.
 
@@ -129,10 +129,10 @@ Sign-off of the ``e38ebf1`` round:
 ``runs/signoff.csv`` holds this run's record. The capacitance and slew
 misses and the shift-mode hold miss are gone. The worst setup path is the
 one that global route already showed, where a receive-path register behind
-a leaf buffer launched 1.09 ns after its correlator capture register. The output
-hold miss of 2 ps at ``rpt_rx_i[1]`` was not seen by the round's hold repair
-with its 0.08 ns margin, whose timing comes from the flow's own extraction
-and SDC reading; it was not traced further.
+a leaf buffer launched 1.09 ns after its correlator capture register. The
+output hold miss of 2 ps at ``rpt_rx_i[1]`` was not seen by the round's hold
+repair with its 0.08 ns margin, whose timing comes from the flow's own
+extraction and SDC reading. It was not traced further.
 
 Own checks of the ``e38ebf1`` run, all run inside ``make signoff``:
 floorplan, slices (1,272 registers, 0.00 um), idle power (5.63%, 2.323 mW

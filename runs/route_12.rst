@@ -114,7 +114,7 @@ was the fastest tree after the tree stage and at global route (2.721 ns),
 but its copies of up to eight registers broke the clock slew limit on 459
 pins, like C's. Copies of up to four registers (E) fixed the slew, and then
 the script's upper levels, which had to gather more first-level buffers,
-came out slower than the tree builder's: at global route G reached 3.190 ns
+came out slower than the tree builder's. At global route G reached 3.190 ns
 where H, with the same copies and the tree builder above them, reached
 2.918 ns with 0.62 ns better setup.
 
@@ -127,7 +127,7 @@ The incremental global route after repair lengthened a few repaired nets
 round the banks in E and G (setup fell from -0.17 to -3.43 ns in E, from
 -0.46 to -1.01 ns in G, where the receive path's ``in_i_reg[1]`` then drove
 0.42 pF). Global route now runs a second repair round when setup stays worse
-than -0.2 ns (``flow/route.tcl``); in G it recovered to -0.769 ns.
+than -0.2 ns (``flow/route.tcl``). In G it recovered to -0.769 ns.
 
 Not run: detailed routing of any attempt but H, which the full run routes.
 Clock slew was read with placement or global-route parasitics, not

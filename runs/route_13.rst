@@ -76,8 +76,8 @@ Sign-off of this run (``c397627``):
    not applicable: lock, frozen, rebuilt, levels, faults, record
 
 ``runs/signoff.csv`` holds this record. ``lock`` is not applicable in a
-clone outside the project tree, where the locked copy cannot be reached;
-in the project's own checkout ``signoff lock`` passes. The outline goal
+clone outside the project tree, where the locked copy cannot be reached.
+In the project's own checkout ``signoff lock`` passes. The outline goal
 passes (die 1,617,599 um2).
 
 Against ``e38ebf1``, setup improved from -0.422 to -0.191 ns and from 28 to
@@ -99,7 +99,7 @@ from the ``rpt_tx_valid`` pin (-0.191 ns). The other five are
 reference register ``u_core.u_tx_path.in_push_reg`` at 2.380 ns, while the
 gate's clock arrives at 0.427 ns, straight from the trunk. The enable logic
 takes 1.48 ns, 0.53 ns of it in two enable buffers. The stream branch's
-three balancing stages (0.45 ns) sit below the gate's driver: placed above
+three balancing stages (0.45 ns) sit below the gate's driver. Placed above
 the gate instead, they would delay the gate's clock by as much and leave
 its registers where they are.
 

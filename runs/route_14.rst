@@ -33,9 +33,9 @@ buffer across an SRAM row.
 
 Every run below started from the placed database of ``a73aed5``
 (``build/scratch/S1`` to ``S6``, 6 to 8 threads, ``make run-tcl
-SCRIPT=flow/cts.tcl``, then ``ROUTE_STEP=global``). The changed tree was
-reviewed before it was built (Antares-FBC design review, cases C-9 to
-C-19), and runs S3 to S6 follow from that review. "Latest mean" is the
+SCRIPT=flow/cts.tcl``, then ``ROUTE_STEP=global``). Runs S3 to S6 follow
+from cases C-9 to C-19 of Antares-FBC design review, which were raised on a
+description of the changed tree before it was built. "Latest mean" is the
 latest subtree's mean register arrival at the slow corner with placement
 parasitics before balancing, which sets the target of every other subtree.
 
@@ -109,6 +109,7 @@ The latest sink at global route is ``u_core.u_lane1.capture_hist_reg[14]``
 driver. Insertion delay thus meets the limit at global route by 8 ps only.
 The tree of ``a73aed5`` read 2.918 ns at global route in run H of
 ``route_12.rst`` and 2.846 ns routed in ``route_13.rst``, on placements that
-differ slightly. S6 has 15 delay stages above gates: 12 above the two stream
-gates, which are ungated, and 3 above the always-on buffer. Clock slew at the typical corner was not measured in these runs,
-because the flow loads the slow and fast corners only.
+differ slightly. S6 has 15 ungated delay stages above gates, 12 above the
+two stream gates and 3 above the always-on buffer. Clock slew at the
+typical corner was not measured in these runs, because the flow loads the
+slow and fast corners only.

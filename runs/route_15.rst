@@ -7,7 +7,7 @@ lanes', stream and configuration branches on root gate copies tapped on the
 trunk, the stream gate's balancing delay above the gate, gate copies
 clustered within 150 um, and far registers on level nets behind a buffer at
 the driver. Every stage ran from an empty build folder. The stages up to
-detailed routing were not run again after that; the repair round on the
+detailed routing were not run again after that. The repair round on the
 routed database (``make route-eco``) and the stages after it ran three
 times, at ``fee3bcb``, ``183408e`` and ``e4104c2``, each from the same
 ``5_route.odb``, because each result pointed at a change of the round
@@ -127,7 +127,7 @@ Sign-off of this run (``9e04305``):
      timed_endpoints=21007 exceptions=17 excepted_endpoints=304
 
 The lock item is not applicable in a clone outside the project's home,
-which has no lock beside it; ``signoff run signoff/fbc.toml --only lock``
+which has no lock beside it. ``signoff run signoff/fbc.toml --only lock``
 in the project's checkout passed (2 of 2 items). The worst paths in the
 sign-off reports (``timing/func/slow_1p08V_125C/setup.rpt`` and
 ``timing/func/fast_1p32V_m40C/hold.rpt``):
@@ -147,10 +147,10 @@ sign-off reports (``timing/func/slow_1p08V_125C/setup.rpt`` and
     0.0793  u_core.u_correlator.write_data_reg[24] -> u_core.u_correlator.u_acc_q.u_macro
 
 The worst setup path still ends in a lane product register whose data pin
-sees a slow slew from a long wire (setup time 0.641 ns); its net has more
-than one load, so the repair round did not buffer it. Its clock arrives through the
-southern half of the lanes' register tree, whose two upper wires take
-0.350 and 0.389 ns at ``clkbuf_1_0_0`` and ``clkbuf_3_3_0``.
+sees a slow slew from a long wire (setup time 0.641 ns). Its net has more
+than one load, so the repair round did not buffer it. Its clock arrives
+through the southern half of the lanes' register tree, whose two upper
+wires take 0.350 and 0.389 ns at ``clkbuf_1_0_0`` and ``clkbuf_3_3_0``.
 
 The own checks, run beside it on the same build: floorplan and scan chains
 pass (54.04%, 13 chains), slice registers pass (1,272 registers, largest
