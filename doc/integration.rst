@@ -4,16 +4,42 @@ Antares-FBC integration notes
 The chip carries one instance of ``fbc``, a hard block of 1038.46 x 1557.69 um
 on IHP SG13G2. Its signal pins are on Metal3 at the west and east edges and on
 Metal4 at the north edge, and its supply pins are straps on TopMetal1.
-TopMetal2 is left free for the chip's own grid. This page tells you what the
-block delivers, what it expects from its neighbours and what has not been
-checked. The ports and registers are described in the *Antares-FBC
-interface*, and the behaviour in the *Antares-FBC specification*.
+TopMetal2 is left free for the chip's grid. The ports and registers are
+described in the *Antares-FBC interface*, and the behaviour in the
+*Antares-FBC specification*.
 
 The figures on this page come from the run of commit ``9e04305``, release
 1.1, whose record is ``runs/route_15.rst``. The hand-off figures are from its
 build folder and the sign-off figures from ``make signoff`` on that build.
 The build was made in steps at earlier commits whose inputs to those steps
 are unchanged at ``9e04305``, as the record describes.
+
+Changes in release 1.2
+----------------------
+
+Release 1.2 is an ECO on the routed database of release 1.1. It adds the
+event counter ``rx_saturated``, which counts the cancelled receive samples
+that the 12-bit saturation of the residual clips in I, in Q or in both. You
+read it at readback address 262. An RB_ADDR write of 262 starts a readback
+in release 1.2 and gets ERROR in release 1.1, and every other address keeps
+its outcome. A host that never reads 262 sees the behaviour of release 1.1
+at every port, cycle for cycle. The counter is described in the
+*Antares-FBC specification*, section *Readback and counters*, and the write
+outcomes in the *Antares-FBC interface*, section *AHB transfers*.
+
+The pins and the outline are those of release 1.1. The ECO places its new
+cells in free sites of the routed database of release 1.1 and removes only
+filler cells there. Its new scan flops are stitched into the nearest chains.
+
+Every hand-off view is rebuilt from the database of the ECO. The GDS, the
+netlist, both Liberty views, both SPEF files and both SDC files are new. The
+LEF abstract keeps the pins and the outline of release 1.1. Replace the
+whole set together, and take the scan chain lengths and flop order for your
+test patterns from the release 1.2 hand-off.
+
+Until the run of release 1.2 is recorded, every figure on this page outside
+this section is that of release 1.1, from the run of commit ``9e04305``.
+Release 1.2's figures will be given in its run record.
 
 Hand-off files
 --------------
@@ -42,7 +68,7 @@ with its extracted parasitics loaded.
      - all
      - ``make finish``
      - sign-off equivalence with the RTL and gate-level bench runs, and the
-       own scan shift check, in the run of commit ``9e04305``
+       project's scan shift check, in the run of commit ``9e04305``
    * - ``fbc_slow.lib``
      - slow_1p08V_125C, ``func``
      - ``make views``
@@ -70,7 +96,7 @@ with its extracted parasitics loaded.
    * - ``scan_chains.csv``
      - ``shift``
      - ``make place``
-     - own scan shift check in the run of commit ``9e04305``
+     - the project's scan shift check in the run of commit ``9e04305``
    * - ``slice_sites.csv``, ``check_slices.py``
      - all
      - ``make place``
@@ -124,7 +150,7 @@ commit ``9e04305`` sign-off and the read-back both give a setup slack of
 at ``rpt_rx_q[5]`` where the read-back gives +0.149 ns. Both give the same
 worst hold and the same worst setup in shift mode.
 
-The target also runs two of the project's own checks on the final database
+The target also runs two of the project's checks on the final database
 and keeps their reports. A check that fails or cannot run fails the target,
 and its output is then left in the build folder's ``logs/``. A second run
 with the same inputs copies the stored reports instead of running the checks
@@ -397,7 +423,7 @@ Clocks
      - 25 MHz (40 ns)
      - each domain on its own chains
 
-Both clocks are propagated through the block's own trees. The port budgets
+Both clocks are propagated through the block's clock trees. The port budgets
 count from the mean clock arrival over the block's registers (the SRAM
 macros aside), which sign-off measures. Balance the chip's tree so that the
 neighbours' port registers are clocked near that mean.
@@ -447,10 +473,10 @@ corners the earliest ``core_clk`` sink is the clock pin of the SRAM
 implementation*, section *Clocking*). The latest is
 ``u_core.u_lane2.product_carry_q_reg[20]/CLK`` at the slow corner and
 ``u_core.u_lane2.capture_tap_reg[0]/CLK`` at the fast corner. The
-core-clock insertion delay was planned at 2.7 ns, and the own
+core-clock insertion delay was planned at 2.7 ns, and the project's
 insertion-delay check passes at 2.583 ns on
 ``u_core.u_lane2.product_carry_q_reg[19]/CLK`` at the slow corner. That
-check reads the routed database with the project's own constraints, not the
+check reads the routed database with the project's constraints, not the
 hand-off files.
 
 The skew at the port registers is the spread that your budgets must absorb.
@@ -490,9 +516,10 @@ Timing budgets at the ports
 
 Each budget is the time outside the block. An input budget of 3.3 ns means
 that the data may reach the pin up to 3.3 ns after the clock edge reaches the
-budget's reference register inside the block, and the block's own path takes
-the rest of the period. An output budget of 3.3 ns means that the block's
-output settles at the pin 3.3 ns before the next edge at that register. The
+budget's reference register inside the block, and the path inside the block
+takes the rest of the period. An output budget of 3.3 ns means that the
+block's output settles at the pin 3.3 ns before the next edge at that
+register. The
 minimum budget of 0 ns holds the data until the edge at the reference
 register.
 
@@ -619,12 +646,15 @@ flops of each chain from the scan input onwards.
      - ``scan_in[12]``
      - ``scan_out[12]``
 
-The lengths are from the hand-off of the run of commit ``9e04305``. To
-shift, hold ``test_mode`` high for the whole test, and hold ``scan_en`` high
-while shifting. Run both clocks at 40 ns or slower, with ``core_rst_n`` and
-``hresetn`` high. In test mode ``core_rst_n`` reaches every core register's
-reset directly instead of through its synchronizer, and ``hresetn`` always
-does so for the fabric registers. ``scan_en`` also opens the test enable of
+The lengths are from the hand-off of the run of commit ``9e04305``. In
+release 1.2 the chains that take the new scan flops of the ECO are longer,
+and release 1.2's lengths will be given in its run record.
+
+To shift, hold ``test_mode`` high for the whole test, and hold ``scan_en``
+high while shifting. Run both clocks at 40 ns or slower, with ``core_rst_n``
+and ``hresetn`` high. In test mode ``core_rst_n`` reaches every core
+register's reset directly instead of through its synchronizer, and
+``hresetn`` always does so for the fabric registers. ``scan_en`` also opens the test enable of
 every clock gate, so every flop shifts. Each ``scan_out`` is the chain's
 last flop gated by ``scan_en``, so it reads low whenever ``scan_en`` is low
 and shows the last flop as soon as ``scan_en`` rises. Capture with
@@ -668,7 +698,7 @@ They leave out or estimate the following.
 - Input setup and hold are single values, written with the port drivers
   removed, so they do not follow your input slew. Output delays are tables
   over the load.
-- The SRAM timing comes from the kit's own slow, typical and fast views of
+- The SRAM timing comes from the kit's slow, typical and fast views of
   both macros. No macro relies on a typical view alone. The fast macro view
   is at -55 C where the cells' fast corner is at -40 C.
 - There is no typical view, no power and no noise data.
@@ -677,14 +707,13 @@ The two SPEF files are one extraction. The platform's extraction rules are
 nominal only, so ``fbc_slow.spef`` and ``fbc_fast.spef`` hold the same
 nominal parasitics and differ only in their ``*C_UNIT`` line, which scales
 every capacitance by 1.12 and 0.88. The resistances are nominal in both.
-OpenSTA honours the scale. The wire capacitance of ``clknet_port``, the
-trunk from the port buffer to the correlator's root gate, two root gate
-copies, a balancing buffer and the trunk repeater, reads 0.047 pF from the
-slow file and 0.037 pF from the fast one.
-A reader that ignores the multiplier of ``*C_UNIT`` sees both files as the
-same nominal corner, so check one net at both corners after you read
-them. Sign-off
-extracts its own parasitics with the same scaling.
+OpenSTA honours the scale. A reader that ignores the multiplier of
+``*C_UNIT`` sees both files as the same nominal corner, so check one net at
+both corners after you read them. For example, ``clknet_port`` runs from the
+port buffer to the correlator's root gate, two root gate copies, a balancing
+buffer and the trunk repeater. Its wire capacitance reads 0.047 pF from the
+slow file and 0.037 pF from the fast one. Sign-off extracts its own
+parasitics with the same scaling.
 
 What was not run or not checked
 -------------------------------
@@ -695,9 +724,10 @@ What was not run or not checked
   pass, and the clock slew at the typical corner passes at every register
   clock pin. The frozen, rebuilt, levels, faults and record items were not
   applicable, so they checked nothing.
-- Every own check of that run passes. These are the floorplan, the slices,
-  the insertion delay at 2.583 ns against 2.7 ns, the idle power at 5.65%,
-  four-state simulation of the RTL and of the final netlist, and scan shift.
+- Every one of the project's checks in that run passes. These are the
+  floorplan, the slices, the insertion delay at 2.583 ns against 2.7 ns, the
+  idle power at 5.65%, four-state simulation of the RTL and of the final
+  netlist, and scan shift.
 - Sign-off's lock check was not applicable in the build's clone, which has
   no lock beside it. Run in the project's checkout, it compared 2 of 2 items
   and passed.

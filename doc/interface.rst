@@ -1,10 +1,11 @@
 Antares-FBC interface
 =====================
 
-This is what you see at the ports and registers of ``fbc``. The behaviour
-behind them (slots, history writes, estimate, correlation and tap update) is
-given in the Antares-FBC specification, which this description relies on for
-every cycle rule of the sample streams.
+``fbc`` connects to the chip through four sample streams on ``core_clk``, an
+AHB-Lite slave on ``hclk``, the two clocks with their resets, and the scan
+ports. The behaviour behind the streams (slots, history writes, estimate,
+correlation and tap update) and their cycle rules are given in the
+Antares-FBC specification.
 
 Ports
 -----
@@ -151,7 +152,7 @@ bits wide and is accessed as a word.
      - RB_ADDR
      - RW
      - 0
-     - [8:0] readback address; a write starts a readback
+     - [8:0] readback address. A write starts a readback.
    * - 0x1C
      - RB_DATA
      - RO
@@ -159,7 +160,8 @@ bits wide and is accessed as a word.
      - data of the last completed readback
 
 Unused bits read as zero and are ignored on write. The readback addresses are
-given in the specification (taps 0 to 48 ``LANES`` - 1, counters 256 to 261).
+given in the specification (taps 0 to 48 ``LANES`` - 1, counters 256 to 262,
+of which 262 is new in release 1.2).
 
 AHB transfers
 -------------
@@ -190,7 +192,8 @@ changes nothing.
    * - Write to PROBE_LEVEL or WINDOW outside its legal range
      - ERROR
    * - Write to RB_ADDR while ``core_ready`` is low, while ``rb_busy`` is
-       set, or with an address that is neither a tap nor a counter
+       set, or with an address that is neither a tap nor a counter (see the
+       table below)
      - ERROR
    * - Write to CTRL, PROBE_LEVEL, WINDOW or SHIFT while ``cfg_busy`` is set
      - OKAY. The register changes at once and its value is sent when the
@@ -198,11 +201,40 @@ changes nothing.
    * - Read of RB_DATA while ``rb_busy`` is set
      - OKAY, returns the previous readback's data
 
-A readback is started by a write of RB_ADDR. ``rb_busy`` is set from the next
-cycle until the data arrive in RB_DATA. ``rb_error`` is set when the core
-entered reset before it served the readback, and is cleared by the next
-readback's start. ``cfg_busy`` is set while a configuration crossing is in
-progress or pending.
+A readback is started by a write of RB_ADDR. While ``core_ready`` is set and
+``rb_busy`` is clear, the address written decides the outcome.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address written to RB_ADDR
+     - Release 1.1
+     - Release 1.2
+   * - 0 to 48 ``LANES`` - 1 (taps)
+     - readback starts
+     - readback starts
+   * - 48 ``LANES`` to 255
+     - ERROR
+     - ERROR
+   * - 256 to 261 (counters)
+     - readback starts
+     - readback starts
+   * - 262 (``rx_saturated``)
+     - ERROR
+     - readback starts (changed in release 1.2)
+   * - 263 to 511
+     - ERROR
+     - ERROR
+
+The ID register reads 0x4642_4301 in both releases. To tell them apart, write
+262 to RB_ADDR while the core is ready and no readback is in progress.
+Release 1.1 answers ERROR and changes nothing, and release 1.2 starts the
+readback.
+
+``rb_busy`` is set from the next cycle until the data arrive in RB_DATA.
+``rb_error`` is set when the core entered reset before it served the
+readback, and is cleared by the next readback's start. ``cfg_busy`` is set
+while a configuration crossing is in progress or pending.
 
 Resets at the AHB port
 ----------------------
@@ -215,6 +247,7 @@ While ``hresetn`` is low, ``ahb_hreadyout`` is high and ``ahb_hresp`` low, and
 no transfer is taken. A transfer whose address phase is in the first cycle
 after ``hresetn`` rises is served normally. ``core_ready`` passes through a
 two-flop synchronizer, so STATUS reads it as 0 for the first two ``hclk``
-cycles after ``hresetn`` rises, and an RB_ADDR write then gets ERROR. A core reset alone does not stop
-the slave: registers stay readable and writable, ``core_ready`` reads 0, and
-RB_ADDR writes get ERROR until the core is ready again.
+cycles after ``hresetn`` rises, and an RB_ADDR write then gets ERROR. A core
+reset alone does not stop the slave. Registers stay readable and writable,
+``core_ready`` reads 0, and every RB_ADDR write gets ERROR until the core is
+ready again.

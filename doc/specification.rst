@@ -12,16 +12,24 @@ end the taps of that lane are corrected by the scaled correlation.
 The block is hardened flat as the level ``fbc`` on IHP SG13G2. Sample
 processing runs on ``core_clk`` at 137.5 MHz. Configuration and readback use an
 AHB-Lite slave on ``hclk`` at 50 MHz, which is asynchronous to the core.
-Ports and registers are listed in the interface description (Antares-FBC
-interface). This document gives the behaviour that the reference model
-(``model/fbc_model.py``) implements bit for bit and that the testbench checks.
+Ports and registers are listed in the Antares-FBC interface. This document
+gives the behaviour bit for bit. The reference model (``model/fbc_model.py``)
+and the testbench implement and check the behaviour of release 1.1, and they
+do not include the change of release 1.2.
 
 The RTL is frozen at ``LANES`` = 4 from commit ``dae9547`` on. Its synthesized
 netlist at 54% starting utilization and a 3:2 outline gives a die of
 1038.46 x 1557.69 um (1.618 mm2) around a core of 1018.08 x 1527.12 um
 (``runs/route_10.rst``). The first synthesis after the freeze gave a die of
-1040.47 x 1560.70 um (``runs/route_05.rst``).
-Later changes are physical only, or an ECO with its own patch.
+1040.47 x 1560.70 um (``runs/route_05.rst``). Later changes are physical
+only, or an ECO with its own patch.
+
+Release 1.2 is the first ECO after release 1.1. Its patch
+(``eco/fbc_eco1_rtl.patch``) adds the event counter ``rx_saturated`` at
+readback address 262, and the RTL in ``rtl/`` stays that of release 1.1.
+Each place that the ECO changes is marked "Changed in release 1.2" and
+states what release 1.1 does. The rest of this document holds for both
+releases.
 
 Sizes and arithmetic
 --------------------
@@ -81,9 +89,9 @@ Readiness
 After its reset ends, the core clears its six memories (256 cycles) and then
 waits for a configuration from the register file. The core is *ready* from the
 edge after the one at which it applies its first configuration after the
-clear, so a strobe at the applying edge itself is ignored. While the
-core is not ready every strobe is ignored and not counted, the output valids
-are low, and a readback is refused.
+clear, so a strobe at the applying edge itself is ignored. While the core is
+not ready every strobe is ignored and not counted, the output valids are low,
+and a readback is refused.
 
 Receive stream and slots
 ------------------------
@@ -94,8 +102,8 @@ the spacing rule is counted in ``rx_overrun`` and produces no output. An
 accepted strobe starts a *slot*: edge t is cycle 0 of the slot and edge t + 63
 its last cycle.
 
-The receive path has three register stages: the input register loads the
-sample at edge t, the residual register at edge t + 1, and the output register
+The receive path has three register stages. The input register loads the
+sample at edge t, the residual register at edge t + 1 and the output register
 at edge t + 2. ``rpt_rx_valid`` is therefore high for exactly the cycle that
 follows edge t + 2, with the residual on ``rpt_rx_i`` and ``rpt_rx_q``. The
 port-to-port latency is three cycles. Both data outputs are zero whenever
@@ -105,20 +113,30 @@ The residual is rx - estimate, saturated, when all of these hold:
 
 * ``cancel_en`` is set in the configuration that the slot applied,
 * an estimate is held, and
-* the estimate is fresh: at most two history writes were decided since its
+* the estimate is fresh, with at most two history writes decided since its
   snapshot (see `Estimate`_).
 
 Otherwise the residual is the received sample unchanged. A sample sent
 unchanged while ``cancel_en`` is set is counted in ``rx_uncancelled``, and
 this includes the first sample after a reset, which has no estimate.
 
+A cancelled sample whose rx - estimate lies outside the 12-bit range in I, in
+Q or in both is clipped by the saturation, and is counted once in
+``rx_saturated``. A sample sent unchanged is not counted there, whatever its
+value.
+
+.. admonition:: Changed in release 1.2
+
+   ``rx_saturated`` is new. Release 1.1 clips the residual in the same way
+   but does not count the clipped samples.
+
 Transmit stream
 ---------------
 
 A transmit strobe at edge t is accepted when the core is ready and no transmit
 strobe was accepted at edges t - 63 to t - 1. A strobe refused for the spacing
-rule is counted in ``tx_overrun``. The transmit path has two register stages:
-the input register loads at edge t and the output register at edge t + 1, so
+rule is counted in ``tx_overrun``. The transmit path has two register stages.
+The input register loads at edge t and the output register at edge t + 1, so
 ``cnv_tx_valid`` is high for the cycle after edge t + 1 and carries tx + probe,
 saturated. The data outputs are zero whenever ``cnv_tx_valid`` is low.
 
@@ -127,12 +145,12 @@ Probe
 
 The probe symbol comes from a 23-bit LFSR with the polynomial x^23 + x^18 + 1.
 Its reset value is all ones. One step computes ``b = s[22] ^ s[17]`` and then
-``s = {s[21:0], b}``. A symbol takes two steps: the first new bit gives the I
-sign and the second the Q sign, where 1 means negative. The current symbol is
+``s = {s[21:0], b}``. A symbol takes two steps. The first new bit gives the I
+sign and the second the Q sign, and 1 means negative. The current symbol is
 the one that the next two steps produce, so the first symbols after reset are
 (+, +) nine times and then (-, -). When ``probe_en`` is set, every accepted
-transmit sample takes the current symbol, the probe is
-plus or minus 2^(11-k) on each component, and the LFSR then advances two steps.
+transmit sample takes the current symbol, the probe is plus or minus
+2^(11-k) on each component, and the LFSR then advances two steps.
 When ``probe_en`` is clear the probe is zero, the LFSR holds, and the symbol
 is *null*.
 
@@ -236,10 +254,9 @@ Windows and tap update
 The window counter counts the slots that apply ``adapt_en`` = 1. When the
 count reaches 2^W (W from the slot's configuration, so a shorter W set in
 mid-window ends the window at the next counted slot), the window of lane L
-ends in that slot, after the slot's own correlation into lane L: the counter
-clears, the window moves to lane
-(L + 1) mod ``LANES``, and ``windows_done`` counts one. Lane 0 has the first
-window after a reset.
+ends in that slot, after the slot's correlation into lane L. The counter then
+clears, the window moves to lane (L + 1) mod ``LANES``, and ``windows_done``
+counts one. Lane 0 has the first window after a reset.
 
 The tap update of lane L starts in the next slot. It updates four tap rows per
 slot, rows 4k to 4k + 3 in the k-th slot after the window ended (k = 0 to
@@ -260,14 +277,13 @@ Configuration
 The configuration (``cancel_en``, ``adapt_en``, ``probe_en``, the probe level
 k, the window W and the shift s) crosses from the register file as one word.
 A configuration that has crossed is *applied* at the next slot start, where it
-governs that slot from cycle 0 and every transmit sample from that edge
-(a transmit strobe at the same edge included), or
-within two cycles while the core is in receive idle or not yet ready. The
-register file sends its whole configuration after every write to a
-configuration register, after ``hresetn`` is released, and when the core
-leaves reset. A write made while a crossing is in progress is sent when that
-crossing ends, with the register values of that moment, so the last write
-always reaches the core.
+governs that slot from cycle 0 and every transmit sample from that edge (a
+transmit strobe at the same edge included), or within two cycles while the
+core is in receive idle or not yet ready. The register file sends its whole
+configuration after every write to a configuration register, after
+``hresetn`` is released, and when the core leaves reset. A write made while
+a crossing is in progress is sent when that crossing ends, with the register
+values of that moment, so the last write always reaches the core.
 
 A crossing takes at most 8 ``hclk`` cycles plus 4 ``core_clk`` cycles from the
 end of the AHB data phase.
@@ -299,8 +315,17 @@ row's update returns the value from before the update.
      - ``tx_dropped``
    * - 261
      - ``windows_done``
+   * - 262
+     - ``rx_saturated`` (changed in release 1.2)
 
-Counters are 32 bits, wrap, and are cleared by the core's reset only.
+Every counter is 32 bits wide, wraps, and is cleared by the core reset only.
+
+.. admonition:: Changed in release 1.2
+
+   Address 262 and its counter are new. In release 1.1 the counters are 256
+   to 261, and an RB_ADDR write of 262 gets ERROR. Every other address has
+   the same outcome in both releases, and a host that never reads 262 sees
+   the behaviour of release 1.1 at every port, cycle for cycle.
 
 Resets
 ------
@@ -311,9 +336,9 @@ samples the pin. On the third edge that samples it low, every output valid and
 data register clears, and it stays clear while the reset lasts. Two edges
 later the core's internal registers are reset. On release the port clear
 ends on the second edge that samples the pin high and the internal reset on
-the third, and the memory clear starts. The output ports therefore change only on ``core_clk`` edges, and a
-reset never cuts a sample in half. In scan test mode (``test_mode`` = 1) the
-pin resets the core directly.
+the third, and the memory clear starts. The output ports therefore change
+only on ``core_clk`` edges, and a reset never cuts a sample in half. In scan
+test mode (``test_mode`` = 1) the pin resets the core directly.
 
 ``hresetn`` resets the fabric domain directly, as the AHB protocol allows,
 because it is released on an ``hclk`` edge. The first transfer after its
