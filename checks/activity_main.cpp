@@ -23,7 +23,7 @@ int main(int argc, char** argv) {
     context->traceEverOn(true);
     const auto top = std::make_unique<VM_TOP>(context.get(), "TOP");
 
-    // Read the window in ns; the context counts in its time precision
+    // Read the window in ns, which the context counts in its time precision
     const std::string saif_file = plusarg(context.get(), "saif_file=");
     const std::string from_text = plusarg(context.get(), "saif_from_ns=");
     const std::string to_text = plusarg(context.get(), "saif_to_ns=");

@@ -13,7 +13,7 @@ ASPECT_TARGET = 1.5
 ASPECT_TOLERANCE = 0.01
 UTILIZATION_TARGET = 54.0
 
-# Macro bands from north to south: name, master, orientation, pin edge
+# Macro bands from north to south (name, master, orientation, pin edge)
 MACRO_PLAN = [
     ("u_acc_i", "RM_IHPSG13_2P_256x32_c2_bm_bist", "R0", "south"),
     ("u_acc_q", "RM_IHPSG13_2P_256x32_c2_bm_bist", "MX", "north"),

@@ -138,11 +138,9 @@ def build_simulation(netlist, work, threads, kit):
         raise CheckError("yosys could not write the cell models")
 
     # Trace the cells' pins
-    # Power analysis takes activity by instance pin. Verilator stops with an
-    # internal error (V3Localize) when it traces the bench's variables or the
-    # design's ports, which alias variables that the bench's forked tasks
-    # drive, so the bench's lines other than the design's instance and the
-    # netlist's port declarations are left out, as are the models' insides.
+    # Only the design's instance and the netlist's port declarations are
+    # traced, because Verilator stops with an internal error (V3Localize) on
+    # the bench's variables and on ports that alias them.
     bench, _ = bench_plusargs("workload")
     control = os.path.join(work, "trace.vlt")
     with open(control, "w") as out:

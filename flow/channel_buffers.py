@@ -4,12 +4,6 @@ import sys
 
 import odb
 
-# The macros block Metal1 to Metal4, Metal5 runs east-west and TopMetal1 carries
-# power, so a net with pins north and south of a macro must detour through the
-# channel beside it. The global router's maze search gives up on detours of
-# several hundred microns and routes such nets over the macro instead, so each
-# crossing net gets a buffer in the nearer channel, which turns the detour into
-# two short routes along the channel.
 BUFFER = "sg13g2_buf_4"
 CLOCK_PINS = {"CLK", "GCLK", "A_CLK", "B_CLK"}
 MACRO_MASTERS = ("RM_IHPSG13_1P_64x64_c2_bm_bist", "RM_IHPSG13_2P_256x32_c2_bm_bist")
@@ -86,6 +80,9 @@ if len(macros) != 6:
 macros.sort(key=lambda inst: -inst.getBBox().yMin())
 
 # Split every crossing net, macro by macro from north to south
+# The global router routes a net with pins north and south of a macro over
+# it rather than detour several hundred microns, so a buffer in the nearer
+# channel turns the detour into two short routes.
 count = 0
 for macro in macros:
     box = macro.getBBox()

@@ -2,16 +2,9 @@
 # Core-clock latency by stage \
 exec env CLOCK_STAGES_ARGS="$*" openroad -no_init -no_splash -exit "$0"
 
-# Follows the core clock from the core_clk pin to its latest sink at the slow
-# corner, with the constraints' derates, and lists each cell and wire on the
-# way with its share of the latency. The stage names are those of
-# doc/implementation.rst, Clocking. Parasitics come from a SPEF, from global
-# route (-grt, on a database saved after global routing) or from placement.
-#
-#   flow/clock_stages.tcl DATABASE -sdc FILE [-spef FILE | -grt] [-sink PIN] [-top N]
-#
-# -top N also lists the N latest sinks with the stage that each leaf hangs on.
-
+# Read the arguments
+# Without -spef the parasitics come from placement, or with -grt from a
+# database saved after global routing.
 set usage "usage: flow/clock_stages.tcl DATABASE -sdc FILE \[-spef FILE | -grt\] \[-sink PIN\] \[-top N\]"
 set arguments $::env(CLOCK_STAGES_ARGS)
 set database ""

@@ -22,13 +22,9 @@ if {![llength $root_gates]} {
 puts "Root gates: [llength $root_gates]"
 
 # Find the end of the trunk
-# The trunk runs south from the core_clk pin down the east channel between
-# the SRAM rows and the core edge, where no bank blocks it. It ends in that
-# channel at the height of the band between the history banks, which holds
-# the stream ports. The stream branch's gate enable starts at ports on both
-# side edges, and with the trunk end 650 um north of them it missed setup
-# by 0.74 ns at global route. Every branch leaves the channel towards its
-# sinks without running round a bank's end first.
+# The trunk runs down the east channel, where no bank blocks it, and ends at
+# the stream ports' band. With the end 650 um farther north, the stream gate's
+# enable from the side ports missed setup by 0.74 ns.
 set always_on {}
 foreach sink [clock_sinks $clock_net 0] {
   if {[lsearch $root_gates [$sink getInst]] < 0} { lappend always_on $sink }
@@ -95,11 +91,8 @@ foreach gate $root_gates {
 }
 
 # Bring the root gates' enable logic to the trunk end
-# The placer put each enable's logic beside the gate's first place, and the
-# stream enable, which starts at ports on both side edges, then crossed the
-# die twice. Each logic cell that only feeds its gate's enable moves to the
-# mean of its input drivers and its loads, over a few rounds, with ports,
-# registers and the gates held.
+# Each cell that feeds only a gate's enable moves to the mean of its drivers
+# and loads, because the placer left the stream enable crossing the die twice.
 proc pin_xy {iterm} {
   lassign [$iterm getAvgXY] found x y
   return [list $x $y]
@@ -210,15 +203,9 @@ dict for {clock_pin entry} $sram_clocks {
 }
 
 # Clone the fine clock gates per cluster of their sinks
-# Each clock gate below the roots, and each gate that hangs on a clock port,
-# served up to 582 sinks spread over up to 800 um through a buffer of its own
-# and a tree of three levels: 1.8 ns of the latest sink's 3.7 ns in the run
-# of e38ebf1 (doc/implementation.rst, Clocking). Such a gate is cloned for
-# each group of up to 4 of its sinks within 40 um, and each copy stands at
-# its group's centre and drives its registers directly. The gate cell has
-# one size, and with 7 or 8 registers its copies broke the 150 ps clock slew
-# limit at the typical corner. The copies share the
-# gate's enable and test inputs, and the tree above counts them as sinks.
+# A fine gate's own tree took 1.8 ns of the latest sink's 3.7 ns, so each copy
+# drives up to 4 registers within 40 um directly. The gate cell has one size,
+# and copies of 7 or 8 registers broke the 150 ps clock slew limit.
 # CTS_FINE_GATES = tree keeps one gate and builds a tree below it.
 set fine_gate_nets {}
 set clone_count 0
@@ -320,18 +307,10 @@ if {$::env(CTS_FINE_GATES) eq "clone"} {
 
 
 # Split the branches whose loads lie in two bands
-# The lanes' and the stream's loads lie in two bands, one around the trunk
-# end and one 600 to 900 um north of it, with an empty stretch of 200 to
-# 300 um between them. The tree builder roots such a branch between the two
-# bands and takes the whole branch to the far band's depth: in the run of
-# a73aed5 the lanes' first tree buffer stood 730 um from the gate driver and
-# their gate copies sat five buffer levels below it. Where a root gate's
-# direct loads (registers and gate copies) leave an empty stretch in y wider
-# than CTS_SPLIT_GAP, the band farther from the trunk end gets a copy of the
-# root gate. The copy taps the trunk at that band's mean height, as the
-# correlator's gate does, and shares the gate's enable and test inputs. A
-# second gate driver at the trunk end was tried instead, and its 900 um wire
-# north made the stream's far band the latest of the tree.
+# The tree builder roots such a branch between the bands and takes all of it
+# to the far band's depth. Where a root gate's loads leave a gap in y wider
+# than CTS_SPLIT_GAP, the far band gets a copy of the gate on the trunk at the
+# band's mean height.
 # CTS_SPLIT_GAP = 0 splits none.
 set split_gap [ord::microns_to_dbu $::env(CTS_SPLIT_GAP)]
 set split_copies {}
@@ -395,14 +374,10 @@ set trunk_end [concat $trunk_end $split_copies]
 set trunk_cells [concat $trunk_cells $split_copies]
 detailed_placement
 
-# The clock gate cell has one size, too weak for the wire to the tree
-# builder's first buffer of its branch, which stands at the centre of the
-# branch's sinks: with that wire a gate took up to 1.1 ns at the slow corner,
-# with a 1.3 ns slew, and the tree builder padded the other branches with as
-# much delay to balance it. A buf_16 one row above each root gate, and above
-# each other gate whose sinks centre more than 40 um away, takes the wire
-# over, and the gate drives only that buffer. Gates and buffers hold their
-# places through the tree builder.
+# Drive each gate's branch from a buffer
+# The gate cell comes in one size and took up to 1.1 ns on a branch wire, so a
+# buf_16 one row above each root gate, and above each gate whose sinks centre
+# more than 40 um away, drives the branch.
 set gate_drivers {}
 set root_drivers {}
 set far_gates {}
@@ -455,23 +430,15 @@ foreach cell $trunk_end {
 
 # Build the tree
 # The flags repeat the platform's limits, because the tree builder ignores
-# Liberty's fanout of 8 on clock nets. An H-tree level without a buffer can
-# still drive more than 8 buffers. Buffers at every branch point
-# (-branching_point_buffers_distance) prevent it, at about 0.15 ns more
-# insertion delay, so the few such nets are split after the tree instead.
-# A buf_16 every 250 um carries the long runs from the trunk end to the far
-# corners with fewer stages than a buf_8 every 100 um, for 0.15 ns less
-# insertion delay. The root nets get no wide-spacing rule: the global router
-# drops it net by net under congestion, each time after a full round of its
-# extra iterations. The gate copies are the tree builder's macro sinks, and
-# within 60 um the lanes' 291 copies fell into 76 leaf clusters, so that the
-# H-tree above them took five levels. Clusters of up to 150 um fill to the
-# fanout limit and need a level less.
+# Liberty's fanout of 8 on clock nets. An H-tree level can still drive more
+# than 8 buffers, and such nets are split after the tree, because branch point
+# buffers cost about 0.15 ns. The root nets get no wide-spacing rule, because
+# the global router drops it net by net under congestion after a full round
+# of extra iterations.
 #
-# With cloned fine gates, the tree builder gets only the nets above them: the
-# branch of each root gate, the always-on branch and the hclk port net. The
-# copies' own nets need no tree, and the core_clk net is the trunk. The
-# builder then balances no branch against another: that is done below.
+# With cloned fine gates, the tree builder gets only the branch of each root
+# gate, the always-on branch and the hclk port net. It balances none of them
+# against another, so the subtrees are balanced below.
 set cts_flags {-buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16 \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
   -distance_between_buffers 250 -apply_ndr none -repair_clock_nets \
@@ -482,14 +449,9 @@ foreach driver [concat $root_drivers [list $always_on_buffer]] {
 }
 
 # Build the core branches level by level
-# The tree builder gave the 100 gate copies of the lanes five buffer levels
-# below the gate driver, where two reach them, and gave the registers five as
-# well. With CTS_DISTRIBUTION = own, each branch is built bottom up instead:
-# registers in groups of up to 8 within 60 um get a buf_8 at their centre,
-# and these leaf buffers and the gate copies, which drive their registers
-# directly, form the first level. Each level is grouped again, by up to 8
-# within a span that grows per level, under a buf_16 at the group's centre,
-# until the gate driver drives 8 or fewer.
+# With CTS_DISTRIBUTION = own, each branch is built bottom up instead of by
+# the tree builder. Groups of up to 8 items get a buffer at their centre,
+# level by level, until the gate driver drives 8 or fewer.
 proc group_items {items limit size} {
   set xs [lmap item $items {lindex $item 0}]
   set ys [lmap item $items {lindex $item 1}]
@@ -562,10 +524,8 @@ if {$::env(CTS_DISTRIBUTION) eq "own"} {
     }
 
     # Repeat the long top wires
-    # The stream branch's northern group hung 900 um from its driver, and
-    # that wire alone took 0.49 ns at global route with a slow edge at its
-    # end. Each top item farther than CTS_REPEAT_SPAN gets buf_16 repeaters
-    # evenly along the way.
+    # A 900 um top wire took 0.49 ns at global route, so each top item
+    # farther than CTS_REPEAT_SPAN gets buf_16 repeaters along the way.
     set span [ord::microns_to_dbu $::env(CTS_REPEAT_SPAN)]
     lassign [[[$net getFirstOutput] getInst] getLocation] driver_x driver_y
     foreach item $level_items {
@@ -699,17 +659,11 @@ foreach net [$block getNets] {
 }
 
 # Bring a buffer to each distant group of clock pins
-# The tree builder gathers the sparse gated groups into leaves several
-# hundred microns across, and their far pins saw up to 330 ps of slew at the
-# typical corner. A leaf net wider than 100 um is cut in halves along its
-# longer side until each group spans at most 60 um, and each group gets a
-# buf_8 at its centre. The tree builder's balancing loads (clkload*) stay on
-# the leaf net. The tree builder also hangs a few registers on the nets
-# between its levels: in the run of a73aed5 one of them stood 290 um from
-# its level buffer, across an SRAM row, and its pin saw 158 ps at the
-# typical corner. Such registers farther than 100 um from their driver are
-# grouped the same way, and each group gets a buf_16 beside the driver, so
-# that the long wire leaves the level net.
+# The tree builder's leaves and level nets reach pins several hundred microns
+# away, which saw up to 330 ps of slew at the typical corner. Leaf groups get
+# a buf_8 at their centre, and far registers on a level net get a buf_16
+# beside its driver, so that the long wire leaves the level net. The balancing
+# loads (clkload*) stay on the leaf net.
 proc pin_groups {loads limit} {
   set xs [lmap load $loads {lindex $load 0}]
   set ys [lmap load $loads {lindex $load 1}]
@@ -791,13 +745,9 @@ detailed_placement
 estimate_parasitics -placement
 
 # Balance the subtrees
-# The tree builder built each root gate's branch and the always-on branch on
-# its own, and within a branch it gave the cloned gates a tree apart from the
-# registers' without counting the gates' own delay. The copies' registers
-# came 0.35 to 0.5 ns after their neighbours, which cost setup on the lanes.
-# Each subtree hanging on a branch net, whose mean register arrival lies more
-# than CTS_BALANCE_TOLERANCE before the latest subtree's, gets buf_8 delay
-# stages at its root, one at a time and each measured.
+# The tree builder does not count the gate copies' own delay, and their
+# registers came 0.35 to 0.5 ns late. Each early subtree gets measured buf_8
+# stages at its root until it is within CTS_BALANCE_TOLERANCE of the latest.
 proc subtree_mean {net corner} {
   set total 0.0
   set count 0
@@ -830,14 +780,10 @@ proc balance_subtrees {top_branches} {
   set tolerance $::env(CTS_BALANCE_TOLERANCE)
 
   # Delay the stream gate's clock instead of its registers'
-  # In the run of a73aed5 all of the stream branch's subtrees took three
-  # stages each below its gate driver, so that the root gate's clock came
-  # 0.45 ns before its registers' and the gate's enable, which comes from
-  # ports through 1.5 ns of logic, missed setup by 0.19 ns. For the gates in
-  # CTS_ROOT_DELAY and for the always-on buffer, the delay that every subtree
-  # below them needs goes in front of their clock input, one measured stage
-  # at a time, and only the rest below. Other gates keep their delay below
-  # them, where it is gated.
+  # The gates in CTS_ROOT_DELAY and the always-on buffer take the delay that
+  # all their subtrees need in front of the clock input, because the stream
+  # gate's enable from the ports missed setup by 0.19 ns with it below. Other
+  # gates keep their delay below them, where it is gated.
   set branches {}
   foreach net $top_branches {
     set driver [[$net getFirstOutput] getInst]
@@ -885,7 +831,7 @@ proc balance_subtrees {top_branches} {
       set latest [tcl::mathfunc::max {*}$branch_mean]
       puts [format "  root stage %d: %.3f ns" $stages $latest]
       if {$latest > $target + $tolerance} {
-        # Take the stage out again: it overshoots
+        # Take out a stage that overshoots
         [$stage findITerm A] disconnect
         [$stage findITerm X] disconnect
         $input disconnect
@@ -932,7 +878,7 @@ proc balance_subtrees {top_branches} {
       set mean [subtree_mean $output slow]
       puts [format "  delay stage %d: %.3f ns" $stages $mean]
       if {$mean > $target + $tolerance} {
-        # Take the stage out again: it overshoots
+        # Take out a stage that overshoots
         [$stage findITerm A] disconnect
         [$stage findITerm X] disconnect
         $load disconnect
@@ -955,11 +901,9 @@ detailed_placement
 estimate_parasitics -placement
 
 # Hang each SRAM clock pin on its branch
-# Every buffered net of the pin's gated branch with room under the fanout
-# limit, and a driver near the pin on the macro's pin side, is a candidate.
-# A driver beyond the macro would reach the pin only around it. The few whose driver
-# arrival best suits the lead are tried in place, one of each pin a round,
-# and the closest measured lead is kept.
+# Candidate nets have a driver near the pin on the macro's pin side, because
+# one beyond the macro would reach the pin only around it. The few nearest the
+# lead are tried in place, and the closest measured lead is kept.
 set lead 0.8
 set corner slow
 set wire_delay 0.0004

@@ -1,11 +1,5 @@
 # Detour buffers
 
-# The banks block Metal1 to Metal4, so a net with pins north and south of a
-# bank must run through the channel beside it. The global router's maze
-# search leaves some such nets over the bank. Each of them gets a buffer in
-# the nearer channel for every bank row that it crosses, which splits the
-# detour into short routes along the channel.
-
 set detour_buffer_master sg13g2_buf_4
 set detour_buffer_count 0
 
@@ -87,10 +81,8 @@ proc is_driver {term} {
 }
 
 # Split one net at one bank
-# The buffer goes into the channel nearer the mean of the net's pins, just
-# beyond the bank's edge on the driver's side. Both routes then have an L
-# shape that stays off the bank: the driver's along its own band, and the
-# buffer's along the channel and then across the far band.
+# The buffer goes into the nearer channel just beyond the bank's edge on the
+# driver's side, so that both routes have an L shape that stays off the bank.
 proc split_at_macro {net macro} {
   global detour_buffer_master detour_buffer_count
   set block [ord::get_db_block]
@@ -145,9 +137,9 @@ proc split_at_macro {net macro} {
   return $far_net
 }
 
-# Buffer every net routed over a bank
-# Banks are taken from north to south, so that a net that crosses several
-# rows gets one buffer beside each.
+# Buffer every net routed over a bank, from north to south
+# The global router leaves some nets over a bank, so each gets a buffer in the
+# nearer channel for every bank row that it crosses.
 proc buffer_detours {} {
   global detour_buffer_count
   set before $detour_buffer_count

@@ -1,11 +1,7 @@
-# Parasitics of a routed database at the slow and fast corners
-# EXTRACT_INPUT names the database and EXTRACT_PREFIX the files, which are
-# PREFIX_slow.spef and PREFIX_fast.spef. Extraction runs in a session of its
-# own, because it drops the router's patches from the database in memory.
-# The platform's rules are nominal; the corner files scale every capacitance
-# by the spread of the kit's maximum and minimum rule sets, as the final
-# views do.
+# Corner parasitics of a routed database
 
+# Extract in a session of its own
+# Extraction drops the router's patches from the database in memory.
 source [file join [file dirname [info script]] open_design.tcl]
 open_design $::env(EXTRACT_INPUT)
 constrain
@@ -13,6 +9,10 @@ define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 set prefix $::env(EXTRACT_PREFIX)
 write_spef ${prefix}_nominal.spef
+
+# Scale the nominal file to the corners
+# The platform's rules are nominal, so every capacitance is scaled by the
+# spread of the kit's maximum and minimum rule sets.
 set nominal [read [set file [open ${prefix}_nominal.spef]]]
 close $file
 foreach {corner scale} {slow 1.12 fast 0.88} {

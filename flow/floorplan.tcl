@@ -7,15 +7,12 @@ check_setup -verbose
 # Remove ABC's buffers
 remove_buffers
 
-# Outline
-# The outline is frozen: die and core are set by their corners (DIE_AREA,
-# CORE_AREA), so that no change of synthesis can move them. They were sized
-# at 54% starting utilization and 3:2, long edges west and east, with north
-# and south margins 1.5 times the west and east ones. The starting
-# utilization that they give is reported below against CORE_UTILIZATION.
+# Set the frozen outline
+# Die and core are set by their corners (DIE_AREA, CORE_AREA), so that no
+# change of synthesis can move them.
 initialize_floorplan -site CoreSite -die_area $::env(DIE_AREA) -core_area $::env(CORE_AREA)
 
-# Routing tracks
+# Lay the routing tracks on the cell grid
 # The platform's tracks miss the cells' grid on Metal1 to Metal5.
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
   make_tracks $layer -x_offset 0.0 -x_pitch 0.48 -y_offset 0.0 -y_pitch 0.42

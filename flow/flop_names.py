@@ -8,7 +8,7 @@ if len(sys.argv) != 4:
 source, top, script = sys.argv[1:4]
 module = json.load(open(source))["modules"][top]
 
-# Public names of each bit
+# Collect the public names of each bit
 names = {}
 for name, net in module["netnames"].items():
     if name.startswith("$") or net.get("hide_name"):
@@ -23,7 +23,7 @@ for name, net in module["netnames"].items():
         names.setdefault(bit, []).append(label)
 
 
-# Highest-level name first
+# Rank the highest-level name first
 def rank(label):
     base = re.sub(r"\[\d+\]$", "", label)
     return (base.count("."), len(label), label)

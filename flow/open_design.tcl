@@ -40,9 +40,7 @@ proc constrain {} {
   set_propagated_clock [all_clocks]
 }
 
-# Follow a clock net down to its sinks
-# Returns the register and macro clock pins below the net, passing through
-# clock buffers and inverters, and through clock gates unless told to stop there.
+# Follow a clock net down to its register and macro clock pins
 proc clock_sinks {net {through_gates 1}} {
   set sinks {}
   set pending [list $net]
@@ -66,7 +64,7 @@ proc clock_sinks {net {through_gates 1}} {
 
 # Clock arrival at one pin and corner, in ns
 proc clock_arrival {iterm corner {side max}} {
-  # The path iterator reads arrivals as they stand: bring them up to date first.
+  # Update arrivals first, because the path iterator reads them as they stand
   sta::worst_slack_cmd max
   set vertex [lindex [[sta_pin $iterm] vertices] 0]
   set paths [$vertex path_iterator rise $side]

@@ -3,7 +3,7 @@ source flow/load.tcl
 load_design $::env(OBJECTS_DIR)/3_3_channels.odb {slow fast}
 set reports $::env(REPORTS_DIR)
 
-# Constraints, which must all match
+# Read the constraints, which must all match
 utl::teeStringBegin
 read_sdc $::env(FUNC_SDC)
 set messages [utl::teeStringEnd]
@@ -22,7 +22,7 @@ foreach {cell port} {sg13g2_tielo L_LO sg13g2_tiehi L_HI} {
   repair_tie_fanout $library/$cell/$port
 }
 
-# Port buffers and electrical repair
+# Buffer the ports and repair design rules
 # The test inputs are left free here, because buffer_ports and repair_design
 # skip nets under case analysis, and scan_en fans out to every scan flop.
 set test_inputs [get_ports {scan_en test_mode}]
@@ -32,7 +32,7 @@ estimate_parasitics -placement
 repair_design -verbose
 set_case_analysis 0 $test_inputs
 
-# Setup repair at the slow corner
+# Repair setup at the slow corner
 estimate_parasitics -placement
 # The channel buffers look redundant to the timer, so buffer removal is off.
 repair_timing -setup -skip_buffer_removal -verbose
@@ -52,7 +52,7 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
-# Supplies
+# Check the supplies
 foreach inst [[ord::get_db_block] getInsts] {
   foreach iterm [$inst getITerms] {
     if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
@@ -66,7 +66,7 @@ check_power_grid -net VSS
 write_db $::env(BUILD_DIR)/3_place.odb
 write_def $::env(OBJECTS_DIR)/3_place.def
 
-# Timing
+# Report timing
 estimate_parasitics -placement
 report_design_area
 report_tns -digits 3

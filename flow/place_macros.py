@@ -6,10 +6,8 @@ import sys
 import odb
 
 # Bands from north to south
-# A macro band names its wrapper instance and orientation. R0 puts the pins
-# on the south edge, MX on the north edge. A logic band gets its share of the
-# height left over by the macros, in proportion to its weight. BAND_WEIGHTS
-# gives the five logic bands' weights from north to south.
+# R0 puts a macro's pins on the south edge, MX on the north edge. The logic
+# bands share the rows left by the macros in the ratio of BAND_WEIGHTS.
 BANDS = [
     ("logic", "north", 110),
     ("macro", "u_acc_i", "R0"),
@@ -144,7 +142,7 @@ for kind, name, value in BANDS:
     print(f"{name}: {inst.getName()} {value} at ({um(box.xMin()):.2f}, {um(box.yMin()):.2f}) "
           f"to ({um(box.xMax()):.2f}, {um(box.yMax()):.2f}) um")
 
-    # Halo and pin-edge keep-out
+    # Add the halo and pin-edge keep-out
     odb.dbBlockage_create(block, box.xMin() - halo, box.yMin() - halo, box.xMax() + halo, box.yMax() + halo)
     if value == "R0":
         soft = odb.dbBlockage_create(block, box.xMin(), box.yMin() - halo - keepout, box.xMax(), box.yMin() - halo)

@@ -46,7 +46,7 @@ def add_pin(name, layer, x1, y1, x2, y2):
     pin.setPlacementStatus("FIRM")
 
 
-# Centre band between the history banks
+# Find the centre band between the history banks
 banks = {}
 for inst in block.getInsts():
     match = re.search(r"\bu_hist_bank(\d)\b", inst.getName())
@@ -58,7 +58,7 @@ centre_top = banks[0].yMin()
 centre_bottom = banks[1].yMax()
 print(f"Centre band from {um(centre_bottom):.2f} to {um(centre_top):.2f} um")
 
-# West and east edges on Metal3
+# Place the west and east edges on Metal3
 # Receive streams sit in the upper half and transmit streams in the lower half,
 # so both flow straight across the centre band.
 half_width = dbu(PIN_WIDTH / 2)
@@ -81,11 +81,9 @@ for side, names in sides.items():
             add_pin(name, "Metal3", die.xMax() - length, y - half_width, die.xMax(), y + half_width)
     print(f"{side}: {len(names)} pins on Metal3 from {um(first):.2f} um down, pitch {um(pitch):.2f} um")
 
-# North edge on Metal4
-# The AHB group sits west of the centre and the scan group east of it. The
-# core clock and reset sit over the east channel between the SRAM rows and
-# the core edge, so that the clock trunk runs straight down the channel.
-# From the centre of the edge it ran round the end of u_acc_i.
+# Place the north edge on Metal4
+# The core clock and reset sit over the east channel, so that the clock trunk
+# runs straight down the channel and not round the end of u_acc_i.
 macro_east = max(inst.getBBox().xMax() for inst in block.getInsts() if inst.getMaster().isBlock())
 channel_centre = (macro_east + block.getCoreArea().xMax()) // 2
 ahb = (["hclk", "hresetn", "ahb_hsel"] + bus("ahb_haddr", 12) + bus("ahb_htrans", 2) + ["ahb_hwrite"]
@@ -111,7 +109,7 @@ for names, fraction in groups:
 if end > die.xMax():
     sys.exit("north pins run past the die")
 
-# Every port placed
+# Check that every port is placed
 unplaced = [term.getName() for term in block.getBTerms() if not term.getBPins()]
 if unplaced:
     sys.exit(f"ports without a pin: {unplaced}")

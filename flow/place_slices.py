@@ -100,7 +100,7 @@ def place(inst, x, y):
 
 sites = []
 for lane, registers in sorted(lanes.items()):
-    # Banks and band from the capture registers' data pins
+    # Find the banks and band from the capture registers' data pins
     pins = {kind: [data_pin(flop) for flop in registers[name].values()] for name, kind in CAPTURE.items()}
     banks = {kind: {pin.getInst() for pin in found} for kind, found in pins.items()}
     if any(len(found) != 1 for found in banks.values()):
@@ -116,7 +116,7 @@ for lane, registers in sorted(lanes.items()):
     direction = 1 if edges["hist"] > tap_side else -1
     halo = int(HALO * microns)
 
-    # Rows of the band, from the tap bank's edge to the history bank's
+    # List the band's rows from the tap bank's edge to the history bank's
     first = tap_side + direction * halo
     last = edges["hist"] - direction * halo
     band = sorted((y for y in rows if min(first, last) <= y and y + row_height <= max(first, last)),
@@ -124,7 +124,7 @@ for lane, registers in sorted(lanes.items()):
     print(f"lane {lane}: band {um(min(first, last)):.2f} to {um(max(first, last)):.2f} um, {len(band)} rows, "
           f"x {um(left):.2f} to {um(right):.2f} um")
 
-    # Capture registers beside their pins, in two rows at the pin edge
+    # Place capture registers beside their pins, in two rows at the pin edge
     for name, kind in CAPTURE.items():
         edge_rows = band[:2] if kind == "tap" else band[-2:][::-1]
         for bit, flop in sorted(registers[name].items()):
@@ -134,7 +134,7 @@ for lane, registers in sorted(lanes.items()):
             origin = place(flop, x, y)
             sites.append((flop.getName(), lane, name, bit, um(origin), um(y)))
 
-    # Other registers in bit-ordered rows, every other row
+    # Place other registers in bit-ordered rows, every other row
     flop_width = max(flop.getMaster().getWidth() for group in registers.values() for flop in group.values())
     per_row = max(1, int((right - left) / (flop_width * SPREAD)))
     for _, names, fraction in GROUPS:

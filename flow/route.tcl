@@ -8,9 +8,7 @@ if {$::env(ROUTE_STEP) eq "global"} {
   set tech [ord::get_db_tech]
 
   # Check the tracks against the cell grid
-  # The platform's own tracks miss the site grid, which slows pin access. The
-  # floorplan lays the site width across and the row pitch up on every signal
-  # layer.
+  # The platform's own tracks miss the site grid, which slows pin access.
   foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
     set grid [$block findTrackGrid [$tech findLayer $layer]]
     if {$grid eq "NULL"} { error "$layer has no tracks" }
@@ -26,11 +24,9 @@ if {$::env(ROUTE_STEP) eq "global"} {
   set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 
   # Keep the channels' vertical tracks
-  # Every north-south net passes beside a bank, and the channels' Metal2 and
-  # Metal4 tracks are all there is for them. With 0.65 on Metal2 and 0.15
-  # above, about 180 nets stayed over the banks. Metal2 at 0.5 also routed
-  # without overflow, and leaves the detailed router more of Metal2 for pin
-  # access than 0.3 does.
+  # Every north-south net passes beside a bank on the channels' Metal2 and
+  # Metal4 tracks. With 0.65 on Metal2 and 0.15 above, about 180 nets stayed
+  # over the banks.
   set_global_routing_layer_adjustment Metal2 0.5
   set_global_routing_layer_adjustment Metal3 0.3
   set_global_routing_layer_adjustment Metal4 0.0
@@ -84,20 +80,14 @@ if {$::env(ROUTE_STEP) eq "global"} {
   } else {
 
     # Repair timing with global-route parasitics
-    # Wires that detour round the banks are longer than placement estimated.
-    # The design rules get a margin of 20%, because detailed routing
-    # lengthens some nets past their global route. Without it, the routed
-    # database of runs/route_09.rst kept 27 slew and 14 capacitance misses,
-    # which the repair round on the routed database cannot buffer. Setup
-    # gets 0.1 ns of margin for the same reason: 46 endpoints that met at
-    # global route missed after detailed routing in that run.
-    # Buffer chains stay: remove_buffers inside the incremental global route
-    # stopped OpenROAD (signal 11 in GlobalRouter::removeNet) on 7 of them.
+    # The design rules get a margin of 20% and setup 0.1 ns, because detailed
+    # routing lengthens some nets past their global route and the repair
+    # round on the routed database cannot buffer them. Buffer chains stay,
+    # because remove_buffers inside the incremental global route crashed
+    # OpenROAD (signal 11 in GlobalRouter::removeNet).
     #
-    # A second round runs when the first leaves setup worse than -0.2 ns.
-    # The incremental route after the first round rerouted a repaired net of
-    # the receive path round a bank, 0.4 pF for 350 um, and setup fell from
-    # -0.17 to -3.4 ns in one scratch run.
+    # A second round runs when the first leaves setup worse than -0.2 ns,
+    # because the incremental route can detour a repaired net round a bank.
     for {set round 1} {$round <= 2} {incr round} {
       global_route -start_incremental
       repair_design -slew_margin 20 -cap_margin 20 -verbose
@@ -129,9 +119,8 @@ if {$::env(ROUTE_STEP) eq "global"} {
     check_placement -verbose
   }
 
-  # Place fill cells
-  # Plain fill only: decap cells break Metal1 spacing. Placed before detailed
-  # routing, the fill stays clean.
+  # Place fill cells before detailed routing
+  # Plain fill only, because decap cells break Metal1 spacing.
   filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
   check_placement -verbose
   write_db $build_dir/5_1_grt.odb

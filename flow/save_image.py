@@ -1,4 +1,4 @@
-# Layout picture of fbc, and the README's doc/fbc_layout.png (make picture)
+# Layout picture of fbc
 import os
 import re
 import sys
@@ -334,9 +334,8 @@ def draw_legend(canvas, entries, x, y, column_width, row_height, columns):
 
 def save_with_legend(canvas, die, entries, picture, columns=3):
     """Saves a 600 x 900 picture with the legend in a strip under the die"""
-    # Text keeps its size in pixels, so the legend rows are sized in pixels
-    # too, and the die is drawn narrower than the picture to leave room for
-    # them.
+    # Size the legend in pixels and narrow the die for it, because text keeps
+    # its size in pixels
     width = die[2] - die[0]
     height = die[3] - die[1]
     rows = -(-len(entries) // columns)

@@ -1,6 +1,4 @@
 # Scan flop replacement of fbc
-# The flops are swapped before the power grid, because OpenROAD's own
-# scan_replace crashes on IHP once the grid exists.
 import collections
 import re
 import sys
@@ -25,8 +23,9 @@ if port is None or port.getNet() is None:
 scan_enable = port.getNet()
 
 # Swap every flop for its scan twin
-# A master with other pins can't be swapped in place, so each flop is
-# rebuilt under its own name with its connections.
+# The swap runs before the power grid, because OpenROAD's own scan_replace
+# crashes on IHP once the grid exists. A master with other pins can't be
+# swapped in place, so each flop is rebuilt under its own name.
 swapped = collections.Counter()
 for inst in list(block.getInsts()):
     master = inst.getMaster().getName()

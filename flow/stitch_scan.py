@@ -59,7 +59,7 @@ def clock_root(flop):
     sys.exit(f"no clock port found behind {flop.getName()}")
 
 
-# Scan flops by domain
+# Sort the scan flops by domain
 domains = collections.defaultdict(list)
 for inst in block.getInsts():
     if inst.findITerm("SCD") is None:
@@ -101,7 +101,7 @@ for name, flops in domains.items():
                 break
         chains[number] = chain
 
-# Stitch
+# Stitch the chains
 scan_enable = port_net("scan_en")
 rows = []
 for number, chain in sorted(chains.items()):
@@ -116,8 +116,7 @@ for number, chain in sorted(chains.items()):
             flop.findITerm("Q").connect(previous)
         rows.append((number, position, flop.getName()))
 
-    # Scan output, low in functional mode
-    # The port leaves its tie cell and gets an AND gate with scan_en.
+    # Gate the scan output low in functional mode
     term = block.findBTerm(f"scan_out[{number}]")
     tied = term.getNet()
     if tied is not None:

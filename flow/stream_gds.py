@@ -19,8 +19,8 @@ options = parser.parse_args()
 platform = os.environ["PLATFORM_DIR"]
 
 # Load the platform's technology in place
-# Its LEF paths would count from the DEF's folder, and a via whose LEF is not
-# found is dropped with only a warning: every LEF is given by absolute path.
+# Every LEF is given by absolute path, because a via whose LEF is not found is
+# dropped with only a warning.
 technology = db.Technology()
 technology.load(os.path.join(platform, "sg13g2.lyt"))
 load_options = technology.load_layout_options

@@ -41,11 +41,9 @@ splitnets
 yosys rename -wire t:\$_*DFF*
 flatten
 opt -full
-# Flops with an asynchronous set come to sit between inverters in mapping,
-# and ABC often drops the inverter on the output, so the register's net is
-# lost. Such a flop takes the name of its register bit, with _reg after the
-# index (flow/flop_names.py), because the RTL comparison pairs a flop by its
-# name less a trailing _reg or by the nets it drives.
+# Flops with an asynchronous set lose their register's net in mapping, so
+# each takes the name of its register bit with _reg after the index, which
+# the RTL comparison can pair.
 write_json $build/objects/flops.json
 puts [exec python3 flow/flop_names.py $build/objects/flops.json $::env(DESIGN) $build/objects/flop_names.ys]
 script $build/objects/flop_names.ys
@@ -74,9 +72,9 @@ puts $channel "set_driving_cell sg13g2_buf_4"
 puts $channel "set_load 6.0"
 close $channel
 # The script maps for delay without buffering, because the placer buffers
-# after placement and ABC's buffers only get in its way. The delay target is
-# 5.5 ns of the 7.27 ns period, leaving room for wires, fanout and OCV that
-# ABC does not see, so that logic off the critical paths is mapped for area.
+# after placement. The delay target of 5.5 ns leaves room for the wires,
+# fanout and OCV that ABC does not see, so that logic off the critical paths
+# is mapped for area.
 abc -liberty $liberty {*}$dont_use -constr $constraints -D $::env(ABC_PERIOD_PS) \
   -script "+strash;dch;map,{D},-B,0.9;topo;stime,-c;upsize,-c;dnsize,-c"
 splitnets

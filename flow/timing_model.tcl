@@ -1,7 +1,8 @@
 # Liberty view of one corner
 
-# Each corner is written in a session of its own: with both loaded, the fast
-# view takes the slow corner's clock-to-output.
+# Load one corner only
+# With both corners loaded, the fast view takes the slow corner's
+# clock-to-output.
 source [file join [file dirname [info script]] open_design.tcl]
 set corner $::env(CORNER)
 open_design $build_dir/6_final.odb [list $corner]
