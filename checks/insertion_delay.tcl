@@ -56,7 +56,7 @@ proc clock_arrival {path clock} {
   set pin [get_pins $path]
   if {$pin eq ""} { return {} }
   sta::redirect_string_begin
-  report_arrival -digits 4 $pin
+  report_arrival -digits 6 $pin
   set text [sta::redirect_string_end]
   foreach line [split $text "\n"] {
     if {[regexp "^\\($clock \\^\\) r (\\S+):(\\S+)" $line -> early late]} {
@@ -112,10 +112,13 @@ proc neighbour_flops {iterm} {
 proc measure {} {
   global database spef sdc limit_ns lead_target_ns
   # Read the slow corner
+  # The cells come from the platform's view, which the flow, the hand-off model
+  # and sign-off read. The kit's newer view adds pin capacitance ranges, which
+  # put the latest sink 0.034 ns later than every other timing of the block.
   set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
   set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
   puts "Reading the slow corner (1.08 V, 125 C)"
-  read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+  read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
   foreach macro {RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist} {
     read_liberty $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
   }
