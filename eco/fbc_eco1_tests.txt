@@ -1,0 +1,1 @@
++test=saturation_count
