@@ -16,8 +16,8 @@ CHAIN_LIST ?= $(FBC_BUILD)/reports/scan_chains.csv
 FLOW_SETTINGS ?= $(wildcard Makefile) flow/floorplan.tcl flow/route.tcl flow/eco.tcl
 
 .PHONY: check-floorplan check-slices check-insertion-delay check-insertion-delay-final check-idle-power \
-	check-four-state check-four-state-netlist check-scan-shift checks-final \
-	fail-floorplan fail-slices fail-insertion-delay fail-idle-power fail-four-state fail-scan-shift checks-fail
+	check-four-state check-four-state-netlist check-scan-shift check-views checks-final \
+	fail-floorplan fail-slices fail-insertion-delay fail-idle-power fail-four-state fail-scan-shift fail-views checks-fail
 
 # Floorplan, pins, layers and chains of the placed database (CI)
 check-floorplan:
@@ -50,6 +50,10 @@ check-four-state-netlist:
 # Scan shift through every chain
 check-scan-shift:
 	python3 checks/scan_shift.py $(FINAL_DB) --netlist $(FINAL_NETLIST) --chain-list $(CHAIN_LIST) --threads $(CHECKS_THREADS)
+
+# Hand-off Liberty views against the netlist, both corners
+check-views:
+	python3 checks/compare_views.py --build $(FBC_BUILD) --work $(CHECKS_BUILD)/compare_views --threads $(CHECKS_THREADS)
 
 checks-final: check-floorplan check-slices check-insertion-delay-final check-idle-power check-four-state \
 	check-four-state-netlist check-scan-shift
@@ -92,4 +96,16 @@ fail-scan-shift: | $(CHECKS_BUILD)/fail
 	@$(call expect_fail,python3 checks/scan_shift.py $(FINAL_DB) --netlist $(CHECKS_BUILD)/fail/broken_chain.v \
 		--work $(CHECKS_BUILD)/fail/scan_shift,scan_shift)
 
-checks-fail: fail-floorplan fail-slices fail-insertion-delay fail-idle-power fail-four-state fail-scan-shift
+# The moved arc itself must be listed, so that the failure is not the one of
+# an arc the hand-off already gets wrong.
+fail-views: | $(CHECKS_BUILD)/fail
+	python3 tests/cases/checks/shift_view_arc.py $(FBC_BUILD)/handoff/fbc_slow.lib $(CHECKS_BUILD)/fail/shifted_slow.lib \
+		| tee $(CHECKS_BUILD)/fail/shifted_slow.txt
+	@$(call expect_fail,python3 checks/compare_views.py --build $(FBC_BUILD) --corners slow \
+		--view slow=$(CHECKS_BUILD)/fail/shifted_slow.lib --work $(CHECKS_BUILD)/fail/compare_views \
+		--threads $(CHECKS_THREADS),views)
+	@port=$$(sed -n 's/^moved the setup_rise value of \(\S*\) .*/\1/p' $(CHECKS_BUILD)/fail/shifted_slow.txt); \
+	grep -F "$$port" $(CHECKS_BUILD)/fail/views.log | grep "setup_rise .*NOT ALLOWED" \
+		|| { echo "views: the moved arc of $$port is not listed"; exit 1; }
+
+checks-fail: fail-floorplan fail-slices fail-insertion-delay fail-idle-power fail-four-state fail-scan-shift fail-views
