@@ -204,7 +204,7 @@ run-tcl:
 # Continuous integration
 # Each step prints its own verdict, and the closing line counts the steps.
 CI_OUT := build/ci
-CI_STEPS := ci-model ci-function ci-place ci-early ci-floorplan
+CI_STEPS := ci-model ci-function ci-place ci-early ci-floorplan ci-eco1
 .PHONY: ci $(CI_STEPS)
 
 ci:
@@ -232,21 +232,33 @@ ci-early: place
 ci-floorplan: place
 	$(MAKE) --no-print-directory -f checks/checks.mk check-floorplan FBC_BUILD=$(BUILD)
 
+# The ECO's lock, design and bench on the patched RTL, and its constraints on
+# the resynthesized netlist. Its mutants run in make signoff.
+ci-eco1: eco1-synth
+	signoff run signoff/fbc_eco1.toml --only lock,design,bench --out $(CI_OUT)/eco1_function
+	signoff run signoff/fbc_eco1.toml --early $(ECO1_BUILD)/1_synth.v --out $(CI_OUT)/eco1_early
+
 # Clock tree, routing, final views and ECO
 include flow/backend.mk
+include flow/eco1.mk
 
-# Sign-off: every stage from a clean checkout, the sign-off command, and the
-# project's own checks. Both run side by side, whatever the other gives. SIGNOFF_ARGS adds
-# options of the command (make signoff SIGNOFF_ARGS=--record).
+# Sign-off of release 1.1 and of ECO 1
+# Every stage runs from a clean checkout. The sign-off command and the own
+# checks of both databases run side by side, whatever the others give.
+# SIGNOFF_ARGS adds options of the command (make signoff SIGNOFF_ARGS=--record).
 SIGNOFF_ARGS ?=
 .PHONY: signoff own-checks
-signoff: hand-off
+signoff: hand-off eco1-hand-off
 	status=0
 	$(MAKE) --no-print-directory own-checks > $(LOGS_DIR)/8_own_checks.log 2>&1 &
 	checks=$$!
+	$(MAKE) --no-print-directory eco1-own-checks > $(ECO1_BUILD)/logs/8_own_checks.log 2>&1 &
+	eco_checks=$$!
 	signoff run signoff/fbc.toml -D build=$(BUILD) $(SIGNOFF_ARGS) || status=1
+	signoff run signoff/fbc_eco1.toml -D build=$(ECO1_BUILD) -D release=$(BUILD) $(SIGNOFF_ARGS) || status=1
 	wait $$checks || status=1
-	cat $(LOGS_DIR)/8_own_checks.log
+	wait $$eco_checks || status=1
+	cat $(LOGS_DIR)/8_own_checks.log $(ECO1_BUILD)/logs/8_own_checks.log
 	exit $$status
 
 # Every own check runs, so that one miss does not hide the others.

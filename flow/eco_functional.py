@@ -1,0 +1,814 @@
+# Functional ECO on the routed database
+import collections
+import csv
+import json
+import math
+import os
+import re
+import sys
+
+import odb
+import openroad
+from openroad import Design, Tech
+
+env = os.environ
+MAX_FANOUT = 8
+FILLERS = ["sg13g2_fill_8", "sg13g2_fill_4", "sg13g2_fill_2", "sg13g2_fill_1"]
+SCAN_TWINS = {"sg13g2_dfrbpq_1": "sg13g2_sdfrbpq_1", "sg13g2_dfrbp_1": "sg13g2_sdfrbp_1"}
+CLOCK_PINS = {"CLK"}
+
+tech = Tech()
+design = Design(tech)
+tcl = design.evalTclString
+
+
+def fail(text):
+    print(f"ECO: {text}")
+    sys.exit(1)
+
+
+def db_name(name):
+    return re.sub(r"([\[\]])", r"\\\1", name)
+
+
+def plain(name):
+    return name.replace("\\", "")
+
+
+# Open the release database at its corners
+tcl("source flow/open_design.tcl")
+tcl(f"open_design {env['ECO_INPUT']}")
+db = openroad.get_db()
+block = db.getChip().getBlock()
+units = block.getDbUnitsPerMicron()
+insts_by_name = {plain(inst.getName()): inst for inst in block.getInsts()}
+before = {name: (inst.getMaster().getName(), inst.getLocation()) for name, inst in insts_by_name.items()}
+print(f"ECO: read {len(before)} cells from {env['ECO_INPUT']}")
+
+
+# Read a netlist written by Yosys as JSON
+class Netlist:
+    def __init__(self, path, top):
+        module = json.load(open(path))["modules"][top]
+        self.ports = module["ports"]
+        self.cells = module["cells"]
+        self.names = {}
+        for name, net in module["netnames"].items():
+            for index, bit in enumerate(net["bits"]):
+                if isinstance(bit, int):
+                    label = name if len(net["bits"]) == 1 else f"{name}[{net.get('offset', 0) + index}]"
+                    if bit not in self.names or (self.names[bit].startswith("$") and not label.startswith("$")):
+                        self.names[bit] = label
+        self.bit_of = {label: bit for bit, label in self.names.items()}
+        self.drivers = {}
+        self.loads = collections.defaultdict(list)
+        for name, port in self.ports.items():
+            for index, bit in enumerate(port["bits"]):
+                if isinstance(bit, int) and port["direction"] == "input":
+                    label = name if len(port["bits"]) == 1 else f"{name}[{index}]"
+                    self.drivers[bit] = ("port", label)
+        for name, cell in self.cells.items():
+            for pin, bits in cell["connections"].items():
+                direction = cell["port_directions"][pin]
+                for bit in bits:
+                    if not isinstance(bit, int):
+                        continue
+                    if direction == "output":
+                        self.drivers[bit] = ("cell", name, pin)
+                    else:
+                        self.loads[bit].append((name, pin))
+
+    def pin_bit(self, cell, pin):
+        bits = self.cells[cell]["connections"][pin]
+        return bits[0] if len(bits) == 1 else None
+
+
+def is_flop(cell_type):
+    return re.match(r"sg13g2_s?df", cell_type) is not None
+
+
+def is_gate(cell_type):
+    return re.match(r"sg13g2_s?lgcp", cell_type) is not None
+
+
+def is_buffer(master):
+    return re.match(r"sg13g2_(buf|dlygate)", master) is not None
+
+
+def center(inst):
+    box = inst.getBBox()
+    return ((box.xMin() + box.xMax()) / 2, (box.yMin() + box.yMax()) / 2)
+
+
+def loads(net):
+    return [iterm for iterm in net.getITerms() if iterm.isInputSignal()]
+
+
+# Find the new registers of the resynthesized netlist
+synth = Netlist(env["ECO_SYNTH_JSON"], "fbc")
+new_flops = sorted(name for name, cell in synth.cells.items() if is_flop(cell["type"]) and name not in insts_by_name)
+if not new_flops:
+    fail("the resynthesized netlist has no new register")
+print(f"ECO: {len(new_flops)} new registers: {', '.join(new_flops[:3])} ...")
+
+# Collect their fan-in cones
+# A cone ends at a register or macro of the release, at a port, or at a new
+# register. A clock gate comes along when it clocks new registers only.
+copied = {}
+pending = list(new_flops)
+while pending:
+    name = pending.pop()
+    if name in copied:
+        continue
+    cell = synth.cells[name]
+    copied[name] = cell
+    for pin, bits in cell["connections"].items():
+        if cell["port_directions"][pin] != "input":
+            continue
+        for bit in bits:
+            if not isinstance(bit, int) or bit not in synth.drivers:
+                continue
+            driver = synth.drivers[bit]
+            if driver[0] == "port":
+                continue
+            source = synth.cells[driver[1]]
+            if is_flop(source["type"]) or source["type"].startswith("RM_IHPSG13"):
+                if driver[1] not in insts_by_name and driver[1] not in copied:
+                    pending.append(driver[1])
+                continue
+            if pin in CLOCK_PINS:
+                if not is_gate(source["type"]):
+                    fail(f"{name} has a clock from {driver[1]}, which is no clock gate")
+                sinks = synth.loads[synth.pin_bit(driver[1], "GCLK")]
+                if all(sink in new_flops for sink, _ in sinks):
+                    pending.append(driver[1])
+                continue
+            pending.append(driver[1])
+print(f"ECO: {len(copied)} cells in the new cones")
+
+
+# Synthesized patch of the changed registers
+patch = Netlist(env["ECO_PATCH_JSON"], env.get("ECO_PATCH_TOP", "fbc_eco1_patch"))
+binding = json.load(open(env["ECO_PATCH_BINDING"]))
+
+
+def expand(entry, width):
+    names = []
+    for index in range(width):
+        for key in ("net", "pin"):
+            if key in entry:
+                label = entry[key].replace("*", str(index + entry.get("offset", 0)))
+                names.append((key, label))
+    return names
+
+
+# Bind the patch's ports
+# Each input names a net of the resynthesized netlist or a register pin of
+# the release, and each output a register pin that it takes over.
+patch_inputs = {}
+patch_outputs = {}
+for port_name, port in patch.ports.items():
+    table = binding["inputs"] if port["direction"] == "input" else binding["outputs"]
+    if port_name not in table:
+        fail(f"patch port {port_name} has no binding")
+    for bit, target in zip(port["bits"], expand(table[port_name], len(port["bits"]))):
+        (patch_inputs if port["direction"] == "input" else patch_outputs)[bit] = target
+
+
+# Find the release net that carries a resynthesized net
+def release_root(label):
+    if label not in synth.bit_of:
+        fail(f"net {label} is not in the resynthesized netlist")
+    driver = synth.drivers.get(synth.bit_of[label])
+    if driver is None:
+        fail(f"net {label} has no driver")
+    if driver[0] == "port":
+        term = block.findBTerm(driver[1])
+        if term is None or term.getNet() is None:
+            fail(f"port {driver[1]} not found")
+        return term.getNet()
+    return driver_net(driver[1], driver[2])
+
+
+def driver_net(cell_name, pin):
+    inst = insts_by_name.get(cell_name)
+    if inst is None:
+        return None
+    iterm = inst.findITerm(pin)
+    if iterm is None or iterm.getNet() is None:
+        fail(f"{cell_name}/{pin} is not connected in the release")
+    return iterm.getNet()
+
+
+# Choose a net of the root's buffer tree with room for more loads
+def net_with_room(root, position, count=1):
+    best = None
+    pending = [root]
+    while pending:
+        net = pending.pop()
+        sinks = loads(net)
+        if len(sinks) + count <= MAX_FANOUT:
+            driver = net.getFirstOutput()
+            if driver is not None:
+                x, y = center(driver.getInst())
+            else:
+                x, y = position
+            distance = abs(x - position[0]) + abs(y - position[1])
+            if best is None or distance < best[0]:
+                best = (distance, net)
+        for iterm in sinks:
+            inst = iterm.getInst()
+            if is_buffer(inst.getMaster().getName()):
+                for output in inst.getITerms():
+                    if output.isOutputSignal() and output.getNet() is not None:
+                        pending.append(output.getNet())
+    return None if best is None else best[1]
+
+
+# Build the list of cells to add
+# Each entry holds the master, the instance name and, for each pin, a signal
+# key: ("bit", source, bit) inside the change, or ("root", net) and
+# ("pin", name) at its edge.
+added = []
+signals = {}
+
+
+def signal_for(netlist, tag, bit, inputs):
+    if bit in inputs:
+        return inputs[bit]
+    driver = netlist.drivers.get(bit)
+    if driver is not None and driver[0] == "cell" and (tag, driver[1]) in added_names:
+        return ("bit", tag, bit)
+    if driver is None:
+        fail(f"{tag} net {netlist.names.get(bit)} has no driver")
+    if driver[0] == "port":
+        return ("net", driver[1])
+    label = netlist.names[bit]
+    return ("net", label)
+
+
+added_names = set()
+for name in copied:
+    added_names.add(("synth", name))
+for name in patch.cells:
+    added_names.add(("patch", name))
+
+for name, cell in sorted(copied.items()):
+    master = SCAN_TWINS.get(cell["type"], cell["type"])
+    if is_flop(cell["type"]):
+        instance = name
+    elif is_gate(cell["type"]):
+        instance = f"eco1_gate_{len(added)}"
+    else:
+        instance = f"eco1_cell_{len(added)}"
+    added.append({"tag": "synth", "source": name, "master": master, "name": instance, "cell": cell, "netlist": synth})
+for name, cell in sorted(patch.cells.items()):
+    added.append({"tag": "patch", "source": name, "master": cell["type"], "name": f"eco1_patch_{len(added)}",
+                  "cell": cell, "netlist": patch})
+print(f"ECO: {len(added)} cells to add ({len(copied)} from the resynthesized cones, {len(patch.cells)} from the patch)")
+
+# Resolve the edge signals to release nets
+# A register of the resynthesized netlist that is new has no release net yet:
+# its output is a bit of the change.
+synth_bit_owner = {}
+for entry in added:
+    if entry["tag"] == "synth":
+        for pin, bits in entry["cell"]["connections"].items():
+            if entry["cell"]["port_directions"][pin] == "output":
+                for bit in bits:
+                    synth_bit_owner[bit] = entry
+
+# Estimate the place of every new cell
+# Each cell starts at the mean of the release pins it joins, and cells joined
+# only to new cells move to the mean of their neighbours.
+anchors = collections.defaultdict(list)
+neighbours = collections.defaultdict(set)
+pin_users = collections.defaultdict(list)
+
+
+def edge_anchor(kind, label):
+    if kind == "pin":
+        inst_name, pin = label.rsplit("/", 1)
+        inst = insts_by_name.get(inst_name)
+        if inst is None:
+            fail(f"register {inst_name} is not in the release")
+        return center(inst)
+    if label in synth.bit_of and synth.bit_of[label] in synth_bit_owner:
+        return None
+    net = release_root(label)
+    if net is None:
+        return None
+    driver = net.getFirstOutput()
+    if driver is None:
+        term = net.getBTerms()
+        box = list(term)[0].getBBox() if term else None
+        return None if box is None else ((box.xMin() + box.xMax()) / 2, (box.yMin() + box.yMax()) / 2)
+    return center(driver.getInst())
+
+
+bit_cells = collections.defaultdict(list)
+for index, entry in enumerate(added):
+    cell = entry["cell"]
+    netlist = entry["netlist"]
+    for pin, bits in cell["connections"].items():
+        for bit in bits:
+            if not isinstance(bit, int):
+                continue
+            if pin in CLOCK_PINS and entry["tag"] == "synth":
+                continue
+            key = (entry["tag"], bit)
+            if entry["tag"] == "patch" and bit in patch_inputs:
+                point = edge_anchor(*patch_inputs[bit])
+                if point is None:
+                    kind, label = patch_inputs[bit]
+                    key = ("synth", synth.bit_of[label])
+                else:
+                    anchors[index].append(point)
+                    continue
+            elif entry["tag"] == "patch" and bit in patch_outputs:
+                anchors[index].append(edge_anchor(*patch_outputs[bit]))
+                continue
+            elif entry["tag"] == "synth" and cell["port_directions"][pin] == "input" and bit not in synth_bit_owner:
+                driver = synth.drivers.get(bit)
+                if driver is not None and not (driver[0] == "cell" and ("synth", driver[1]) in added_names):
+                    point = edge_anchor("net", synth.names[bit])
+                    if point is not None:
+                        anchors[index].append(point)
+                    continue
+            bit_cells[key].append(index)
+for members in bit_cells.values():
+    for first in members:
+        for second in members:
+            if first != second:
+                neighbours[first].add(second)
+
+positions = {}
+everything = [point for points in anchors.values() for point in points]
+middle = (sum(x for x, _ in everything) / len(everything), sum(y for _, y in everything) / len(everything))
+for index in range(len(added)):
+    points = anchors[index]
+    positions[index] = (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points)) if points else middle
+for _ in range(50):
+    for index in range(len(added)):
+        points = list(anchors[index]) + [positions[other] for other in neighbours[index]]
+        if points:
+            positions[index] = (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
+
+# Index the fill cells by row
+rows = sorted(block.getRows(), key=lambda row: row.getBBox().yMin())
+row_of_y = {row.getBBox().yMin(): row for row in rows}
+site_width = rows[0].getSite().getWidth()
+row_height = rows[0].getSite().getHeight()
+fill_by_row = collections.defaultdict(list)
+for inst in block.getInsts():
+    if inst.getMaster().getName() in FILLERS:
+        x, y = inst.getLocation()
+        fill_by_row[y].append([x, inst.getMaster().getWidth(), inst])
+for y in fill_by_row:
+    fill_by_row[y].sort(key=lambda item: item[0])
+
+
+# Index the signal wires on Metal1 and Via1 by row
+# Routes of release nets cross the fill cells on Metal1, and a cell placed
+# under one shorts with it, so such places are not taken.
+decoder = odb.dbWireDecoder
+wires_by_row = collections.defaultdict(list)
+
+
+def add_wire_box(box):
+    first = int((box[1] - rows[0].getBBox().yMin()) // row_height)
+    last = int((box[3] - rows[0].getBBox().yMin()) // row_height)
+    for index in range(max(first, 0), min(last, len(rows) - 1) + 1):
+        wires_by_row[index].append(box)
+
+
+# Walk each routed net's path, keeping Metal1 segments and Via1 cuts with
+# a spacing margin
+margin = int(0.2 * units)
+for net in block.getNets():
+    wire = net.getWire()
+    if wire is None or net.getSigType() in ("POWER", "GROUND"):
+        continue
+    walk = decoder()
+    walk.begin(wire)
+    layer = None
+    last = None
+    while True:
+        code = walk.next()
+        if code == decoder.END_DECODE:
+            break
+        if code in (decoder.PATH, decoder.JUNCTION, decoder.SHORT, decoder.VWIRE):
+            layer = walk.getLayer().getName()
+            last = None
+        elif code in (decoder.POINT, decoder.POINT_EXT):
+            point = walk.getPoint() if code == decoder.POINT else walk.getPoint_ext()
+            if layer == "Metal1" and last is not None:
+                add_wire_box((min(point[0], last[0]) - margin, min(point[1], last[1]) - margin,
+                              max(point[0], last[0]) + margin, max(point[1], last[1]) + margin))
+            last = (point[0], point[1])
+        elif code in (decoder.TECH_VIA, decoder.VIA):
+            via = walk.getTechVia() if code == decoder.TECH_VIA else walk.getVia()
+            if last is not None and via.getName().startswith("Via1"):
+                add_wire_box((last[0] - 3 * margin // 2, last[1] - 3 * margin // 2,
+                              last[0] + 3 * margin // 2, last[1] + 3 * margin // 2))
+            bottom = via.getBottomLayer().getName()
+            layer = via.getTopLayer().getName() if layer == bottom else bottom
+        elif code == decoder.RECT and layer == "Metal1" and last is not None:
+            rect = walk.getRect()
+            add_wire_box((last[0] + rect.xMin(), last[1] + rect.yMin(), last[0] + rect.xMax(), last[1] + rect.yMax()))
+print(f"ECO: {sum(len(boxes) for boxes in wires_by_row.values())} Metal1 and Via1 wire shapes indexed")
+
+
+def wired(index, left, right):
+    y0 = rows[index].getBBox().yMin()
+    y1 = y0 + row_height
+    return any(box[0] < right and box[2] > left and box[1] < y1 and box[3] > y0 for box in wires_by_row.get(index, []))
+
+
+# Spread the new cells
+# Packed into the nearest free sites, the first attempt's 350 cells left
+# about 700 route markers after eight passes. Each 10 um of a row now takes
+# at most 3 um of new cells, or one cell wider than that.
+bin_width = 10 * units
+bin_fill = 3 * units
+new_width = collections.Counter()
+
+
+def crowded(index, left, width):
+    columns = range(left // bin_width, (left + width - 1) // bin_width + 1)
+    taken = sum(new_width[(index, column)] for column in columns)
+    return taken > 0 and taken + width > bin_fill * len(columns)
+
+
+# Find the nearest run of fill cells wide enough for a master
+def find_room(width, target):
+    best = None
+    row_index = min(range(len(rows)), key=lambda index: abs(rows[index].getBBox().yMin() - target[1]))
+    for reach in range(0, len(rows)):
+        if best is not None and reach * row_height > best[0]:
+            break
+        for index in {row_index - reach, row_index + reach}:
+            if index < 0 or index >= len(rows):
+                continue
+            y = rows[index].getBBox().yMin()
+            fills = fill_by_row.get(y, [])
+            start = 0
+            while start < len(fills):
+                end = start
+                while end + 1 < len(fills) and fills[end + 1][0] == fills[end][0] + fills[end][1]:
+                    end += 1
+                left = fills[start][0]
+                right = fills[end][0] + fills[end][1]
+                for x in range(left, right - width + 1, site_width):
+                    distance = abs(x + width / 2 - target[0]) + abs(y + row_height / 2 - target[1])
+                    if (best is None or distance < best[0]) and not crowded(index, x, width) \
+                            and not wired(index, x, x + width):
+                        best = (distance, index, x)
+                start = end + 1
+    if best is None:
+        fail("no room for a new cell")
+    return best[1], best[2]
+
+
+# Refill a gap with fill cells, widest first
+fill_masters = [db.findMaster(name) for name in FILLERS]
+refilled = 0
+
+
+def refill(row, left, right):
+    global refilled
+    x = left
+    y = row.getBBox().yMin()
+    while x < right:
+        for master in fill_masters:
+            if master.getWidth() <= right - x:
+                filler = odb.dbInst_create(block, master, f"eco1_fill_{refilled}")
+                refilled += 1
+                filler.setOrient(row.getOrient())
+                filler.setLocation(x, y)
+                filler.setPlacementStatus("PLACED")
+                fill_by_row[y].append([x, master.getWidth(), filler])
+                x += master.getWidth()
+                break
+    fill_by_row[y].sort(key=lambda item: item[0])
+
+
+# Start the incremental global route
+tcl("global_route -start_incremental")
+
+# Place the new cells into the room of fill cells
+# Only the fill cells under a new cell are removed, and the uncovered ends of
+# a removed fill cell are filled again, so no release cell moves.
+removed_fills = []
+def place_cell(master, name, target):
+    if block.findInst(db_name(name)) is not None:
+        fail(f"{name} is already in the release")
+    row_index, x = find_room(master.getWidth(), target)
+    row = rows[row_index]
+    y = row.getBBox().yMin()
+    fills = fill_by_row[y]
+    covered = [item for item in fills if item[0] < x + master.getWidth() and item[0] + item[1] > x]
+    left = min(item[0] for item in covered)
+    right = max(item[0] + item[1] for item in covered)
+    for item in covered:
+        fills.remove(item)
+        if plain(item[2].getName()) in before:
+            removed_fills.append(plain(item[2].getName()))
+        odb.dbInst_destroy(item[2])
+    for column in range(x // bin_width, (x + master.getWidth() - 1) // bin_width + 1):
+        new_width[(row_index, column)] += master.getWidth()
+    inst = odb.dbInst_create(block, master, db_name(name))
+    inst.setOrient(row.getOrient())
+    inst.setLocation(x, y)
+    inst.setPlacementStatus("PLACED")
+    refill(row, left, x)
+    refill(row, x + master.getWidth(), right)
+    return inst
+
+
+order = sorted(range(len(added)), key=lambda index: -db.findMaster(added[index]["master"]).getWidth())
+for index in order:
+    entry = added[index]
+    master = db.findMaster(entry["master"])
+    if master is None:
+        fail(f"master {entry['master']} not found")
+    entry["inst"] = place_cell(master, entry["name"], positions[index])
+print(f"ECO: placed {len(added)} cells, removed {len(removed_fills)} fill cells, added {refilled} fill cells")
+
+# Make the nets inside the change
+touched = {}
+made_nets = {}
+net_count = 0
+
+
+def inner_net(tag, bit, netlist):
+    global net_count
+    key = (tag, bit)
+    if key not in made_nets:
+        label = netlist.names.get(bit, "")
+        if tag == "synth" and not label.startswith("$") and block.findNet(db_name(label)) is None:
+            name = db_name(label)
+        else:
+            name = f"eco1_net_{net_count}"
+            net_count += 1
+        made_nets[key] = odb.dbNet_create(block, name)
+    return made_nets[key]
+
+
+def connect(iterm, net):
+    if iterm.getNet() is not None:
+        touched[iterm.getNet().getName()] = iterm.getNet()
+    iterm.connect(net)
+    touched[net.getName()] = net
+
+
+# Clock a new sink from a leaf of its release branch
+# The leaf is the nearest one with room among the leaves that clock release
+# registers of the same resynthesized clock net.
+def clock_leaf(bit, position):
+    leaves = set()
+    for sink, pin in synth.loads.get(bit, []):
+        inst = insts_by_name.get(sink)
+        if inst is not None and pin == "CLK" and is_flop(synth.cells[sink]["type"]):
+            leaves.add(inst.findITerm("CLK").getNet())
+    best = None
+    for net in leaves:
+        if len(loads(net)) + 1 > MAX_FANOUT:
+            continue
+        driver = net.getFirstOutput()
+        x, y = center(driver.getInst())
+        distance = abs(x - position[0]) + abs(y - position[1])
+        if best is None or distance < best[0]:
+            best = (distance, net)
+    if best is None:
+        fail(f"no leaf of {synth.names.get(bit)} has room")
+    return best[1]
+
+
+# Connect every pin of the new cells
+for index, entry in enumerate(added):
+    inst = entry["inst"]
+    cell = entry["cell"]
+    netlist = entry["netlist"]
+    position = center(inst)
+    for pin, bits in cell["connections"].items():
+        bit = bits[0]
+        iterm = inst.findITerm(pin)
+        if iterm is None:
+            fail(f"{entry['master']} has no pin {pin}")
+        if not isinstance(bit, int):
+            continue
+        if entry["tag"] == "synth" and pin in CLOCK_PINS:
+            driver = synth.drivers[bit]
+            if driver[0] == "cell" and ("synth", driver[1]) in added_names:
+                connect(iterm, inner_net("synth", bit, synth))
+            else:
+                connect(iterm, clock_leaf(bit, position))
+            continue
+        output = cell["port_directions"][pin] == "output"
+        if entry["tag"] == "patch" and bit in patch_outputs:
+            connect(iterm, inner_net("patch", bit, patch))
+            continue
+        if entry["tag"] == "patch" and bit in patch_inputs:
+            kind, label = patch_inputs[bit]
+            if kind == "pin":
+                inst_name, register_pin = label.rsplit("/", 1)
+                source = insts_by_name[inst_name].findITerm(register_pin).getNet()
+                net = net_with_room(source, position)
+            elif label in synth.bit_of and synth.bit_of[label] in synth_bit_owner:
+                net = inner_net("synth", synth.bit_of[label], synth)
+            else:
+                net = net_with_room(release_root(label), position)
+            if net is None:
+                fail(f"no net of {label} has room")
+            connect(iterm, net)
+            continue
+        driver = netlist.drivers.get(bit)
+        inside = output or (driver is not None and driver[0] == "cell" and (entry["tag"], driver[1]) in added_names)
+        if inside:
+            connect(iterm, inner_net(entry["tag"], bit, netlist))
+            continue
+        root = release_root(netlist.names[bit])
+        if root is None:
+            fail(f"{netlist.names[bit]} has no release net")
+        net = net_with_room(root, position)
+        if net is None:
+            fail(f"no net of {netlist.names[bit]} has room at {entry['name']}/{pin}")
+        connect(iterm, net)
+
+# Hand the changed register pins to the patch
+for bit, (kind, label) in patch_outputs.items():
+    inst_name, pin = label.rsplit("/", 1)
+    iterm = insts_by_name[inst_name].findITerm(pin)
+    old = iterm.getNet()
+    touched[old.getName()] = old
+    iterm.disconnect()
+    iterm.connect(made_nets[("patch", bit)])
+print(f"ECO: {len(made_nets)} new nets, {len(patch_outputs)} register inputs taken over")
+
+# Stitch the new scan flops into the nearest chain
+# The new flops go into one chain ahead of the nearest chain flop whose scan
+# input net has room, in the order of a nearest-neighbour walk.
+chains = collections.defaultdict(list)
+with open(env["ECO_CHAINS"]) as file:
+    for row in csv.DictReader(file):
+        chains[int(row["chain"])].append((int(row["position"]), plain(row["instance"])))
+for chain in chains.values():
+    chain.sort()
+scan_flops = [entry for entry in added if entry["tag"] == "synth" and is_flop(entry["cell"]["type"])]
+middle = (sum(center(entry["inst"])[0] for entry in scan_flops) / len(scan_flops),
+          sum(center(entry["inst"])[1] for entry in scan_flops) / len(scan_flops))
+best = None
+for chain_index, chain in chains.items():
+    for position, name in chain:
+        inst = insts_by_name[name]
+        scan_net = inst.findITerm("SCD").getNet()
+        if len(loads(scan_net)) + 1 > MAX_FANOUT:
+            continue
+        x, y = center(inst)
+        distance = abs(x - middle[0]) + abs(y - middle[1])
+        if best is None or distance < best[0]:
+            best = (distance, chain_index, position, name)
+if best is None:
+    fail("no chain flop with room on its scan input")
+_, chain_index, insert_at, next_name = best
+walk = []
+left = list(scan_flops)
+point = center(insts_by_name[next_name])
+while left:
+    nearest = min(left, key=lambda entry: abs(center(entry["inst"])[0] - point[0]) + abs(center(entry["inst"])[1] - point[1]))
+    left.remove(nearest)
+    walk.append(nearest)
+    point = center(nearest["inst"])
+walk.reverse()
+next_scan = insts_by_name[next_name].findITerm("SCD")
+previous_net = next_scan.getNet()
+scan_enable = block.findBTerm("scan_en").getNet()
+for entry in walk:
+    inst = entry["inst"]
+    connect(inst.findITerm("SCD"), previous_net)
+    enable = net_with_room(scan_enable, center(inst))
+    if enable is None:
+        fail("no scan enable net has room")
+    connect(inst.findITerm("SCE"), enable)
+    previous_net = inst.findITerm("Q").getNet()
+    if len(loads(previous_net)) + 1 > MAX_FANOUT:
+        fail(f"{entry['name']} output has no room for the next scan input")
+connect(next_scan, previous_net)
+chain = chains[chain_index]
+split = [index for index, (position, name) in enumerate(chain) if name == next_name][0]
+chain[split:split] = [(None, entry["name"]) for entry in walk]
+print(f"ECO: {len(walk)} scan flops stitched into chain {chain_index} ahead of {next_name}")
+with open(env["ECO_CHAINS_OUTPUT"], "w", newline="") as file:
+    writer = csv.writer(file, lineterminator="\n")
+    writer.writerow(["chain", "position", "instance"])
+    for index in sorted(chains):
+        for position, (_, name) in enumerate(chains[index]):
+            writer.writerow([index, position, db_name(name)])
+
+# Split new nets with more loads than the fanout limit
+# A clock gate is copied for each group of up to eight registers, as the tree
+# builder does, and a logic net gets a buffer for each group.
+split_cells = []
+by_instance = {entry["name"]: entry for entry in added}
+pending_nets = list(made_nets.values())
+while pending_nets:
+    net = pending_nets.pop(0)
+    sinks = loads(net)
+    if len(sinks) <= MAX_FANOUT:
+        continue
+    if net.getFirstOutput() is None:
+        fail(f"net {net.getName()} has no driver: {[plain(iterm.getInst().getName()) + '/' + iterm.getMTerm().getName() for iterm in sinks[:4]]}")
+    driver = net.getFirstOutput().getInst()
+    gate = is_gate(driver.getMaster().getName())
+    group_size = MAX_FANOUT if gate else MAX_FANOUT - 1
+    sinks.sort(key=lambda iterm: center(iterm.getInst()))
+    groups = [sinks[start:start + group_size] for start in range(0, len(sinks), group_size)]
+    groups.pop(0)
+    for group in groups:
+        target = (sum(center(iterm.getInst())[0] for iterm in group) / len(group),
+                  sum(center(iterm.getInst())[1] for iterm in group) / len(group))
+        if gate:
+            copy = place_cell(driver.getMaster(), f"eco1_gate_{len(added) + len(split_cells)}", target)
+            for iterm in driver.getITerms():
+                if iterm.isInputSignal() and iterm.getNet() is not None:
+                    if iterm.getMTerm().getName() == "CLK":
+                        source = by_instance[plain(driver.getName())]["cell"]["connections"]["CLK"][0]
+                        connect(copy.findITerm("CLK"), clock_leaf(source, target))
+                    else:
+                        source = net_with_room(iterm.getNet(), target) or iterm.getNet()
+                        connect(copy.findITerm(iterm.getMTerm().getName()), source)
+                        pending_nets.append(source)
+            output = copy.findITerm("GCLK")
+        else:
+            copy = place_cell(db.findMaster("sg13g2_buf_2"), f"eco1_buffer_{len(added) + len(split_cells)}", target)
+            connect(copy.findITerm("A"), net)
+            output = copy.findITerm("X")
+        branch = odb.dbNet_create(block, f"eco1_net_{net_count}")
+        net_count += 1
+        connect(output, branch)
+        for iterm in group:
+            iterm.disconnect()
+            connect(iterm, branch)
+        split_cells.append(copy)
+    pending_nets.append(net)
+print(f"ECO: {len(split_cells)} gate copies and buffers for the fanout limit")
+
+# Join the supplies of the new cells
+power = block.findNet("VDD")
+ground = block.findNet("VSS")
+for inst in [entry["inst"] for entry in added] + split_cells:
+    for iterm in inst.getITerms():
+        kind = iterm.getSigType()
+        if kind == "POWER":
+            iterm.connect(power)
+        elif kind == "GROUND":
+            iterm.connect(ground)
+
+# Check the fanout of every touched net
+for net in touched.values():
+    if len(loads(net)) > MAX_FANOUT:
+        fail(f"net {net.getName()} has {len(loads(net))} loads")
+
+# Route the touched nets
+for net in touched.values():
+    if net.getWire() is not None:
+        odb.dbWire_destroy(net.getWire())
+print(f"ECO: {len(touched)} nets to route")
+tcl("global_route -end_incremental -congestion_report_file " + env["REPORTS_DIR"] + "/eco1_congestion.rpt")
+tcl("set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5")
+drc_report = env["REPORTS_DIR"] + "/eco1_drc.rpt"
+route = f"detailed_route -output_drc {drc_report} -verbose 1 -droute_end_iter {env['ECO_END_ITER']}"
+tcl(route)
+for round_index in range(3):
+    if tcl("check_antennas") in ("0", ""):
+        break
+    tcl("repair_antennas sg13g2_antennanp")
+    tcl(route)
+tcl("check_placement -verbose")
+markers = 0
+if os.path.exists(drc_report):
+    markers = len(re.findall("violation type", open(drc_report).read()))
+print(f"ECO route: {markers} markers")
+
+# Record what changed
+moved = [name for name, (master, location) in before.items()
+         if name in insts_by_name and block.findInst(db_name(name)) is not None
+         and block.findInst(db_name(name)).getLocation() != location]
+with open(env["REPORTS_DIR"] + "/eco1_changes.txt", "w") as file:
+    file.write(f"cells added {len(added)} (fill {refilled})\n")
+    file.write(f"fill cells removed {len(removed_fills)}\n")
+    file.write(f"release cells moved {len(moved)}\n")
+    file.write(f"nets routed {len(touched)}\n")
+    file.write(f"route markers {markers}\n")
+    for entry in added:
+        file.write(f"added {entry['name']} {entry['master']} {entry['tag']} {entry['source']}\n")
+    for name in removed_fills:
+        file.write(f"removed {name}\n")
+if markers:
+    tcl(f"write_db {env['OBJECTS_DIR']}/5_3_eco_markers.odb")
+    fail(f"the route left {markers} markers: see {drc_report}")
+if moved:
+    fail(f"{len(moved)} release cells moved: {moved[:5]}")
+tcl(f"write_db {env['ECO_OUTPUT']}")
+print(f"ECO: wrote {env['ECO_OUTPUT']}")
