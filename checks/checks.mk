@@ -13,6 +13,8 @@ FINAL_NETLIST ?= $(FBC_BUILD)/6_final.v
 FINAL_SPEF ?= $(FBC_BUILD)/6_final_slow.spef
 SLICE_SITES ?= $(FBC_BUILD)/reports/slice_sites.csv
 CHAIN_LIST ?= $(FBC_BUILD)/reports/scan_chains.csv
+SYNTH_NETLIST ?= $(FBC_BUILD)/1_synth.v
+DESIGN_FILE ?= design.json
 FLOW_SETTINGS ?= $(wildcard Makefile) flow/floorplan.tcl flow/route.tcl flow/eco.tcl
 
 .PHONY: check-floorplan check-slices check-insertion-delay check-insertion-delay-final check-idle-power \
@@ -21,7 +23,7 @@ FLOW_SETTINGS ?= $(wildcard Makefile) flow/floorplan.tcl flow/route.tcl flow/eco
 
 # Floorplan, pins, layers and chains of the placed database (CI)
 check-floorplan:
-	$(OPENROAD_PYTHON) checks/check_floorplan.py $(PLACED_DB) --synth $(FBC_BUILD)/1_synth.v --require-scan \
+	$(OPENROAD_PYTHON) checks/check_floorplan.py $(PLACED_DB) --synth $(SYNTH_NETLIST) --require-scan \
 		--settings $(FLOW_SETTINGS)
 
 # Slice registers against their sites
@@ -38,18 +40,19 @@ check-insertion-delay-final:
 # Idle power against the workload
 check-idle-power:
 	python3 checks/idle_power.py --database $(FINAL_DB) --spef $(FINAL_SPEF) --sdc $(FUNC_SDC) \
-		--threads $(CHECKS_THREADS)
+		--work $(CHECKS_BUILD)/idle_power --threads $(CHECKS_THREADS)
 
 # Four-state run after reset
 check-four-state:
-	checks/four_state.sh
+	checks/four_state.sh --design $(DESIGN_FILE) --work $(CHECKS_BUILD)/four_state
 
 check-four-state-netlist:
 	checks/four_state.sh --netlist $(FINAL_NETLIST) --work $(CHECKS_BUILD)/four_state_netlist
 
 # Scan shift through every chain
 check-scan-shift:
-	python3 checks/scan_shift.py $(FINAL_DB) --netlist $(FINAL_NETLIST) --chain-list $(CHAIN_LIST) --threads $(CHECKS_THREADS)
+	python3 checks/scan_shift.py $(FINAL_DB) --netlist $(FINAL_NETLIST) --chain-list $(CHAIN_LIST) \
+		--work $(CHECKS_BUILD)/scan_shift --threads $(CHECKS_THREADS)
 
 # Hand-off Liberty views against the netlist, both corners
 check-views:
