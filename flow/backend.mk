@@ -168,6 +168,9 @@ hand-off: $(FINAL_VIEWS) views $(HANDOFF_SDC) $(REPORTS_DIR)/7_slice_check.txt $
 	cp $(REPORTS_DIR)/scan_chains.csv $(REPORTS_DIR)/slice_sites.csv checks/check_slices.py $(HANDOFF)/
 	cp $(REPORTS_DIR)/7_slice_check.txt $(HANDOFF)/slice_check.txt
 	cp $(REPORTS_DIR)/7_idle_power.txt $(HANDOFF)/idle_power.txt
+	$(MAKE) --no-print-directory -f checks/checks.mk check-views FBC_BUILD=$(BUILD) CHECKS_BUILD=$(BUILD)/checks \
+	  CHECKS_THREADS=$(THREADS) 2>&1 | tee $(LOGS_DIR)/7_5_views.log
+	cp $(LOGS_DIR)/7_5_views.log $(HANDOFF)/view_check.txt
 	cd $(HANDOFF)
 	sha256sum $$(ls | grep -v '\.sha256$$') > $(DESIGN).sha256
 	ls -l
