@@ -125,7 +125,29 @@
      vec_writer_done = 1;
    endtask
  
-@@ -1052,12 +1082,12 @@
+@@ -1005,8 +1035,20 @@
+     int strobe_index;
+     if (!$value$plusargs("cases=%s", dir)) dir = "tests/cases";
+     dir = {dir, "/", name};
++
++    // Clear what an earlier case of the same run left
++    vec_active = 0;
++    stim_ptr = 0;
++    exp_rx_ptr = 0;
++    exp_tx_ptr = 0;
++    vec_rx_ok = 0;
++    vec_tx_ok = 0;
++    vec_writer_done = 0;
++    vec_rx_strobes.delete();
++    vec_rx_out_edges.delete();
++
+     load_vectors(dir);
+-    watchdog_ns = 1.0e5 + (real'(vec_end) * period_ns * 1.3) + 1.0e6;
++    watchdog_ns = $realtime + 1.0e5 + (real'(vec_end) * period_ns * 1.3) + 1.0e6;
+ 
+     note("phase reset and setup");
+     reset_both();
+@@ -1052,12 +1094,12 @@
          fail($sformatf("tap %0d (lane %0d, index %0d) reads Q %04h I %04h, expected Q %04h I %04h", a, a / 48, a % 48,
                         value[31:16], value[15:0], exp_taps_mem[a][31:16], exp_taps_mem[a][15:0]));
      end
@@ -140,7 +162,7 @@
  
      // Throughput and latency from what was observed
      if (name == "workload") begin
-@@ -1230,7 +1260,7 @@
+@@ -1230,7 +1272,7 @@
      // RB_ADDR neither tap nor counter
      expect_error_write(RB_ADDR, TAPS, 3'd2, "RB_ADDR just above the taps");
      expect_error_write(RB_ADDR, 32'd255, 3'd2, "RB_ADDR 255");
@@ -149,7 +171,7 @@
      expect_error_write(RB_ADDR, 32'd511, 3'd2, "RB_ADDR 511");
      check_reg(RB_ADDR, 0, "RB_ADDR after refused writes");
      check_reg(STATUS, 32'h1, "STATUS after refused RB_ADDR writes");
-@@ -1253,7 +1283,7 @@
+@@ -1253,7 +1295,7 @@
      check_waits(1'b1, PROBE_LEVEL, 32'd3, 1'b1, 1, "illegal PROBE_LEVEL write");
      check_waits(1'b1, WINDOW, 32'd12, 1'b0, 1, "legal WINDOW write");
      check_waits(1'b1, WINDOW, 32'd17, 1'b1, 1, "illegal WINDOW write");
@@ -158,11 +180,11 @@
      check_waits(1'b1, RB_ADDR, 32'd260, 1'b0, 1, "legal RB_ADDR write");
      wait_rb_done(status);
      if (status[3]) fail("readback of tx_dropped ended with rb_error");
-@@ -1849,6 +1879,126 @@
+@@ -1849,6 +1891,126 @@
      quiet_to = core_edges;
    endtask
  
-+  // Directed run: rx_saturated around resets
++  // Saturation run, directed part: rx_saturated around resets
 +
 +  // Start a quiet sample on the next receive strobe, and add the clipped strobes sent so far
 +  task automatic end_clipped(inout logic [31:0] count, input longint from_strobes);
@@ -285,12 +307,19 @@
    // Main
  
    initial begin
-@@ -1874,6 +2024,11 @@
+@@ -1872,8 +2034,17 @@
+     #0;
+     note($sformatf("start, core_clk period %0.4f ns, hclk period 20 ns", period_ns));
      case (test_name)
-       "workload", "dab_spacing", "saturation", "tx_stop", "rx_gap", "overrun", "config_change":
+-      "workload", "dab_spacing", "saturation", "tx_stop", "rx_gap", "overrun", "config_change":
++      "workload", "dab_spacing", "tx_stop", "rx_gap", "overrun", "config_change":
          run_vectors(test_name);
-+      "saturation_count": begin
-+        run_vectors(test_name);
++
++      // rx_saturated follows the release's case in the same run, because the bench has twelve runs at most
++      "saturation": begin
++        run_vectors("saturation");
++        note("phase rx_saturated vectors");
++        run_vectors("saturation_count");
 +        watchdog_ns = watchdog_ns + 1.0e6;
 +        saturation_resets();
 +      end

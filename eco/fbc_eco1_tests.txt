@@ -1,1 +1,1 @@
-+test=saturation_count
+# The counter checks run inside +test=saturation
