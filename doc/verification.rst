@@ -194,7 +194,8 @@ it.
      - pass, 1,272 registers, largest distance 0.00 um
    * - Insertion delay
      - passes, 2.583 ns against 2.7 ns at
-       ``u_core.u_lane2.product_carry_q_reg[19]``
+       ``u_core.u_lane2.product_carry_q_reg[19]`` (2.549 ns at ``[20]``
+       with the check of ``7ed5b92``, below)
    * - Idle power
      - passes, 5.65% of the workload's standard-cell power
    * - Four-state run after reset
@@ -215,3 +216,45 @@ netlist with Verilator's tracing of cell pins only, because tracing the
 bench's own signals stops Verilator with an internal error at the bench's
 ``fork``. The inputs other than the clocks are then taken as quiet in the
 power analysis.
+
+Insertion delay and the cell views
+----------------------------------
+
+The core-clock insertion delay is measured with the platform's slow-corner
+cell Liberty, which is the view that the flow, the hand-off timing model and
+sign-off read. Until ``7ed5b92`` the check read the kit's newer view of the
+same cells, which has the same nominal pin capacitances but adds
+capacitance ranges. The timer takes the top of each range for late
+arrivals, so every clock stage was about 1% slower and the latest sink read
+2.583 ns at ``product_carry_q_reg[19]``. With the platform view, the check
+on the routed database of release 1.1 and a timing session on the hand-off
+files both read 2.549 ns at ``u_core.u_lane2.product_carry_q_reg[20]/CLK``.
+The two sinks are 0.05 ps apart, and the check now reads arrivals to six
+digits. Either view keeps the delay under the 2.7 ns limit.
+
+Hand-off views against the netlist
+----------------------------------
+
+``checks/compare_views.py`` compares each hand-off Liberty view with the
+netlist's own timing at its corner: input setup and hold, and
+clock-to-output at the SDC's load, for every port (510 arcs a corner). Arcs
+that differ by more than 20 ps fail unless ``checks/view_allowances.txt``
+gives the cause, and that list holds only ports with no timing on either
+side. On the release 1.1 build every clock-to-output arc was 78 to 116 ps
+too large at the slow corner and 32 to 46 ps at the fast corner, because
+the view session kept the SDC's output load, which the table then adds
+again. With the loads left out (``a189602``), views written again from the
+same database read 0 of 1,020 arcs over 20 ps. ``make -f checks/checks.mk
+fail-views`` moves one setup value by 50 ps and sees the check fail.
+
+ECO 1
+-----
+
+The ECO's bench is the release bench with ``eco/fbc_eco1_tb.patch``. The
+new counter's checks run inside the ``saturation`` run, because the bench
+is limited to twelve runs, and the ``registers`` run's refused writes of
+RB_ADDR moved from 262, now a counter, to 263. The 2^32 wrap of the counter
+can't be reached in simulation, as with the other counters. The ECO's
+coverage, mutants, gate-level runs and equivalence run in ``make signoff``
+and have not been run on its final netlist yet.
+

@@ -247,3 +247,12 @@ first column.
      - 0
      - 0 markers; DRC passes
      - 620,227
+   * - ``eco1_01.rst`` (ECO 1, attempts 1 and 3)
+     - ``a727c30``
+     - ECO detailed route, not converged (attempt 1); attempt 3 in progress
+     - not run
+     - not run
+     - not run
+     - 0 (incremental)
+     - 686 violations after nine passes (attempt 1)
+     - not measured

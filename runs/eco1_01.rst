@@ -1,0 +1,65 @@
+ECO 1, first attempts at the stage
+==================================
+
+The stage (``flow/eco_functional.py``, ``make eco1``) ran on the final
+database of release 1.1 (``build/fbc/6_final.odb`` of the signed-off build)
+at 8 to 12 threads. Every attempt found the same change.
+
+::
+
+   ECO: 34 new registers: u_core.u_counters.saturated_count_reg[0], ...
+   ECO: 293 cells in the new cones
+   ECO: 339 cells to add (293 from the resynthesized cones, 46 from the patch)
+   ECO: 34 scan flops stitched into chain 6 ahead of ...
+   ECO: 13 gate copies and buffers for the fanout limit
+   ECO: 476 nets to route
+
+The 293 cells of the cones are the two 13-bit differences behind the clip
+flags, the saturation event, the 32-bit count with its all-ones flag and the
+two clock gates of its halves. The 46 cells of the patch are the 32
+multiplexers ahead of ``u_core.u_taps.rb_data_reg`` and the fabric's check of
+address 262 ahead of ``u_regs.value_illegal_reg``. The gate copies split
+the count's clock gates to at most eight registers each.
+
+Attempt 1
+---------
+
+The cells went into the nearest runs of fill cells to their targets, 595
+fill cells were removed and 295 put back around the new cells. Detailed
+routing did not converge, and the attempt was stopped in its ninth pass.
+
+::
+
+   [INFO DRT-0199]   Number of violations = 8800.
+   [INFO DRT-0199]   Number of violations = 2330.
+   [INFO DRT-0199]   Number of violations = 2267.
+   [INFO DRT-0199]   Number of violations = 975.
+   [INFO DRT-0199]   Number of violations = 805.
+   [INFO DRT-0199]   Number of violations = 744.
+   [INFO DRT-0199]   Number of violations = 723.
+   [INFO DRT-0199]   Number of violations = 707.
+   [INFO DRT-0199]   Number of violations = 686.
+
+Most of the new cells sat in a few rows beside the counters and the receive
+path, where the fill sites are the last free room of a full region. A test
+for release Metal1 and Via1 wires over the chosen sites was added, and found
+none, because signal routing starts on Metal2. Attempt 2, with that test
+alone, placed the cells where attempt 1 did and was stopped before its
+first pass ended.
+
+Attempt 3
+---------
+
+Each 10 um of a row now takes at most 3 um of new cells (or one wider
+cell), so that the change spreads over about twice the area. It removed 671
+fill cells and put back 346.
+
+::
+
+   [INFO DRT-0199]   Number of violations = 2512.
+   [INFO DRT-0199]   Number of violations = 2249.
+   [INFO DRT-0199]   Number of violations = 808.
+
+The outcome of attempt 3 and the stages after it are not recorded here yet.
+Timing, the sign-off of ``signoff/fbc_eco1.toml`` and the own checks of the
+ECO's database have not been run.
