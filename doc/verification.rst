@@ -254,7 +254,29 @@ The ECO's bench is the release bench with ``eco/fbc_eco1_tb.patch``. The
 new counter's checks run inside the ``saturation`` run, because the bench
 is limited to twelve runs, and the ``registers`` run's refused writes of
 RB_ADDR moved from 262, now a counter, to 263. The 2^32 wrap of the counter
-can't be reached in simulation, as with the other counters. The ECO's
-coverage, mutants, gate-level runs and equivalence run in ``make signoff``
-and have not been run on its final netlist yet.
+can't be reached in simulation, as with the other counters, and neither
+can the count's upper half, which takes 65,536 clipped samples. The
+sign-off command's design, bench and coverage checks on the patched RTL
+passed (twelve runs in 20.6 s, 925 of 927 lines and 384 of 385 branches,
+the two lines being that upper-half step). Its mutant draw with the
+default seed put no mutant in the new logic, and the draw with seed 2 put
+one there (``readback_counter`` stuck at 1), which the ``registers`` run
+caught. Three mutants of the new logic were also made by hand, and each
+made the ``saturation`` run fail:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - First mismatch
+   * - ``clipped_i | clipped_q`` made ``clipped_i & clipped_q``
+     - readback 262 returned 0, expected 3
+   * - counter select 6 made 7
+     - readback 262 returned 0, expected 3
+   * - reset of ``saturated_count`` removed
+     - readback 262 returned 0x310, expected 0
+
+Draws that land on the clip flags, the saturation event and the select
+branch have not been run. The ECO's gate-level runs and equivalence run in
+``make signoff`` and have not been run on its final netlist yet.
 
