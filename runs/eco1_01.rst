@@ -59,7 +59,16 @@ fill cells and put back 346.
    [INFO DRT-0199]   Number of violations = 2512.
    [INFO DRT-0199]   Number of violations = 2249.
    [INFO DRT-0199]   Number of violations = 808.
+   [INFO DRT-0199]   Number of violations = 602.
+   [INFO DRT-0199]   Number of violations = 562.
+   [INFO DRT-0199]   Number of violations = 510.
 
-The outcome of attempt 3 and the stages after it are not recorded here yet.
+Spreading cut the first pass's violations from 8800 to 2512, but after six
+passes about 500 remain, falling by 40 to 50 a pass, so the stage's limit of
+eight passes (``ECO_END_ITER``) will leave markers and the stage stops
+without writing its database. The next attempt should read the marker
+report for the places and layers of the violations before it changes the
+spread or the pass limit, and should compare with the release's own repair
+round, whose 342 rerouted nets converged in five passes.
 Timing, the sign-off of ``signoff/fbc_eco1.toml`` and the own checks of the
 ECO's database have not been run.
