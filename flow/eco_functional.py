@@ -434,10 +434,18 @@ bin_fill = 3 * units
 new_width = collections.Counter()
 
 
+# Each 20 um square takes at most a tenth of its area in new cells
+square = 20 * units
+square_area = collections.Counter()
+
+
 def crowded(index, left, width):
     columns = range(left // bin_width, (left + width - 1) // bin_width + 1)
     taken = sum(new_width[(index, column)] for column in columns)
-    return taken > 0 and taken + width > bin_fill * len(columns)
+    if taken > 0 and taken + width > bin_fill * len(columns):
+        return True
+    key = ((left + width // 2) // square, rows[index].getBBox().yMin() // square)
+    return square_area[key] > 0 and square_area[key] + width * row_height > square * square // 10
 
 
 # Find the nearest run of fill cells wide enough for a master
@@ -517,6 +525,7 @@ def place_cell(master, name, target):
         odb.dbInst_destroy(item[2])
     for column in range(x // bin_width, (x + master.getWidth() - 1) // bin_width + 1):
         new_width[(row_index, column)] += master.getWidth()
+    square_area[((x + master.getWidth() // 2) // square, y // square)] += master.getWidth() * row_height
     inst = odb.dbInst_create(block, master, db_name(name))
     inst.setOrient(row.getOrient())
     inst.setLocation(x, y)

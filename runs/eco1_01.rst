@@ -63,12 +63,21 @@ fill cells and put back 346.
    [INFO DRT-0199]   Number of violations = 562.
    [INFO DRT-0199]   Number of violations = 510.
 
-Spreading cut the first pass's violations from 8800 to 2512, but after six
-passes about 500 remain, falling by 40 to 50 a pass, so the stage's limit of
-eight passes (``ECO_END_ITER``) will leave markers and the stage stops
-without writing its database. The next attempt should read the marker
-report for the places and layers of the violations before it changes the
-spread or the pass limit, and should compare with the release's own repair
-round, whose 342 rerouted nets converged in five passes.
-Timing, the sign-off of ``signoff/fbc_eco1.toml`` and the own checks of the
-ECO's database have not been run.
+Spreading cut the first pass's violations from 8800 to 2512. The eighth
+pass still left 510, and the antenna rounds that follow raised them to
+1037, so the attempt was stopped. The marker report of its eighth pass
+holds 390 shorts and 120 spacing violations, 290 of them on Metal2, 128 on
+Metal3, 70 on Metal4 and 22 on Metal5. Nearly all of them lie in one
+window, x 100 to 150 um and y 500 to 600 um (455 of 510), between release
+nets around the new cells there (for example
+``u_core.u_tx_path.entry_sample[27]`` against ``net5641``). The row limit
+let too many cells gather in that window.
+
+Attempt 4
+---------
+
+Besides the row limit, each 20 um square now takes at most a tenth of its
+area in new cells (or one cell). It removed 667 fill cells and put back 387,
+and routes 479 nets. Its outcome is not recorded here yet, and timing, the
+sign-off of ``signoff/fbc_eco1.toml`` and the own checks of the ECO's
+database have not been run.
