@@ -247,12 +247,13 @@ first column.
      - 0
      - 0 markers; DRC passes
      - 620,227
-   * - ``eco1_01.rst`` (ECO 1, attempts 1 and 3)
-     - ``a727c30``
-     - ECO detailed route, not converged (attempt 1); attempt 3 in progress
+   * - ``eco1_01.rst`` (ECO 1, attempts 1, 3 and 4)
+     - ``a727c30`` to ``2091223``
+     - ECO detailed route, not converged in any attempt
      - not run
      - not run
      - not run
      - 0 (incremental)
-     - 686 violations after nine passes (attempt 1)
+     - 686 after nine passes (attempt 1), 510 after eight (attempt 3),
+       612 after five (attempt 4)
      - not measured

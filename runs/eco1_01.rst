@@ -78,6 +78,21 @@ Attempt 4
 
 Besides the row limit, each 20 um square now takes at most a tenth of its
 area in new cells (or one cell). It removed 667 fill cells and put back 387,
-and routes 479 nets. Its outcome is not recorded here yet, and timing, the
-sign-off of ``signoff/fbc_eco1.toml`` and the own checks of the ECO's
-database have not been run.
+and routes 479 nets.
+
+::
+
+   [INFO DRT-0199]   Number of violations = 9884.
+   [INFO DRT-0199]   Number of violations = 2772.
+   [INFO DRT-0199]   Number of violations = 2342.
+   [INFO DRT-0199]   Number of violations = 786.
+   [INFO DRT-0199]   Number of violations = 612.
+
+After five passes it stands where attempt 3 stood, so the wider spread alone
+does not make the route converge within eight passes. Its marker report was
+not read. The next attempt should compare where these markers lie with
+attempt 3's window, and look at the release nets whose wires the stage
+destroys (clock leaves, scan enables, resets and the receive path's
+registers, 140 of the 479 nets), since rerouting them in full may cost more
+than the new nets do. Timing, the sign-off of ``signoff/fbc_eco1.toml`` and
+the own checks of the ECO's database have not been run.
