@@ -109,7 +109,8 @@ checks it. Bench runs are named by their ``+test=`` argument
        on the placement of ``runs/place_03.rst``), seen to fail with a 0.5 ns
        limit. It failed at 3.684 ns on the routed database of
        ``runs/route_11.rst`` (3.303 ns after the tree with estimated
-       parasitics) and passes at 2.583 ns on that of ``runs/route_15.rst``.
+       parasitics) and passes at 2.583 ns on that of ``runs/route_15.rst``, which reads
+       2.549 ns with the platform's cell Liberty (``7ed5b92``).
    * - DR-11
      - SRAM input hold at the slow corner (0.7 to 1.2 ns) fails on about 700
        pins against 0.3 ns of flop clock-to-output.
@@ -183,7 +184,8 @@ checks it. Bench runs are named by their ``+test=`` argument
        database of the full run, and the figure stands in the pending list
        if it misses.
      - ``route_13.rst`` (own insertion-delay check, 2.846 ns) and
-       ``route_15.rst`` (2.583 ns)
+       ``route_15.rst`` (2.583 ns, 2.549 ns with the platform's
+       cell Liberty)
    * - C-3
      - The gate copies share the fine gates' test enables, and with
        ``scan_en`` under case analysis repair_design left 37 nets on the

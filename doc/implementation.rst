@@ -554,7 +554,10 @@ builder had hung 264 to 293 um south across its split line. The repair round
 re-hangs such leaves on a nearer, earlier driver of the same tree (see
 Repair on the routed database), and the run of ``e4104c2`` reads 2.583 ns
 at ``u_core.u_lane2.product_carry_q_reg[19]``, 0.117 ns inside the limit
-(``runs/route_15.rst``). The latest path is now one of the register tree's
+(``runs/route_15.rst``). Since ``7ed5b92`` the check reads the platform's
+cell Liberty, as the flow and sign-off do, and the same database reads
+2.549 ns at ``product_carry_q_reg[20]``, the figure of the hand-off files.
+The latest path is now one of the register tree's
 six levels below the lanes' gate driver, with no fine gate. Its two upper
 distribution wires (0.143 and 0.188 ns) are the largest single items left.
 

@@ -474,10 +474,12 @@ implementation*, section *Clocking*). The latest is
 ``u_core.u_lane2.product_carry_q_reg[20]/CLK`` at the slow corner and
 ``u_core.u_lane2.capture_tap_reg[0]/CLK`` at the fast corner. The
 core-clock insertion delay was planned at 2.7 ns, and the project's
-insertion-delay check passes at 2.583 ns on
-``u_core.u_lane2.product_carry_q_reg[19]/CLK`` at the slow corner. That
-check reads the routed database with the project's constraints, not the
-hand-off files.
+insertion-delay check passes at 2.549 ns on
+``u_core.u_lane2.product_carry_q_reg[20]/CLK`` at the slow corner, which
+is also the latest sink that the hand-off files give. That check reads the
+routed database with the project's constraints and the platform's cell
+Liberty. Until ``7ed5b92`` it read the kit's cell Liberty and gave 2.583 ns
+at ``product_carry_q_reg[19]`` on the same database.
 
 The skew at the port registers is the spread that your budgets must absorb.
 Sign-off measures it as the furthest port register from the mean arrival.
@@ -725,7 +727,8 @@ What was not run or not checked
   clock pin. The frozen, rebuilt, levels, faults and record items were not
   applicable, so they checked nothing.
 - Every one of the project's checks in that run passes. These are the
-  floorplan, the slices, the insertion delay at 2.583 ns against 2.7 ns, the
+  floorplan, the slices, the insertion delay at 2.583 ns against 2.7 ns (2.549 ns with the
+  platform's Liberty, see above), the
   idle power at 5.65%, four-state simulation of the RTL and of the final
   netlist, and scan shift.
 - Sign-off's lock check was not applicable in the build's clone, which has
