@@ -246,7 +246,9 @@ include flow/eco1.mk
 # Every stage runs from a clean checkout. The sign-off command and the own
 # checks of both databases run side by side, whatever the others give.
 # SIGNOFF_ARGS adds options of the command (make signoff SIGNOFF_ARGS=--record).
+# Both configurations run at once, each on SIGNOFF_JOBS cores.
 SIGNOFF_ARGS ?=
+SIGNOFF_JOBS ?= 7
 .PHONY: signoff own-checks
 signoff: hand-off eco1-hand-off
 	status=0
@@ -254,10 +256,16 @@ signoff: hand-off eco1-hand-off
 	checks=$$!
 	$(MAKE) --no-print-directory eco1-own-checks > $(ECO1_BUILD)/logs/8_own_checks.log 2>&1 &
 	eco_checks=$$!
-	signoff run signoff/fbc.toml -D build=$(BUILD) $(SIGNOFF_ARGS) || status=1
-	signoff run signoff/fbc_eco1.toml -D build=$(ECO1_BUILD) -D release=$(BUILD) $(SIGNOFF_ARGS) || status=1
+	signoff run signoff/fbc.toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(LOGS_DIR)/8_signoff.log 2>&1 &
+	release_run=$$!
+	signoff run signoff/fbc_eco1.toml -D build=$(ECO1_BUILD) -D release=$(BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) \
+	  > $(ECO1_BUILD)/logs/8_signoff.log 2>&1 &
+	eco_run=$$!
+	wait $$release_run || status=1
+	wait $$eco_run || status=1
 	wait $$checks || status=1
 	wait $$eco_checks || status=1
+	cat $(LOGS_DIR)/8_signoff.log $(ECO1_BUILD)/logs/8_signoff.log
 	cat $(LOGS_DIR)/8_own_checks.log $(ECO1_BUILD)/logs/8_own_checks.log
 	exit $$status
 

@@ -1,4 +1,5 @@
 # Functional ECO on the routed database
+import bisect
 import collections
 import csv
 import json
@@ -354,11 +355,68 @@ for _ in range(50):
         if points:
             positions[index] = (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
 
+# Keep each cell in the band of its neighbours
+# The banks span nearly the core's width, so the rows between two banks form
+# a band, and a net between bands must detour by a side channel. The global
+# router sent such nets over the banks, whose Metal4 the supply pins cover,
+# and they shorted with VSS. Each cell takes the band of most of its release
+# pins, or else of most of its new neighbours.
+core = block.getCoreArea()
+macro_boxes = [inst.getBBox() for inst in block.getInsts() if inst.getMaster().isBlock()]
+spans = []
+for box in sorted(macro_boxes, key=lambda box: box.yMin()):
+    if spans and box.yMin() - spans[-1][1] < 10 * units:
+        spans[-1][1] = max(spans[-1][1], box.yMax())
+    else:
+        spans.append([box.yMin(), box.yMax()])
+
+
+def band_of(y):
+    band = 0
+    for low, high in spans:
+        if y >= (low + high) / 2:
+            band += 1
+    return band
+
+
+def band_range(band):
+    low = spans[band - 1][1] if band > 0 else core.yMin()
+    high = spans[band][0] if band < len(spans) else core.yMax()
+    return low, high
+
+
+bands = {}
+for index in range(len(added)):
+    votes = collections.Counter(band_of(y) for _, y in anchors[index])
+    if votes:
+        bands[index] = votes.most_common(1)[0][0]
+for _ in range(len(added)):
+    changed = False
+    for index in range(len(added)):
+        if index in bands:
+            continue
+        votes = collections.Counter(bands[other] for other in neighbours[index] if other in bands)
+        if votes:
+            bands[index] = votes.most_common(1)[0][0]
+            changed = True
+    if not changed:
+        break
+for index, (x, y) in positions.items():
+    band = bands.get(index, band_of(y))
+    low, high = band_range(band)
+    margin_y = min(10 * units, (high - low) // 4)
+    positions[index] = (x, min(max(y, low + margin_y), high - margin_y))
+print(f"ECO: new cells by band {sorted(collections.Counter(band_of(y) for _, y in positions.values()).items())}")
+
+
 # Index the fill cells by row
-rows = sorted(block.getRows(), key=lambda row: row.getBBox().yMin())
-row_of_y = {row.getBBox().yMin(): row for row in rows}
+# Rows beside a macro are split, so one row stands for each height
+row_of_y = {row.getBBox().yMin(): row for row in block.getRows()}
+rows = [row_of_y[y] for y in sorted(row_of_y)]
 site_width = rows[0].getSite().getWidth()
 row_height = rows[0].getSite().getHeight()
+if any(rows[index + 1].getBBox().yMin() - rows[index].getBBox().yMin() != row_height for index in range(len(rows) - 1)):
+    fail("the rows are not one site height apart")
 fill_by_row = collections.defaultdict(list)
 for inst in block.getInsts():
     if inst.getMaster().getName() in FILLERS:
@@ -368,11 +426,14 @@ for y in fill_by_row:
     fill_by_row[y].sort(key=lambda item: item[0])
 
 
-# Index the signal wires on Metal1 and Via1 by row
-# Routes of release nets cross the fill cells on Metal1, and a cell placed
-# under one shorts with it, so such places are not taken.
+# Index the wires on Metal2 by row
+# A new cell reaches its pins through Metal2, and the router's first passes
+# keep every release wire in place, so a cell placed under a release wire on
+# Metal2 can only short with it. Such places are not taken. Signal routing
+# starts on Metal2, so Metal1 holds only the rails.
 decoder = odb.dbWireDecoder
 wires_by_row = collections.defaultdict(list)
+ACCESS_LAYER = "Metal2"
 
 
 def add_wire_box(box):
@@ -382,9 +443,19 @@ def add_wire_box(box):
         wires_by_row[index].append(box)
 
 
-# Walk each routed net's path, keeping Metal1 segments and Via1 cuts with
-# a spacing margin
-margin = int(0.2 * units)
+def add_via_boxes(via, point):
+    for box in via.getBoxes():
+        layer = box.getTechLayer()
+        if layer is not None and layer.getName() == ACCESS_LAYER:
+            add_wire_box((point[0] + box.xMin() - margin, point[1] + box.yMin() - margin,
+                          point[0] + box.xMax() + margin, point[1] + box.yMax() + margin))
+
+
+# Walk each routed net's path, keeping its Metal2 segments and vias with a
+# spacing margin
+# The decoder's patch rectangles can't be read from Python. Patches lie at
+# the ends of segments and vias, inside the margin.
+margin = int(0.35 * units)
 for net in block.getNets():
     wire = net.getWire()
     if wire is None or net.getSigType() in ("POWER", "GROUND"):
@@ -402,39 +473,71 @@ for net in block.getNets():
             last = None
         elif code in (decoder.POINT, decoder.POINT_EXT):
             point = walk.getPoint() if code == decoder.POINT else walk.getPoint_ext()
-            if layer == "Metal1" and last is not None:
+            if layer == ACCESS_LAYER and last is not None:
                 add_wire_box((min(point[0], last[0]) - margin, min(point[1], last[1]) - margin,
                               max(point[0], last[0]) + margin, max(point[1], last[1]) + margin))
             last = (point[0], point[1])
         elif code in (decoder.TECH_VIA, decoder.VIA):
             via = walk.getTechVia() if code == decoder.TECH_VIA else walk.getVia()
-            if last is not None and via.getName().startswith("Via1"):
-                add_wire_box((last[0] - 3 * margin // 2, last[1] - 3 * margin // 2,
-                              last[0] + 3 * margin // 2, last[1] + 3 * margin // 2))
+            if last is not None:
+                add_via_boxes(via, last)
             bottom = via.getBottomLayer().getName()
             layer = via.getTopLayer().getName() if layer == bottom else bottom
-        elif code == decoder.RECT and layer == "Metal1" and last is not None:
-            rect = walk.getRect()
-            add_wire_box((last[0] + rect.xMin(), last[1] + rect.yMin(), last[0] + rect.xMax(), last[1] + rect.yMax()))
-print(f"ECO: {sum(len(boxes) for boxes in wires_by_row.values())} Metal1 and Via1 wire shapes indexed")
+
+# Add the supply vias that pass through Metal2
+for net in block.getNets():
+    if net.getSigType() not in ("POWER", "GROUND"):
+        continue
+    for swire in net.getSWires():
+        for sbox in swire.getWires():
+            if sbox.isVia():
+                via = sbox.getTechVia() or sbox.getBlockVia()
+                if ACCESS_LAYER in (via.getBottomLayer().getName(), via.getTopLayer().getName()):
+                    add_wire_box((sbox.xMin() - margin, sbox.yMin() - margin, sbox.xMax() + margin, sbox.yMax() + margin))
+            elif sbox.getTechLayer().getName() == ACCESS_LAYER:
+                add_wire_box((sbox.xMin() - margin, sbox.yMin() - margin, sbox.xMax() + margin, sbox.yMax() + margin))
+print(f"ECO: {sum(len(boxes) for boxes in wires_by_row.values())} {ACCESS_LAYER} shapes indexed by row")
 
 
-def wired(index, left, right):
-    y0 = rows[index].getBBox().yMin()
-    y1 = y0 + row_height
-    return any(box[0] < right and box[2] > left and box[1] < y1 and box[3] > y0 for box in wires_by_row.get(index, []))
+# Sort each row's shapes for the search
+row_lefts = {}
+row_widest = {}
+for index, boxes in wires_by_row.items():
+    boxes.sort(key=lambda box: box[0])
+    row_lefts[index] = [box[0] for box in boxes]
+    row_widest[index] = max(box[2] - box[0] for box in boxes)
+
+
+def blocked(index, left, right):
+    boxes = wires_by_row.get(index)
+    if not boxes:
+        return 0.0
+    y0 = rows[index].getBBox().yMin() + margin
+    y1 = rows[index].getBBox().yMin() + row_height - margin
+    lefts = row_lefts[index]
+    first = bisect.bisect_left(lefts, left - row_widest[index])
+    last = bisect.bisect_left(lefts, right)
+    spans = sorted((max(box[0], left), min(box[2], right)) for box in boxes[first:last]
+                   if box[2] > left and box[1] < y1 and box[3] > y0)
+    covered = 0
+    end = left
+    for start, stop in spans:
+        if stop > end:
+            covered += stop - max(start, end)
+            end = stop
+    return covered / (right - left)
 
 
 # Spread the new cells
 # Packed into the nearest free sites, the first attempt's 350 cells left
-# about 700 route markers after eight passes. Each 10 um of a row now takes
-# at most 3 um of new cells, or one cell wider than that.
+# about 700 route markers after eight passes. Each 10 um of a row takes at
+# most 6 um of new cells, or one cell wider than that.
 bin_width = 10 * units
-bin_fill = 3 * units
+bin_fill = 6 * units
 new_width = collections.Counter()
 
 
-# Each 20 um square takes at most a tenth of its area in new cells
+# Each 20 um square takes at most 30% of its area in new cells
 square = 20 * units
 square_area = collections.Counter()
 
@@ -445,12 +548,19 @@ def crowded(index, left, width):
     if taken > 0 and taken + width > bin_fill * len(columns):
         return True
     key = ((left + width // 2) // square, rows[index].getBBox().yMin() // square)
-    return square_area[key] > 0 and square_area[key] + width * row_height > square * square // 10
+    return square_area[key] > 0 and square_area[key] + width * row_height > square * square * 3 // 10
 
 
-# Find the nearest run of fill cells wide enough for a master
+# Find the best run of fill cells wide enough for a master
+# A place costs its distance from the target, plus up to 40 um for
+# the share of its width under release Metal2 wires. Places more than half
+# covered, or outside the target's band, are not taken.
+wire_cost = 40 * units
+
+
 def find_room(width, target):
     best = None
+    low, high = band_range(band_of(target[1]))
     row_index = min(range(len(rows)), key=lambda index: abs(rows[index].getBBox().yMin() - target[1]))
     for reach in range(0, len(rows)):
         if best is not None and reach * row_height > best[0]:
@@ -459,6 +569,8 @@ def find_room(width, target):
             if index < 0 or index >= len(rows):
                 continue
             y = rows[index].getBBox().yMin()
+            if y < low or y + row_height > high:
+                continue
             fills = fill_by_row.get(y, [])
             start = 0
             while start < len(fills):
@@ -469,9 +581,14 @@ def find_room(width, target):
                 right = fills[end][0] + fills[end][1]
                 for x in range(left, right - width + 1, site_width):
                     distance = abs(x + width / 2 - target[0]) + abs(y + row_height / 2 - target[1])
-                    if (best is None or distance < best[0]) and not crowded(index, x, width) \
-                            and not wired(index, x, x + width):
-                        best = (distance, index, x)
+                    if best is not None and distance >= best[0]:
+                        continue
+                    if crowded(index, x, width):
+                        continue
+                    share = blocked(index, x, x + width)
+                    cost = distance + wire_cost * share
+                    if share <= 0.5 and (best is None or cost < best[0]):
+                        best = (cost, index, x)
                 start = end + 1
     if best is None:
         fail("no room for a new cell")
@@ -501,21 +618,42 @@ def refill(row, left, right):
     fill_by_row[y].sort(key=lambda item: item[0])
 
 
+# Block Metal4 over the macros for global routing
+# The banks' supply pins cover nearly all of Metal4 over them, and the global
+# router takes pins for free tracks, so new nets were sent over the banks and
+# shorted with VSS. With this blockage they cross in the side channels, as the
+# release's nets do. It is taken out again before detailed routing.
+bank_layer = db.getTech().findLayer("Metal4")
+bank_blockages = []
+
+
+def block_banks():
+    for box in macro_boxes:
+        bank_blockages.append(odb.dbObstruction_create(block, bank_layer, box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+
+
+def free_banks():
+    while bank_blockages:
+        odb.dbObstruction_destroy(bank_blockages.pop())
+
+
 # Start the incremental global route
+block_banks()
 tcl("global_route -start_incremental")
 
 # Place the new cells into the room of fill cells
 # Only the fill cells under a new cell are removed, and the uncovered ends of
 # a removed fill cell are filled again, so no release cell moves.
 removed_fills = []
-def place_cell(master, name, target):
-    if block.findInst(db_name(name)) is not None:
-        fail(f"{name} is already in the release")
-    row_index, x = find_room(master.getWidth(), target)
+
+
+def take_room(inst, target):
+    width = inst.getMaster().getWidth()
+    row_index, x = find_room(width, target)
     row = rows[row_index]
     y = row.getBBox().yMin()
     fills = fill_by_row[y]
-    covered = [item for item in fills if item[0] < x + master.getWidth() and item[0] + item[1] > x]
+    covered = [item for item in fills if item[0] < x + width and item[0] + item[1] > x]
     left = min(item[0] for item in covered)
     right = max(item[0] + item[1] for item in covered)
     for item in covered:
@@ -523,15 +661,21 @@ def place_cell(master, name, target):
         if plain(item[2].getName()) in before:
             removed_fills.append(plain(item[2].getName()))
         odb.dbInst_destroy(item[2])
-    for column in range(x // bin_width, (x + master.getWidth() - 1) // bin_width + 1):
-        new_width[(row_index, column)] += master.getWidth()
-    square_area[((x + master.getWidth() // 2) // square, y // square)] += master.getWidth() * row_height
-    inst = odb.dbInst_create(block, master, db_name(name))
+    for column in range(x // bin_width, (x + width - 1) // bin_width + 1):
+        new_width[(row_index, column)] += width
+    square_area[((x + width // 2) // square, y // square)] += width * row_height
     inst.setOrient(row.getOrient())
     inst.setLocation(x, y)
     inst.setPlacementStatus("PLACED")
     refill(row, left, x)
-    refill(row, x + master.getWidth(), right)
+    refill(row, x + width, right)
+
+
+def place_cell(master, name, target):
+    if block.findInst(db_name(name)) is not None:
+        fail(f"{name} is already in the release")
+    inst = odb.dbInst_create(block, master, db_name(name))
+    take_room(inst, target)
     return inst
 
 
@@ -542,7 +686,12 @@ for index in order:
     if master is None:
         fail(f"master {entry['master']} not found")
     entry["inst"] = place_cell(master, entry["name"], positions[index])
+shifts = []
+for index, entry in enumerate(added):
+    x, y = entry["inst"].getLocation()
+    shifts.append((abs(x - positions[index][0]) + abs(y - positions[index][1])) / units)
 print(f"ECO: placed {len(added)} cells, removed {len(removed_fills)} fill cells, added {refilled} fill cells")
+print(f"ECO: cells lie {sum(shifts) / len(shifts):.1f} um from their targets on average, {max(shifts):.1f} um at most")
 
 # Make the nets inside the change
 touched = {}
@@ -780,19 +929,106 @@ for net in touched.values():
         fail(f"net {net.getName()} has {len(loads(net))} loads")
 
 # Route the touched nets
+# Count the nets to route that cross a bank
+crossing = []
+for net in touched.values():
+    points = [iterm.getAvgXY()[1:] for iterm in net.getITerms() if iterm.getAvgXY()[0]]
+    for box in macro_boxes:
+        if any(point[1] < box.yMin() for point in points) and any(point[1] > box.yMax() for point in points) \
+                and min(point[0] for point in points) < box.xMax() and max(point[0] for point in points) > box.xMin():
+            crossing.append(plain(net.getName()))
+            break
+print(f"ECO: {len(crossing)} nets to route cross a macro: {' '.join(crossing[:8])}")
+
 for net in touched.values():
     if net.getWire() is not None:
         odb.dbWire_destroy(net.getWire())
 print(f"ECO: {len(touched)} nets to route")
-tcl("global_route -end_incremental -congestion_report_file " + env["REPORTS_DIR"] + "/eco1_congestion.rpt")
+# Route the new wires globally
+# Without -allow_congestion the incremental router also reroutes every release
+# net that crosses a congested tile, and destroys its detailed wires. Detailed
+# routing then reroutes those nets in full.
+tcl("global_route -end_incremental -allow_congestion -congestion_report_file " + env["REPORTS_DIR"] + "/eco1_congestion.rpt")
+free_banks()
+
+
+# Keep the guides of one-band nets inside their band
+# The global router still sent some nets whose pins all lie in one band over
+# a bank. Such a net is guided instead over the box of its pins, widened by
+# two routing cells and cut at the band's edges, on Metal1 to Metal5.
+guide_layers = [layer for layer in db.getTech().getLayers()
+                if layer.getType() == "ROUTING" and 1 <= layer.getRoutingLevel() <= 5]
+guide_margin = int(14.4 * units)
+
+
+def over_bank(box):
+    middle_x = (box.xMin() + box.xMax()) // 2
+    middle_y = (box.yMin() + box.yMax()) // 2
+    return any(bank.xMin() < middle_x < bank.xMax() and bank.yMin() < middle_y < bank.yMax() for bank in macro_boxes)
+
+
+def pin_points(net):
+    points = [tuple(iterm.getAvgXY()[1:]) for iterm in net.getITerms() if iterm.getAvgXY()[0]]
+    for bterm in net.getBTerms():
+        box = bterm.getBBox()
+        points.append(((box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2))
+    return points
+
+
+def reguide(net):
+    points = pin_points(net)
+    low, high = band_range(band_of(points[0][1]))
+    box = odb.Rect(min(x for x, _ in points) - guide_margin, max(min(y for _, y in points) - guide_margin, low),
+                   max(x for x, _ in points) + guide_margin, min(max(y for _, y in points) + guide_margin, high))
+    net.clearGuides()
+    for layer in guide_layers:
+        odb.dbGuide_create(net, layer, layer, box, False)
+
+
+def keep_in_bands(nets):
+    reguided = []
+    crossing = []
+    for net in nets:
+        if not any(guide.getLayer().getRoutingLevel() >= 2 and over_bank(guide.getBox()) for guide in net.getGuides()):
+            continue
+        points = pin_points(net)
+        if len({band_of(y) for _, y in points}) > 1:
+            crossing.append(plain(net.getName()))
+            continue
+        reguide(net)
+        reguided.append(plain(net.getName()))
+    print(f"ECO: {len(reguided)} nets guided inside their band: {' '.join(reguided[:8])}")
+    print(f"ECO: {len(crossing)} nets between bands guided over a bank: {' '.join(crossing[:8])}")
+
+
+keep_in_bands(touched.values())
+unrouted = [net for net in block.getNets() if net.getWire() is None and net.getSigType() not in ("POWER", "GROUND")
+            and len(net.getITerms()) + len(net.getBTerms()) > 1]
+print(f"ECO: {len(unrouted)} nets without wires after global routing")
 tcl("set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5")
 drc_report = env["REPORTS_DIR"] + "/eco1_drc.rpt"
 route = f"detailed_route -output_drc {drc_report} -verbose 1 -droute_end_iter {env['ECO_END_ITER']}"
 tcl(route)
+# Repair antennas with diodes in fill sites
+# repair_antennas can't legalize its diodes among the fill cells, so each new
+# diode is moved into the room of fill cells nearest its place, as the new
+# cells were.
 for round_index in range(3):
     if tcl("check_antennas") in ("0", ""):
         break
+    names = {inst.getName() for inst in block.getInsts()}
+    block_banks()
+    tcl("global_route -start_incremental")
     tcl("repair_antennas sg13g2_antennanp")
+    diodes = [inst for inst in block.getInsts() if inst.getName() not in names]
+    for diode in diodes:
+        x, y = diode.getLocation()
+        take_room(diode, (x, y))
+    tcl("global_route -end_incremental -allow_congestion")
+    free_banks()
+    keep_in_bands({iterm.getNet().getName(): iterm.getNet() for diode in diodes for iterm in diode.getITerms()
+                   if iterm.getNet() is not None and iterm.getSigType() == "SIGNAL"}.values())
+    print(f"ECO: antenna round {round_index + 1} placed {len(diodes)} diodes")
     tcl(route)
 tcl("check_placement -verbose")
 markers = 0
