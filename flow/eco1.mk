@@ -10,7 +10,8 @@ ECO1_PATCHES := $(wildcard eco/fbc_eco1_*.patch)
 ECO1_COPIED := rtl tb model tests/model tests/cases/generate.py
 ECO1_RTL := $(addprefix $(ECO1_SOURCE)/,$(RTL_FILES))
 ECO1_STAMPS := $(ECO1_BUILD)/stamps
-ECO1_THREADS ?= $(THREADS)
+# The stage's route is repeated exactly only at the thread count it ran with
+ECO1_THREADS ?= 12
 
 # The release's own rules serve the ECO's build folder in a make of its own
 ifneq ($(abspath $(BUILD)),$(abspath $(ECO1_BUILD)))
@@ -55,7 +56,7 @@ ECO1_INPUTS = $(BUILD)/6_final.odb $(ECO1_BUILD)/objects/1_synth.json eco/fbc_ec
   flow/eco_functional.py $(REPORTS_DIR)/scan_chains.csv $(BACKEND_LOAD)
 
 $(ECO1_STAMPS)/eco.sha: $(ECO1_BUILD)/objects/1_synth.json FORCE
-	{ echo '$(BACKEND_SETTINGS) $(ECO_END_ITER)'; sha256sum $(ECO1_INPUTS); } | sha256sum > $@.new
+	{ echo '$(BACKEND_SETTINGS) $(ECO_END_ITER) $(ECO1_THREADS)'; sha256sum $(ECO1_INPUTS); } | sha256sum > $@.new
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
 
 $(ECO1_BUILD)/5_3_eco.odb: $(ECO1_STAMPS)/eco.sha

@@ -1024,7 +1024,7 @@ for round_index in range(3):
     for diode in diodes:
         x, y = diode.getLocation()
         take_room(diode, (x, y))
-    tcl("global_route -end_incremental -allow_congestion")
+    tcl(f"global_route -end_incremental -allow_congestion -congestion_report_file {env['REPORTS_DIR']}/eco1_congestion_antenna.rpt")
     free_banks()
     keep_in_bands({iterm.getNet().getName(): iterm.getNet() for diode in diodes for iterm in diode.getITerms()
                    if iterm.getNet() is not None and iterm.getSigType() == "SIGNAL"}.values())
