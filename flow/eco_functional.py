@@ -704,7 +704,10 @@ def inner_net(tag, bit, netlist):
     key = (tag, bit)
     if key not in made_nets:
         label = netlist.names.get(bit, "")
-        if tag == "synth" and not label.startswith("$") and block.findNet(db_name(label)) is None:
+        # Generated names such as _30000_ can be those of release cells, and
+        # a net that shares a cell's name breaks the SPEF reader
+        if tag == "synth" and not re.fullmatch(r"[$_].*", label) and block.findNet(db_name(label)) is None \
+                and block.findInst(db_name(label)) is None:
             name = db_name(label)
         else:
             name = f"eco1_net_{net_count}"
@@ -1014,7 +1017,7 @@ tcl(route)
 # diode is moved into the room of fill cells nearest its place, as the new
 # cells were.
 for round_index in range(3):
-    if tcl("check_antennas") in ("0", ""):
+    if tcl(f"check_antennas -report_file {env['REPORTS_DIR']}/eco1_antennas.rpt") in ("0", ""):
         break
     names = {inst.getName() for inst in block.getInsts()}
     block_banks()
