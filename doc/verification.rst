@@ -276,7 +276,135 @@ made the ``saturation`` run fail:
    * - reset of ``saturated_count`` removed
      - readback 262 returned 0x310, expected 0
 
-Draws that land on the clip flags, the saturation event and the select
-branch have not been run. The ECO's gate-level runs and equivalence run in
-``make signoff`` and have not been run on its final netlist yet.
+Mutant draws with seeds 3 to 12 were run on the patched RTL, one seed at a
+time, with ``signoff run signoff/fbc_eco1.toml --only mutants --seed N -j 2``
+and the bench as it was before the check described below. Each took 409 to
+696 s. The draws of seeds 3 and 8 failed the bar over all modules (24 and 25
+of 30 caught) on survivors outside the new logic, and the other eight passed
+both bars. The table lists every mutant that the ten draws put in the new
+logic, with the address check whose upper limit moved to 262 counted as new.
+Line numbers are those of the patched source. The mutants of seeds 10 and 11
+in that check act alike, so the table holds 17 distinct mutants. No draw
+landed on the counter select branch (``select == 3'd6``) or on the new ports
+and wiring of ``fbc_core``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed
+     - Mutant place and change
+     - Verdict
+     - Run that caught it
+   * - 3
+     - ``fbc_counters`` line 52, ``saturated_count[1]`` inverted
+     - caught
+     - ``saturation``
+   * - 3
+     - ``fbc_counters`` line 61, ``saturated_count[15:0] == 16'hfffe``
+       stuck at 0
+     - survives
+     - none (upper half)
+   * - 4
+     - ``fbc_ahb_regs`` line 165, ``readback_counter`` stuck at 0
+     - caught
+     - ``fabric_reset``
+   * - 4
+     - ``fbc_rx_path`` line 64, ``clipped_i | clipped_q`` stuck at 0
+     - caught
+     - ``saturation``
+   * - 5
+     - ``fbc_rx_path`` line 64, ``in_valid`` stuck at 1 in
+       ``in_valid & cancel``
+     - caught
+     - ``saturation``
+   * - 5
+     - ``fbc_counters`` line 60, bit 4 of the lower-half increment stuck
+       at 0
+     - caught
+     - ``saturation``
+   * - 6
+     - ``fbc_counters`` line 64, bit 9 of the upper-half increment stuck
+       at 1
+     - survives
+     - none (upper half)
+   * - 6
+     - ``fbc_counters`` line 52, ``saturated_event`` never reset
+     - survived, caught with the new check
+     - ``saturation``
+   * - 6
+     - ``fbc_rx_path`` line 64, ``clipped_q`` stuck at 0 in
+       ``clipped_i | clipped_q``
+     - caught
+     - ``saturation``
+   * - 7
+     - ``fbc_counters`` line 52, ``saturated_event`` inverted
+     - caught
+     - ``saturation``
+   * - 8
+     - ``fbc_counters`` line 61, ``saturated_count[15:0] == 16'hfffe``
+       stuck at 1
+     - caught
+     - ``saturation``
+   * - 8
+     - ``fbc_counters`` line 59, ``saturated_low_full`` stuck at 1
+     - caught
+     - ``saturation``
+   * - 9
+     - ``fbc_counters`` line 64, ``saturated_count[18]`` inverted at the
+       upper-half increment
+     - survives
+     - none (upper half)
+   * - 9
+     - ``fbc_counters`` line 63, ``saturated_event && saturated_low_full``
+       stuck at 1
+     - caught
+     - ``saturation``
+   * - 10
+     - ``fbc_ahb_regs`` line 165, ``readback_address <= COUNTER_LAST``
+       stuck at 0
+     - caught
+     - ``fabric_reset``
+   * - 11
+     - ``fbc_ahb_regs`` line 165, the same comparison stuck at 0 where the
+       range check uses it
+     - caught
+     - ``fabric_reset``
+   * - 11
+     - ``fbc_counters`` line 52, ``saturated_count`` never reset
+     - caught
+     - ``saturation``
+   * - 12
+     - ``fbc_rx_path`` line 68, ``clipped_i`` stuck at 1 as the condition
+       of the I clip
+     - caught
+     - ``fabric_reset``
+
+The ``saturated_event`` survivor of seed 6 was a gap in the bench. The
+``saturation`` run now adds a short ``core_rst_n`` pulse after its
+``hresetn`` phase. The pin is sampled low at exactly three edges and a clipped receive
+strobe falls on the fourth, so the internal reset starts at the fifth edge
+as ``saturated_event`` rises. The port clear has ended by then and no
+strobe follows at once, so no stream clock edge falls within the reset. A
+flag without its reset survives the pulse and steps the cleared count at
+the next stream edge, and counter 262 then reads 1 where 0 is expected. The
+pulse clears the taps, so the run's longer core reset that follows now sees
+full-scale samples that are no longer clipped, with the count already at 0.
+With this bench, ``signoff run signoff/fbc_eco1.toml --only design,bench -j 2``
+passed all twelve runs (12.9 s of simulation together), and a repeat of the
+seed 6 draw with ``--only mutants --seed 6 -j 2`` caught the mutant in the
+``saturation`` run. Its other verdicts were unchanged, and its control bar
+rose from 14 to 15 of 20. Coverage and the draws of the other seeds have not
+been run again with this bench.
+
+The three survivors in the count's upper half change nothing before 65,536
+clipped samples. At most one sample is accepted in a slot of 64 edges, so
+such a test needs over 4.19 million core edges, where the whole
+``saturation`` run simulates about 233,000 edges in about 1.5 s. At that rate
+it would add about 27 s to the 12.9 s of the twelve runs, against the 40 s
+that the sign-off command allows for all runs together, so no test was added
+for them.
+
+The ECO's gate-level runs and equivalence run in ``make signoff`` and have
+not been run on its final netlist yet, and the new check has not been run on
+a netlist.
 

@@ -180,7 +180,7 @@
      check_waits(1'b1, RB_ADDR, 32'd260, 1'b0, 1, "legal RB_ADDR write");
      wait_rb_done(status);
      if (status[3]) fail("readback of tx_dropped ended with rb_error");
-@@ -1849,6 +1891,126 @@
+@@ -1849,6 +1891,162 @@
      quiet_to = core_edges;
    endtask
  
@@ -198,7 +198,7 @@
 +  task automatic saturation_resets();
 +    logic [31:0] count, status;
 +    logic [23:0] clipped, steady;
-+    longint before_edge, release_edge, from_strobes;
++    longint before_edge, release_edge, from_strobes, at_edge;
 +
 +    note("phase constant transmit sample with cancel alone");
 +    vec_active = 0;
@@ -274,7 +274,43 @@
 +    wait_edges(4);
 +    check_readback(262, count, "rx_saturated counting again after hresetn");
 +
-+    note("phase core reset with clipped samples in traffic");
++    // The pin is low at three edges and a clipped sample arrives at the fourth, so saturated_event
++    // rises at the fifth edge as the internal reset starts. The port clear has ended by then and no
++    // strobe follows at once, so no stream clock edge falls within the reset.
++    note("phase short core_rst_n pulse on a clipped sample");
++    wait_rx_strobe();
++    rx_fixed_data = clipped;
++    at_edge = core_edges + 60;
++    while (core_edges < at_edge - 1) @(posedge core_clk);
++    short_reset = 1;
++    assert_core_reset(1.5, before_edge);
++    while (core_edges < before_edge + 3) @(posedge core_clk);
++    #1 core_rst_n = 1'b1;
++    release_edge = before_edge + 4;
++    quiet_to = release_edge + 256;
++    rx_mode = 1;
++    wait_rx_strobe();
++    rx_fixed_data = 24'h0;
++    if (core_edges != before_edge + 4)
++      fail($sformatf("clipped receive strobe at edge %0d, expected at the fourth edge %0d", core_edges, before_edge + 4));
++    note($sformatf("core_rst_n low at edges %0d to %0d only, clipped receive strobe at edge %0d",
++                   before_edge + 1, before_edge + 3, core_edges));
++    wait_edges(60);
++    short_reset = 0;
++    reg_read(STATUS, status);
++    if (status[0]) fail($sformatf("STATUS 0x%08h after a core reset pulse of three edges: core_ready must be 0", status));
++
++    // Write CTRL after the memory clear, since a pulse this short need not send the configuration again
++    wait_edges(300);
++    reg_write(CTRL, 32'h1);
++    wait_ready();
++    quiet_to = core_edges;
++    expect_accept = 1;
++    wait_slots(2);
++    check_readback(262, 32'd0, "rx_saturated after a short core reset on a clipped sample");
++
++    // The short pulse cleared the taps, so these samples are no longer clipped
++    note("phase core reset with full-scale samples in traffic");
 +    wait_rx_strobe();
 +    rx_fixed_data = clipped;
 +    wait_slots(3);
@@ -307,7 +343,7 @@
    // Main
  
    initial begin
-@@ -1872,8 +2034,17 @@
+@@ -1872,8 +2070,17 @@
      #0;
      note($sformatf("start, core_clk period %0.4f ns, hclk period 20 ns", period_ns));
      case (test_name)
