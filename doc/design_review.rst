@@ -9,6 +9,9 @@ implementation, section Clocking, on a database built with it at the clock
 tree stage, before its first full run. Cases C-9 to C-19 come from a review
 of the split branches and the delay above the stream gate, made from the
 requirements and a description of the changed tree before it was built.
+Cases E-1 to E-7 are the failing cases of ECO 1 that were weighed while its
+patches and its stage were written, and the route failures that its attempts
+met.
 
 Each row gives the failing case, its severity, the fix now in the
 specification (or the reason for none), and the bench run or flow run that
@@ -331,3 +334,56 @@ checks it. Bench runs are named by their ``+test=`` argument
      - None beyond hold repair. Sign-off checks shift-mode hold at the fast
        corner.
      - sign-off slack (``hold/shift``) in ``route_15.rst``
+   * - E-1
+     - A sample sent unchanged (``cancel_en`` clear, or a stale estimate)
+       still passes through the subtractor, so its clip flags could count.
+     - serious
+     - The saturation event is the clip flags qualified by the same
+       condition that selects the cancelled residual.
+     - bench ``saturation`` (clipping with ``cancel_en`` clear and with a
+       stale estimate)
+   * - E-2
+     - A residual that reaches +2047 or -2048 exactly is not clipped, and a
+       flag taken from the saturated value would count it.
+     - serious
+     - The flags come from the 13-bit difference before the saturation.
+     - bench ``saturation`` (residuals at both limits)
+   * - E-3
+     - A readback of 262 in the same slot as a clipped sample, or in the
+       first cycle after a reset, could return a count that is neither the
+       old nor the new value.
+     - minor
+     - The counter is read like the other six, from its register.
+     - bench ``saturation`` (readback in the clipped slot and after each
+       reset)
+   * - E-4
+     - The new flops on the release's clock leaves could take a leaf over
+       the fanout limit of 8 or raise the latest insertion delay.
+     - serious
+     - The count's clock gates are copied for each group of up to eight
+       registers and hung on leaves that have room.
+     - sign-off clocks and electrical items of the ECO's database
+       (``runs/eco1_02.rst``)
+   * - E-5
+     - The new scan flops lengthen one chain, so the integrator's patterns
+       of release 1.1 no longer fit.
+     - minor
+     - The stage writes a new ``scan_chains.csv``, handed off with the
+       ECO's views, and the scan shift check runs through every chain.
+     - own scan shift check on the ECO's database
+   * - E-6
+     - New nets between the bands of rows that the banks separate were
+       guided over the banks, whose supply pins cover Metal4, and shorted
+       with VSS after eight passes.
+     - serious
+     - Each new cell stays in the band of its release pins, and a net
+       whose pins lie in one band is guided inside it.
+     - ``runs/eco1_02.rst`` (attempts 5 to 10)
+   * - E-7
+     - The incremental global route, left to clear congestion, rerouted
+       release nets far from the change, and detailed routing then met
+       shorts between them.
+     - serious
+     - The incremental global route accepts congestion, and only the nets
+       of the change lose their wires.
+     - ``runs/eco1_02.rst`` (attempts 5 to 10)
