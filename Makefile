@@ -89,6 +89,7 @@ export ECO_GATE_SLEW ?= 0.22
 export ECO_LEAF_WINDOW ?= 0.15
 export ECO_LEAF_REACH ?= 200
 export ECO_SETUP_MARGIN ?= 0.3
+export ECO_MAX_WIRE ?= 400
 export ECO_REPAIR_MARGIN ?= 0.1
 export ECO_WIRE_REACH ?= 150
 export CTS_FINE_GATES ?= clone

@@ -56,7 +56,7 @@ ECO1_INPUTS = $(BUILD)/6_final.odb $(ECO1_BUILD)/objects/1_synth.json eco/fbc_ec
   flow/eco_functional.py $(REPORTS_DIR)/scan_chains.csv $(BACKEND_LOAD)
 
 $(ECO1_STAMPS)/eco.sha: $(ECO1_BUILD)/objects/1_synth.json FORCE
-	{ echo '$(BACKEND_SETTINGS) $(ECO_END_ITER) $(ECO1_THREADS)'; sha256sum $(ECO1_INPUTS); } | sha256sum > $@.new
+	{ echo '$(BACKEND_SETTINGS) $(ECO_END_ITER) $(ECO1_THREADS) $(ECO_SETUP_MARGIN) $(ECO_MAX_WIRE)'; sha256sum $(ECO1_INPUTS); } | sha256sum > $@.new
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
 
 $(ECO1_BUILD)/5_3_eco.odb: $(ECO1_STAMPS)/eco.sha

@@ -44,6 +44,7 @@ block = db.getChip().getBlock()
 units = block.getDbUnitsPerMicron()
 insts_by_name = {plain(inst.getName()): inst for inst in block.getInsts()}
 before = {name: (inst.getMaster().getName(), inst.getLocation()) for name, inst in insts_by_name.items()}
+release_nets = {net.getName() for net in block.getNets()}
 print(f"ECO: read {len(before)} cells from {env['ECO_INPUT']}")
 
 
@@ -528,34 +529,14 @@ def blocked(index, left, right):
     return covered / (right - left)
 
 
-# Spread the new cells
-# Packed into the nearest free sites, the first attempt's 350 cells left
-# about 700 route markers after eight passes. Each 10 um of a row takes at
-# most 6 um of new cells, or one cell wider than that.
-bin_width = 10 * units
-bin_fill = 6 * units
-new_width = collections.Counter()
-
-
-# Each 20 um square takes at most 30% of its area in new cells
-square = 20 * units
-square_area = collections.Counter()
-
-
-def crowded(index, left, width):
-    columns = range(left // bin_width, (left + width - 1) // bin_width + 1)
-    taken = sum(new_width[(index, column)] for column in columns)
-    if taken > 0 and taken + width > bin_fill * len(columns):
-        return True
-    key = ((left + width // 2) // square, rows[index].getBBox().yMin() // square)
-    return square_area[key] > 0 and square_area[key] + width * row_height > square * square * 3 // 10
-
-
 # Find the best run of fill cells wide enough for a master
-# A place costs its distance from the target, plus up to 40 um for
-# the share of its width under release Metal2 wires. Places more than half
-# covered, or outside the target's band, are not taken.
-wire_cost = 40 * units
+# A place costs its distance from the target, plus up to 20 um for
+# the share of its width under release Metal2 wires. Places outside the
+# target's band are not taken. The cells are packed into the nearest room:
+# limits on the share of new cells in a row or a square, and on the share of
+# a place under Metal2, sent the count's flops 560 um apart, and its carry
+# chain missed setup by 3.3 ns.
+wire_cost = 20 * units
 
 
 def find_room(width, target):
@@ -583,11 +564,9 @@ def find_room(width, target):
                     distance = abs(x + width / 2 - target[0]) + abs(y + row_height / 2 - target[1])
                     if best is not None and distance >= best[0]:
                         continue
-                    if crowded(index, x, width):
-                        continue
                     share = blocked(index, x, x + width)
                     cost = distance + wire_cost * share
-                    if share <= 0.5 and (best is None or cost < best[0]):
+                    if best is None or cost < best[0]:
                         best = (cost, index, x)
                 start = end + 1
     if best is None:
@@ -661,9 +640,6 @@ def take_room(inst, target):
         if plain(item[2].getName()) in before:
             removed_fills.append(plain(item[2].getName()))
         odb.dbInst_destroy(item[2])
-    for column in range(x // bin_width, (x + width - 1) // bin_width + 1):
-        new_width[(row_index, column)] += width
-    square_area[((x + width // 2) // square, y // square)] += width * row_height
     inst.setOrient(row.getOrient())
     inst.setLocation(x, y)
     inst.setPlacementStatus("PLACED")
@@ -926,6 +902,106 @@ for inst in [entry["inst"] for entry in added] + split_cells:
         elif kind == "GROUND":
             iterm.connect(ground)
 
+# Repair what the change breaks
+# The first clean route left the saturation event 6.7 ns late: its gates,
+# all of drive 1, drove the wires between bands through the side channels,
+# and the new scan flops on late leaves missed hold at their scan inputs.
+# The repair works on placement parasitics, so every release cell and every
+# untouched net is kept as it is, and each long wire between bands is
+# buffered. New cells may be resized and buffered, and the new buffers and
+# resized cells go into fill sites as the new cells did.
+def supply(inst):
+    for iterm in inst.getITerms():
+        if iterm.getSigType() == "POWER":
+            iterm.connect(power)
+        elif iterm.getSigType() == "GROUND":
+            iterm.connect(ground)
+
+
+new_names = {inst.getName() for inst in [entry["inst"] for entry in added] + split_cells}
+
+# Drive the new loads of release nets from a buffer beside the driver
+# The new loads of a release net can lie far from it, and the release driver
+# then saw up to 0.53 pF and 3.4 ns of slew. A buffer beside the driver takes
+# them over, so that the release net keeps its own wires and gains one load.
+buffer_master = db.findMaster("sg13g2_buf_4")
+isolated = 0
+for net in list(touched.values()):
+    driver = net.getFirstOutput()
+    if driver is None or driver.getInst().getName() in new_names or net.getSigType() == "CLOCK":
+        continue
+    far = [iterm for iterm in net.getITerms() if iterm.isInputSignal() and iterm.getInst().getName() in new_names]
+    if not far:
+        continue
+    buffer = odb.dbInst_create(block, buffer_master, f"eco1_drive_{isolated}")
+    branch = odb.dbNet_create(block, f"eco1_drive_net_{isolated}")
+    isolated += 1
+    take_room(buffer, tuple(driver.getAvgXY()[1:]))
+    for iterm in far:
+        iterm.disconnect()
+        iterm.connect(branch)
+    buffer.findITerm("A").connect(net)
+    buffer.findITerm("X").connect(branch)
+    supply(buffer)
+    touched[branch.getName()] = branch
+    new_names.add(buffer.getName())
+print(f"ECO: {isolated} release nets drive their new loads through a buffer")
+sizes = {inst.getName(): (inst.getMaster().getName(), inst.getLocation(), inst.getMaster().getWidth())
+         for inst in block.getInsts() if inst.getName() in new_names}
+tcl("constrain")
+tcl("estimate_parasitics -placement")
+tcl("set_dont_touch [get_nets *]")
+for net in touched.values():
+    tcl(f"unset_dont_touch [get_nets {{{net.getName()}}}]")
+tcl("set_dont_touch [get_cells *]")
+for name in new_names:
+    tcl(f"unset_dont_touch [get_cells {{{name}}}]")
+tcl("report_worst_slack -max -digits 3")
+tcl("report_worst_slack -min -digits 3")
+# repair_design stops on some release nets (RSZ-3006 on u_core.u_rx_path.in_valid),
+# so it sees only the nets that new cells drive
+release_driven = [net for net in touched.values()
+                  if net.getFirstOutput() is not None and net.getFirstOutput().getInst().getName() not in new_names]
+for net in release_driven:
+    tcl(f"set_dont_touch [get_nets {{{net.getName()}}}]")
+tcl(f"repair_design -max_wire_length {env['ECO_MAX_WIRE']} -verbose")
+for net in release_driven:
+    tcl(f"unset_dont_touch [get_nets {{{net.getName()}}}]")
+tcl(f"repair_timing -setup -setup_margin {env['ECO_SETUP_MARGIN']} -skip_buffer_removal -skip_gate_cloning -verbose")
+tcl("repair_timing -hold -hold_margin 0.08 -verbose")
+tcl("report_worst_slack -max -digits 3")
+tcl("report_worst_slack -min -digits 3")
+tcl("unset_dont_touch [get_cells *]")
+tcl("unset_dont_touch [get_nets *]")
+
+# Place the repair's cells
+repaired = [inst for inst in block.getInsts()
+            if not (plain(inst.getName()) in before or inst.getName().startswith("eco1_fill_")
+                    or (inst.getName() in sizes and sizes[inst.getName()][0] == inst.getMaster().getName()))]
+for inst in repaired:
+    name = inst.getName()
+    if name in sizes:
+        master, (x, y), width = sizes[name]
+        refill(row_of_y[y], x, x + width)
+        target = (x, y)
+    else:
+        target = inst.getLocation()
+        supply(inst)
+
+    # Move the cell unconnected, as the new cells were placed
+    pins = [(iterm, iterm.getNet()) for iterm in inst.getITerms()
+            if iterm.getNet() is not None and iterm.getSigType() == "SIGNAL"]
+    for iterm, net in pins:
+        iterm.disconnect()
+    take_room(inst, target)
+    for iterm, net in pins:
+        iterm.connect(net)
+    for iterm in inst.getITerms():
+        net = iterm.getNet()
+        if net is not None and iterm.getSigType() == "SIGNAL":
+            touched[net.getName()] = net
+print(f"ECO: {len(repaired)} buffers and resized cells placed by the repair")
+
 # Check the fanout of every touched net
 for net in touched.values():
     if len(loads(net)) > MAX_FANOUT:
@@ -947,6 +1023,41 @@ for net in touched.values():
     if net.getWire() is not None:
         odb.dbWire_destroy(net.getWire())
 print(f"ECO: {len(touched)} nets to route")
+# Keep the release guides of release nets
+# A release net rerouted on a new global route took detours that raised its
+# slew over the limit (3.3 ns on u_core.estimate_q[4]). Each release net whose
+# driver is a release cell gets its own guides back, with a box from each new
+# pin to the nearest of them.
+saved_guides = {}
+for net in touched.values():
+    driver = net.getFirstOutput()
+    if net.getName() in release_nets and driver is not None and plain(driver.getInst().getName()) in before:
+        saved_guides[net.getName()] = [(guide.getLayer(), guide.getViaLayer(), guide.getBox()) for guide in net.getGuides()]
+
+
+def restore_guides():
+    for name, guides in saved_guides.items():
+        net = block.findNet(name)
+        if not guides:
+            continue
+        net.clearGuides()
+        for layer, via_layer, box in guides:
+            odb.dbGuide_create(net, layer, via_layer, box, False)
+        for iterm in net.getITerms():
+            if plain(iterm.getInst().getName()) in before:
+                continue
+            x, y = iterm.getAvgXY()[1:]
+            nearest = min((box for _, _, box in guides),
+                          key=lambda box: abs((box.xMin() + box.xMax()) // 2 - x) + abs((box.yMin() + box.yMax()) // 2 - y))
+            middle_x = (nearest.xMin() + nearest.xMax()) // 2
+            middle_y = (nearest.yMin() + nearest.yMax()) // 2
+            reach = odb.Rect(min(x, middle_x) - guide_margin // 2, min(y, middle_y) - guide_margin // 2,
+                             max(x, middle_x) + guide_margin // 2, max(y, middle_y) + guide_margin // 2)
+            for layer in guide_layers:
+                odb.dbGuide_create(net, layer, layer, reach, False)
+    print(f"ECO: {len(saved_guides)} release nets keep their release guides")
+
+
 # Route the new wires globally
 # Without -allow_congestion the incremental router also reroutes every release
 # net that crosses a congested tile, and destroys its detailed wires. Detailed
@@ -1004,7 +1115,8 @@ def keep_in_bands(nets):
     print(f"ECO: {len(crossing)} nets between bands guided over a bank: {' '.join(crossing[:8])}")
 
 
-keep_in_bands(touched.values())
+keep_in_bands([net for net in touched.values() if net.getName() not in saved_guides])
+restore_guides()
 unrouted = [net for net in block.getNets() if net.getWire() is None and net.getSigType() not in ("POWER", "GROUND")
             and len(net.getITerms()) + len(net.getBTerms()) > 1]
 print(f"ECO: {len(unrouted)} nets without wires after global routing")

@@ -257,3 +257,12 @@ first column.
      - 686 after nine passes (attempt 1), 510 after eight (attempt 3),
        612 after five (attempt 4)
      - not measured
+   * - ``eco1_02.rst`` (ECO 1, attempts 5 to 10 and the first repair)
+     - ``32a5ecc`` to ``4b5890e`` and later
+     - ECO final database, sign-off of ``fbc_eco1``
+     - -3.335
+     - -33.0
+     - +0.030
+     - 0 (incremental)
+     - 0 markers; routing, antenna, DRC and LVS pass
+     - 627,937

@@ -18,5 +18,6 @@ gds = "$build/6_final.gds"
 [frozen]
 start = "$release/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["FILLER_*"]
-reason = "the fill cells under the new cells are removed to make room, and no other release cell moves or goes"
+# The stage removes only the fill cells under the new cells. The placement
+# item does not count fill cells, and an except entry that matches no change
+# fails, so there is none.

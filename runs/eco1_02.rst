@@ -1,0 +1,109 @@
+ECO 1, the stage routes clean
+=============================
+
+Release 1.1 was rebuilt from an empty folder with ``make hand-off
+THREADS=14`` at ``7811ea7``. Its detailed route repeated the record of
+``route_15.rst`` pass for pass (16,865, 7,670, 7,210 violations and so on),
+and ``signoff run signoff/fbc.toml`` on that build gave SIGNOFF PASS (30
+checks passed, setup +0.0156 ns, hold +0.055 ns). Every attempt below ran
+``make eco1`` on that build's final database at 12 threads.
+
+Cause of the stalled routes
+---------------------------
+
+Three faults of the stage kept the route of ``eco1_01.rst`` from
+converging.
+
+* The incremental global route was left to clear its congestion, so it
+  rerouted every release net across a congested tile and destroyed its
+  wires. Detailed routing then met shorts between release nets far from the
+  change. With ``-allow_congestion`` only the nets of the change lose their
+  wires (479 before and after global routing).
+* New cells joined cells and release pins on both sides of the banks. The
+  banks span nearly the core's width, and their supply pins cover nearly all
+  of Metal4 over them, which the global router takes for free tracks. The
+  nets that it sent over a bank shorted with VSS on Metal4, and no later pass
+  could move them. Each new cell now stays in the band of rows of most of
+  its release pins, and a net whose pins lie in one band that is still
+  guided over a bank gets a guide over the box of its pins inside the band.
+* The test for release wires over a candidate place indexed rows by height,
+  while rows beside a macro are split, so it looked at the wrong row and
+  never refused a place. It now uses one row a height and reads Metal2.
+
+repair_antennas could not legalize its diodes among the fill cells
+(DPL-0036), and the round that followed left more markers than it found.
+Each diode is now moved into fill sites as the new cells are.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Change
+     - Detailed route violations by pass
+     - Result
+   * - 5
+     - ``-allow_congestion``; the Metal2 test (still on the wrong rows)
+     - 3,620, 772, 710, 75, 73, 73, 33, 31
+     - 113 markers after the antenna rounds, all Metal4 shorts with VSS and
+       VDD over the two history banks, on six nets
+   * - 6 and 7
+     - the Metal2 test on the right rows; attempt 7 with looser spreading
+     - 4,021 ... 26 and 3,810 ... 54
+     - stopped; shorts over the banks again
+   * - 8 and 9
+     - targets moved off the banks; a Metal4 blockage over the banks during
+       global routing (attempt 9)
+     - 2,857, 331, 294, 54, 50 (both)
+     - the blockage did not change the guides; 70 markers
+   * - 10 (``32a5ecc``)
+     - bands and in-band guides
+     - 2,523, 254, 231, 9, 0, then one antenna round of 5 diodes
+     - 0 markers, no release cell moved, 411 s
+
+Repair of what the change breaks
+--------------------------------
+
+The clean route of attempt 10 missed setup by 6.7 ns. The gates of the
+saturation event, all of drive 1, drove the wires between bands through the
+side channels. The stage now repairs before routing, on placement
+parasitics, with every release cell and every untouched net kept as it is:
+``repair_design`` on the nets that new cells drive, ``repair_timing`` for
+setup (``ECO_SETUP_MARGIN``) and for hold (0.08 ns), and the new buffers
+and resized cells are moved into fill sites. A release net that gains new
+loads drives them through an ``sg13g2_buf_4`` beside its driver.
+
+The sign-off command on the database of that round (``signoff run
+signoff/fbc_eco1.toml``, out of the build folder) gave:
+
+.. code-block:: text
+
+   PASS  equiv, rtl, gatesim (24 of 24), bench, coverage, mutants
+   PASS  routing, antenna, drc, lvs, grid, ir, power, placement, macros
+   FAIL  slack      setup/func/slow: -3.3347 ns, saturated_count_reg[2]/Q to
+                    saturated_count_reg[15]/D; 35 of 8701 endpoints miss
+   FAIL  clocks     slew/func/typ: 560.08 ps at saturated_count_reg[19]/CLK
+   FAIL  electrical slew 3.488 ns at u_core.u_history.write_data_reg[74]/SCD,
+                    capacitance 531.3 fF at u_core.u_estimate.estimate_q_reg[4]/Q
+   FAIL  frozen     frozen.except FILLER_* matches no change
+   figures: cells_added 507, cells_removed 0, cells_moved 0,
+            nets_rerouted 1017, hold +0.030 ns
+
+The count's 32 flops lay between x = 231 and 792 um in the thin band above
+the top correlator bank, where few fill sites are free, so its carry chain
+and its gate copies drove several hundred micrometres of wire each. The
+release nets that gained loads were rerouted on new global routes with
+detours, up to 531 fF on ``u_core.estimate_q[4]``. The placement item does
+not count fill cells, so the ``FILLER_*`` entry of ``[frozen]`` was
+dropped.
+
+Two changes followed: rerouted release nets get their own release guides
+back, with a box to each new pin, and the limits on the share of new cells
+in a row or a square and on Metal2 cover are dropped, so that the cells
+pack into the nearest room.
+
+Not run
+-------
+
+No run of the stage has yet met timing, so the ECO's hand-off, its own
+checks and release 1.2 are not made, and ``[[goal]]`` rows are not written.
+No uninterrupted ``make signoff`` of both configurations has been run.
