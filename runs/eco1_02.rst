@@ -101,6 +101,33 @@ back, with a box to each new pin, and the limits on the share of new cells
 in a row or a square and on Metal2 cover are dropped, so that the cells
 pack into the nearest room.
 
+Neither change has routed clean yet:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Detailed route violations by pass
+     - Result
+   * - release guides
+     - release guides back for rerouted release nets
+     - 3,097, 679, 554, 66
+     - stopped after 15 minutes in the fifth pass
+   * - packed (``4e1c4cc``)
+     - also packed cells (70 um from their targets on average, against 92)
+     - 3,098, 666, 630, 115, 73, 13, 13, 1, then one antenna round of 12
+       diodes and 70, 4, 3, 2, 2, 2
+     - 2 markers, so the stage wrote no database
+
+Both markers of the packed run are Metal4 shorts of the clock leaf
+``clkleaf_net_71`` with VSS and VDD over the top correlator bank (x = 479
+to 484 um, y = 1292 to 1430 um). The stage hung count flops on that leaf
+although its release registers lie in the band below, and the box that
+joins a new pin to the nearest release guide crossed the bank. The next
+attempt should choose clock leaves in the new flop's band, keep such boxes
+inside a band, and place the count as one cluster where its band has room.
+
 Not run
 -------
 
