@@ -715,6 +715,9 @@ def clock_leaf(bit, position):
         driver = net.getFirstOutput()
         x, y = center(driver.getInst())
         distance = abs(x - position[0]) + abs(y - position[1])
+        # A leaf in another band than the flop would cross a bank
+        if {band_of(y)} | {band_of(iterm.getAvgXY()[2]) for iterm in loads(net)} != {band_of(position[1])}:
+            distance += 10000 * units
         if best is None or distance < best[0]:
             best = (distance, net)
     if best is None:
@@ -1036,13 +1039,12 @@ for net in touched.values():
 
 
 def restore_guides():
+    kept = 0
     for name, guides in saved_guides.items():
         net = block.findNet(name)
         if not guides:
             continue
-        net.clearGuides()
-        for layer, via_layer, box in guides:
-            odb.dbGuide_create(net, layer, via_layer, box, False)
+        reaches = []
         for iterm in net.getITerms():
             if plain(iterm.getInst().getName()) in before:
                 continue
@@ -1051,11 +1053,21 @@ def restore_guides():
                           key=lambda box: abs((box.xMin() + box.xMax()) // 2 - x) + abs((box.yMin() + box.yMax()) // 2 - y))
             middle_x = (nearest.xMin() + nearest.xMax()) // 2
             middle_y = (nearest.yMin() + nearest.yMax()) // 2
-            reach = odb.Rect(min(x, middle_x) - guide_margin // 2, min(y, middle_y) - guide_margin // 2,
-                             max(x, middle_x) + guide_margin // 2, max(y, middle_y) + guide_margin // 2)
+            reaches.append(odb.Rect(min(x, middle_x) - guide_margin // 2, min(y, middle_y) - guide_margin // 2,
+                                    max(x, middle_x) + guide_margin // 2, max(y, middle_y) + guide_margin // 2))
+
+        # A box over a bank would short with its supply pins
+        if any(reach.xMin() < bank.xMax() and reach.xMax() > bank.xMin() and reach.yMin() < bank.yMax()
+               and reach.yMax() > bank.yMin() for reach in reaches for bank in macro_boxes):
+            continue
+        net.clearGuides()
+        for layer, via_layer, box in guides:
+            odb.dbGuide_create(net, layer, via_layer, box, False)
+        for reach in reaches:
             for layer in guide_layers:
                 odb.dbGuide_create(net, layer, layer, reach, False)
-    print(f"ECO: {len(saved_guides)} release nets keep their release guides")
+        kept += 1
+    print(f"ECO: {kept} of {len(saved_guides)} release nets keep their release guides")
 
 
 # Route the new wires globally
@@ -1115,8 +1127,8 @@ def keep_in_bands(nets):
     print(f"ECO: {len(crossing)} nets between bands guided over a bank: {' '.join(crossing[:8])}")
 
 
-keep_in_bands([net for net in touched.values() if net.getName() not in saved_guides])
 restore_guides()
+keep_in_bands(touched.values())
 unrouted = [net for net in block.getNets() if net.getWire() is None and net.getSigType() not in ("POWER", "GROUND")
             and len(net.getITerms()) + len(net.getBTerms()) > 1]
 print(f"ECO: {len(unrouted)} nets without wires after global routing")
