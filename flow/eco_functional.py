@@ -1074,7 +1074,10 @@ def restore_guides():
 # Without -allow_congestion the incremental router also reroutes every release
 # net that crosses a congested tile, and destroys its detailed wires. Detailed
 # routing then reroutes those nets in full.
-tcl("global_route -end_incremental -allow_congestion -congestion_report_file " + env["REPORTS_DIR"] + "/eco1_congestion.rpt")
+# No congestion report is asked for: the router keeps the file name that
+# Python passes it after the string is freed, and later wrote reports under
+# garbled names into the working folder.
+tcl("global_route -end_incremental -allow_congestion")
 free_banks()
 
 
@@ -1151,7 +1154,7 @@ for round_index in range(3):
     for diode in diodes:
         x, y = diode.getLocation()
         take_room(diode, (x, y))
-    tcl(f"global_route -end_incremental -allow_congestion -congestion_report_file {env['REPORTS_DIR']}/eco1_congestion_antenna.rpt")
+    tcl("global_route -end_incremental -allow_congestion")
     free_banks()
     keep_in_bands({iterm.getNet().getName(): iterm.getNet() for diode in diodes for iterm in diode.getITerms()
                    if iterm.getNet() is not None and iterm.getSigType() == "SIGNAL"}.values())
