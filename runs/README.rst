@@ -266,3 +266,12 @@ first column.
      - 0 (incremental)
      - 0 markers; routing, antenna, DRC and LVS pass
      - 627,937
+   * - ``eco1_02.rst`` (ECO 1, repair with release guides)
+     - ``d4fbbe1``
+     - ECO final database, sign-off of ``fbc_eco1`` (OPEN)
+     - -2.730
+     - -23.9
+     - +0.062
+     - 0 (incremental)
+     - 0 markers; routing, antenna, DRC and LVS pass
+     - 627,429

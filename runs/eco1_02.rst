@@ -124,13 +124,49 @@ Both markers of the packed run are Metal4 shorts of the clock leaf
 ``clkleaf_net_71`` with VSS and VDD over the top correlator bank (x = 479
 to 484 um, y = 1292 to 1430 um). The stage hung count flops on that leaf
 although its release registers lie in the band below, and the box that
-joins a new pin to the nearest release guide crossed the bank. The next
-attempt should choose clock leaves in the new flop's band, keep such boxes
-inside a band, and place the count as one cluster where its band has room.
+joins a new pin to the nearest release guide crossed the bank. The
+stage now chooses clock leaves in the new flop's band, and a release net
+whose new pin lies across a bank keeps its new global route instead.
+
+Clean route with the repair
+---------------------------
+
+At ``d4fbbe1`` (``e377f5c`` only drops the congestion reports) the stage
+routed clean: 3,100, 646, 556, 39, 1, 1, 0
+violations, then two antenna rounds of 12 and 2 diodes, 0 markers, no
+release cell moved, 703 s. 96 of the 109 rerouted release nets kept their
+release guides. ``signoff run signoff/fbc_eco1.toml -j 12`` on that build
+gave SIGNOFF OPEN with 27 checks passed:
+
+.. code-block:: text
+
+   PASS  equiv, rtl, gatesim (24 of 24), bench, coverage, mutants, frozen
+   PASS  routing, antenna, drc, lvs, grid, ir, power, placement, macros
+   OPEN  slack      setup/func/slow: -2.7299 ns, saturated_count_reg[1]/Q to
+                    saturated_count_reg[13]/D; 25 of 8698 endpoints miss
+   OPEN  clocks     slew/func/typ: 583.29 ps at saturated_count_reg[0]/CLK
+   OPEN  electrical port_buffers: 9 ahb_hwdata ports meet logic with no buffer
+   OPEN  record     no recorded run of fbc_eco1
+   figures: cells_added 484, cells_removed 0, cells_resized 0, cells_moved 0,
+            nets_rerouted 916, hold +0.062 ns, cell area 627,429 um2,
+            power 61.19 mW
+
+Keeping the release guides removed every slew and capacitance miss on the
+release nets. The count's flops still lie hundreds of micrometres apart,
+because the band above the top correlator bank has few free fill sites near
+the readback registers, so its carry chain and its gate copies miss. The
+address check reads the ``ahb_hwdata`` port nets directly. The stage
+buffers the new loads of nets with a driver cell but not of input-port
+nets, which the port_buffers item refuses.
+
+The next attempt should place the count as one cluster where its band has
+room (or in the band below, beside the other counters), and give input-port
+nets the same buffer as release nets.
 
 Not run
 -------
 
-No run of the stage has yet met timing, so the ECO's hand-off, its own
-checks and release 1.2 are not made, and ``[[goal]]`` rows are not written.
-No uninterrupted ``make signoff`` of both configurations has been run.
+No run of the stage has yet met timing, so release 1.2 is not made, and
+``[[goal]]`` rows are not written. The ECO's own checks were not run on its
+database, and no uninterrupted ``make signoff`` of both configurations has
+been run.
