@@ -393,8 +393,8 @@ With this bench, ``signoff run signoff/fbc_eco1.toml --only design,bench -j 2``
 passed all twelve runs (12.9 s of simulation together), and a repeat of the
 seed 6 draw with ``--only mutants --seed 6 -j 2`` caught the mutant in the
 ``saturation`` run. Its other verdicts were unchanged, and its control bar
-rose from 14 to 15 of 20. Coverage and the draws of the other seeds have not
-been run again with this bench.
+rose from 14 to 15 of 20. The draws of the other seeds have not been run
+again with this bench.
 
 The three survivors in the count's upper half change nothing before 65,536
 clipped samples. At most one sample is accepted in a slot of 64 edges, so
@@ -404,7 +404,11 @@ it would add about 27 s to the 12.9 s of the twelve runs, against the 40 s
 that the sign-off command allows for all runs together, so no test was added
 for them.
 
-The ECO's gate-level runs and equivalence run in ``make signoff`` and have
-not been run on its final netlist yet, and the new check has not been run on
-a netlist.
+The sign-off command on the ECO's final database of ``d4fbbe1``
+(``runs/eco1_02.rst``) ran the patched bench with this check on the RTL, on
+the resynthesized netlist and on the final netlist. Every run passed (24 of
+24 gate-level items), and so did equivalence with the resynthesized netlist,
+the comparison with the patched RTL, coverage (3 of 3 items) and the
+default mutant draw. That database misses setup, so these results are not a
+sign-off of the ECO.
 
