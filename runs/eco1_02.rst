@@ -151,6 +151,11 @@ gave SIGNOFF OPEN with 27 checks passed:
             nets_rerouted 916, hold +0.062 ns, cell area 627,429 um2,
             power 61.19 mW
 
+``make eco1-hand-off`` on the same database built the hand-off files. Its
+view check compared 1,020 arcs with 0 over 20 ps, the slice check found
+1,272 registers at 0.00 um from their sites, and idle power was 5.65% of
+the workload's.
+
 Keeping the release guides removed every slew and capacitance miss on the
 release nets. The count's flops still lie hundreds of micrometres apart,
 because the band above the top correlator bank has few free fill sites near
@@ -167,6 +172,7 @@ Not run
 -------
 
 No run of the stage has yet met timing, so release 1.2 is not made, and
-``[[goal]]`` rows are not written. The ECO's own checks were not run on its
-database, and no uninterrupted ``make signoff`` of both configurations has
+``[[goal]]`` rows are not written. Of the ECO's own checks only the slice
+and idle-power checks of its hand-off ran; the floorplan, insertion-delay,
+four-state and scan shift checks were not run on its database, and no uninterrupted ``make signoff`` of both configurations has
 been run.
