@@ -172,7 +172,7 @@ Not run
 -------
 
 No run of the stage has yet met timing, so release 1.2 is not made, and
-``[[goal]]`` rows are not written. Of the ECO's own checks only the slice
-and idle-power checks of its hand-off ran; the floorplan, insertion-delay,
-four-state and scan shift checks were not run on its database, and no uninterrupted ``make signoff`` of both configurations has
-been run.
+``[[goal]]`` rows are not written. Of the ECO's own checks, only the slice
+and idle-power checks of its hand-off ran. The floorplan, insertion-delay,
+four-state and scan shift checks were not run on its database, and no
+uninterrupted ``make signoff`` of both configurations has been run.
