@@ -5,7 +5,7 @@ Antares-FBC interface
 AHB-Lite slave on ``hclk``, the two clocks with their resets, and the scan
 ports. The behaviour behind the streams (slots, history writes, estimate,
 correlation and tap update) and their cycle rules are given in the
-Antares-FBC specification.
+*Antares-FBC specification*.
 
 Ports
 -----
@@ -159,20 +159,21 @@ bits wide and is accessed as a word.
      - 0
      - data of the last completed readback
 
-Unused bits read as zero and are ignored on write. The readback addresses are
-given in the specification (taps 0 to 48 ``LANES`` - 1, counters 256 to 262,
-of which 262 is new in release 1.2).
+Unused bits read as zero and are ignored on write. The readback addresses
+are given in the *Antares-FBC specification*, section *Readback and
+counters*. Taps are at 0 to 48 ``LANES`` - 1 and counters at 256 to 262, of
+which 262 is new in release 1.2.
 
 AHB transfers
 -------------
 
 Every OKAY transfer completes with no wait state, except a write to
-PROBE_LEVEL, WINDOW or RB_ADDR, which takes exactly one wait state
-(``ahb_hreadyout`` low with ``ahb_hresp`` low) so that the written value is
-registered before it is judged. An ERROR response takes the two cycles that
-AHB-Lite prescribes: ``ahb_hreadyout`` low with ``ahb_hresp`` high, then both
-high. It follows the wait state where there is one. A transfer that is refused
-changes nothing.
+PROBE_LEVEL, WINDOW or RB_ADDR. Such a write takes one wait state
+(``ahb_hreadyout`` low with ``ahb_hresp`` low), so that the written value is
+registered before it is checked. An ERROR response takes the two cycles that
+AHB-Lite prescribes, with ``ahb_hreadyout`` low and ``ahb_hresp`` high in the
+first and both high in the second. It follows the wait state where there is
+one. A transfer that is refused changes nothing.
 
 .. list-table::
    :header-rows: 1

@@ -1,8 +1,8 @@
 Antares-FBC specification
 =========================
 
-Antares-FBC removes the transmitter's own echo from the receive stream of a
-single-channel DAB gap filler. A low-level QPSK probe is added to every
+Antares-FBC removes the echo of the transmit signal from the receive stream
+of a single-channel DAB gap filler. A low-level QPSK probe is added to every
 transmitted sample. The block keeps the last 192 transmitted samples and 192
 complex taps in SRAM, forms an echo estimate for every received sample, and
 subtracts it three cycles after the sample arrives. A correlator integrates the
@@ -12,7 +12,7 @@ end the taps of that lane are corrected by the scaled correlation.
 The block is hardened flat as the level ``fbc`` on IHP SG13G2. Sample
 processing runs on ``core_clk`` at 137.5 MHz. Configuration and readback use an
 AHB-Lite slave on ``hclk`` at 50 MHz, which is asynchronous to the core.
-Ports and registers are listed in the Antares-FBC interface. This document
+Ports and registers are listed in the *Antares-FBC interface*. This document
 gives the behaviour bit for bit. The reference model (``model/fbc_model.py``)
 and the testbench implement and check the behaviour of release 1.1, and they
 do not include the change of release 1.2.
@@ -22,7 +22,7 @@ netlist at 54% starting utilization and a 3:2 outline gives a die of
 1038.46 x 1557.69 um (1.618 mm2) around a core of 1018.08 x 1527.12 um
 (``runs/route_10.rst``). The first synthesis after the freeze gave a die of
 1040.47 x 1560.70 um (``runs/route_05.rst``). Later changes are physical
-only, or an ECO with its own patch.
+only, or an ECO with a separate patch.
 
 Release 1.2 is the first ECO after release 1.1. Its patch
 (``eco/fbc_eco1_rtl.patch``) adds the event counter ``rx_saturated`` at
@@ -90,7 +90,7 @@ After its reset ends, the core clears its six memories (256 cycles) and then
 waits for a configuration from the register file. The core is *ready* from the
 edge after the one at which it applies its first configuration after the
 clear, so a strobe at the applying edge itself is ignored. While the core is
-not ready every strobe is ignored and not counted, the output valids are low,
+not ready, every strobe is ignored and not counted, the output valids are low,
 and a readback is refused.
 
 Receive stream and slots
@@ -104,7 +104,7 @@ its last cycle.
 
 The receive path has three register stages. The input register loads the
 sample at edge t, the residual register at edge t + 1 and the output register
-at edge t + 2. ``rpt_rx_valid`` is therefore high for exactly the cycle that
+at edge t + 2. ``rpt_rx_valid`` is therefore high for the one cycle that
 follows edge t + 2, with the residual on ``rpt_rx_i`` and ``rpt_rx_q``. The
 port-to-port latency is three cycles. Both data outputs are zero whenever
 ``rpt_rx_valid`` is low.
@@ -169,18 +169,18 @@ oldest queued sample and its symbol, or writes a zero sample with a null
 symbol. There are two kinds:
 
 Slot write
-   At cycle 51 of every slot. If the queue is not empty, the oldest entry is
-   written. Otherwise, if no transmit strobe was accepted at edges e - 127 to
-   e and the zero run is below 192, a zero sample is written. Otherwise
-   nothing is written.
+   A slot write is decided at edge e, cycle 51 of every slot. If the queue is
+   not empty, the oldest entry is written. Otherwise, if no transmit strobe
+   was accepted at edges e - 127 to e and the zero run is below 192, a zero
+   sample is written. Otherwise nothing is written.
 
 Idle write
-   At any edge e in receive idle, which holds when no receive strobe was
-   accepted at edges e - 127 to e. The last write decision must have been at
-   e - 4 or earlier. If the queue is not empty, the oldest entry is written.
-   Otherwise, if no transmit strobe was accepted at edges e - 127 to e, the
-   zero run is below 192 and the last write decision was at e - 64 or
-   earlier, a zero sample is written.
+   An idle write can be decided at any edge e in receive idle, which holds
+   when no receive strobe was accepted at edges e - 127 to e. The last write
+   decision must have been at e - 4 or earlier. If the queue is not empty, the
+   oldest entry is written. Otherwise, if no transmit strobe was accepted at
+   edges e - 127 to e, the zero run is below 192 and the last write decision
+   was at e - 64 or earlier, a zero sample is written.
 
 In these rules the queue is not empty when its oldest entry can be written,
 and "the last write decision" is the last one that wrote. The *zero run*
@@ -207,7 +207,7 @@ The history holds the last 48 ``LANES`` written samples. History position p
 (0 is the newest) is sample M - p, where M is the newest written sample. The
 probe register holds 2 + 48 ``LANES`` symbols, P[0] being the symbol of the
 newest write, and shifts by one at every write decision that writes. After
-the core's reset every history sample is zero, every symbol null, the zero run
+a core reset, every history sample is zero, every symbol null, the zero run
 is 192 and no write decision is remembered, so an idle core makes no write
 until a transmit sample arrives.
 
@@ -252,11 +252,11 @@ Windows and tap update
 ----------------------
 
 The window counter counts the slots that apply ``adapt_en`` = 1. When the
-count reaches 2^W (W from the slot's configuration, so a shorter W set in
-mid-window ends the window at the next counted slot), the window of lane L
-ends in that slot, after the slot's correlation into lane L. The counter then
-clears, the window moves to lane (L + 1) mod ``LANES``, and ``windows_done``
-counts one. Lane 0 has the first window after a reset.
+count reaches 2^W, the window of lane L ends in that slot, after the slot's
+correlation into lane L. W is taken from the configuration of the slot, so a
+shorter W set in mid-window ends the window at the next counted slot. The
+counter then clears, the window moves to lane (L + 1) mod ``LANES``, and
+``windows_done`` counts one. Lane 0 has the first window after a reset.
 
 The tap update of lane L starts in the next slot. It updates four tap rows per
 slot, rows 4k to 4k + 3 in the k-th slot after the window ended (k = 0 to
@@ -275,15 +275,16 @@ Configuration
 -------------
 
 The configuration (``cancel_en``, ``adapt_en``, ``probe_en``, the probe level
-k, the window W and the shift s) crosses from the register file as one word.
-A configuration that has crossed is *applied* at the next slot start, where it
-governs that slot from cycle 0 and every transmit sample from that edge (a
-transmit strobe at the same edge included), or within two cycles while the
-core is in receive idle or not yet ready. The register file sends its whole
-configuration after every write to a configuration register, after
-``hresetn`` is released, and when the core leaves reset. A write made while
-a crossing is in progress is sent when that crossing ends, with the register
-values of that moment, so the last write always reaches the core.
+k, the window W and the shift s) crosses from the register file as one word. A
+configuration that has crossed is *applied* at the next slot start. It then
+governs that slot from cycle 0 and every transmit sample from that edge,
+including a transmit strobe at the same edge. While the core is in receive
+idle or not yet ready, the configuration is applied within two cycles instead.
+The register file sends its whole configuration after every write to a
+configuration register, after ``hresetn`` is released, and when the core
+leaves reset. A write made while a crossing is in progress is sent when that
+crossing ends, with the register values of that moment, so the last write
+always reaches the core.
 
 A crossing takes at most 8 ``hclk`` cycles plus 4 ``core_clk`` cycles from the
 end of the AHB data phase.
@@ -291,7 +292,7 @@ end of the AHB data phase.
 Readback and counters
 ---------------------
 
-A readback reads one tap or one counter in the core. It is served at cycle 51
+A readback reads one tap or one counter in the core. It is served in cycles 51
 to 63 of a slot, or within four cycles in receive idle, so it completes within
 128 core cycles while the core is ready. A tap read in the same slot as that
 row's update returns the value from before the update.
@@ -324,8 +325,8 @@ Every counter is 32 bits wide, wraps, and is cleared by the core reset only.
 
    Address 262 and its counter are new. In release 1.1 the counters are 256
    to 261, and an RB_ADDR write of 262 gets ERROR. Every other address has
-   the same outcome in both releases, and a host that never reads 262 sees
-   the behaviour of release 1.1 at every port, cycle for cycle.
+   the same outcome in both releases. If you do not read address 262, the
+   block behaves as release 1.1 at every port, cycle for cycle.
 
 Resets
 ------
@@ -337,7 +338,7 @@ data register clears, and it stays clear while the reset lasts. Two edges
 later the core's internal registers are reset. On release the port clear
 ends on the second edge that samples the pin high and the internal reset on
 the third, and the memory clear starts. The output ports therefore change
-only on ``core_clk`` edges, and a reset never cuts a sample in half. In scan
+only on ``core_clk`` edges, and a reset cannot cut a sample in half. In scan
 test mode (``test_mode`` = 1) the pin resets the core directly.
 
 ``hresetn`` resets the fabric domain directly, as the AHB protocol allows,
@@ -372,4 +373,5 @@ one every 64 cycles from 128 cycles after the last transmit strobe, until 192
 zeros have been written. The first received sample after the standby then has
 an estimate whose snapshot is more than two writes old, so it is sent
 unchanged, and the next slot's sweep works on the zeroed history. With
-strobes stopped and the history flushed, the core's root clock gates close.
+strobes stopped and the history flushed, the root clock gates of the core
+close.

@@ -1,10 +1,10 @@
 Antares-FBC verification
 ========================
 
-The block is verified against its specification by a self-checking testbench
-(``tb/fbc_tb.sv``) and a bit-exact Python reference model
-(``model/fbc_model.py``), both written from the specification and not from
-the RTL. The model generates the stimulus and the expected outputs of the
+The block is verified against the *Antares-FBC specification* by a
+self-checking testbench (``tb/fbc_tb.sv``) and a bit-exact Python reference
+model (``model/fbc_model.py``), both written from the specification and not
+from the RTL. The model generates the stimulus and the expected outputs of the
 vector runs into ``tests/cases/`` (``python3 tests/cases/generate.py``), and
 the bench compares every output sample, every tap and every counter. The
 sign-off command runs the bench on the RTL, on the synthesized netlist and on
@@ -20,9 +20,9 @@ Bench runs
      - What it checks
    * - ``workload``
      - one sample every 64 cycles against a synthetic echo with a tap in
-       every lane, four windows and their tap updates; prints
+       every lane, four windows and their tap updates. The run prints
        ``FIGURE slot_cycles`` and ``FIGURE rx_latency_cycles`` and gives the
-       activity for power
+       activity for power.
    * - ``dab_spacing``
      - receive strobes 67 and 68 cycles apart with the transmit phase
        stepped across every edge of the gap between slots
@@ -42,8 +42,8 @@ Bench runs
      - window, shift, enable and probe-level changes in mid-window, and a
        write in receive idle
    * - ``idle``
-     - no strobes and no AHB traffic: outputs stay quiet; gives the idle
-       activity
+     - no strobes and no AHB traffic, with outputs that stay quiet. The run
+       gives the idle activity.
    * - ``core_reset``
      - ``core_rst_n`` alone in mid-traffic after an even and an odd number of
        writes, with accesses during it and in the first cycle after it
@@ -125,10 +125,10 @@ run took 340 to 465 s on the final netlist, against a limit of 20 minutes a
 run. To repeat a mutant's last run, use ``mutants/runs/NUMBER.log.cmd`` in
 the sign-off output folder.
 
-Own checks
-----------
+Project checks
+--------------
 
-The sign-off command does not measure these, so the project's own scripts in
+The sign-off command does not measure these, so the project scripts in
 ``checks/`` do. Each one prints its progress and ends with ``PASS`` or
 ``FAIL``, and each has a ``fail-`` target in ``checks/checks.mk`` that shows
 it failing on a bad input.
@@ -169,8 +169,8 @@ State at release 1.1
 The figures below come from ``make signoff`` of the run recorded at commit
 ``9e04305`` (``runs/route_15.rst``). The sign-off command ran the bench on
 the RTL and, from three random starts and from all ones, on the synthesized
-and the final netlist, and the own checks ran on the final database beside
-it.
+and the final netlist, and the project checks ran on the final database
+beside it.
 
 .. list-table::
    :header-rows: 1
@@ -203,7 +203,7 @@ it.
    * - Scan shift
      - passes through all 13 chains (12 of 292 flops, 1 of 112)
 
-The three survivors are those of the table in Coverage and mutants above
+The three survivors are those in the table of section *Coverage and mutants*
 (counter bit 31, the lanes' root gate test enable stuck at 1, and
 ``push_previous`` never reset), with the same reasons. None has a better
 test yet.
@@ -212,8 +212,8 @@ Known limits of the bench
 -------------------------
 
 The activity for the idle-power check is recorded from the gate-level
-netlist with Verilator's tracing of cell pins only, because tracing the
-bench's own signals stops Verilator with an internal error at the bench's
+netlist with Verilator tracing cell pins only, because tracing the signals
+of the bench itself stops Verilator with an internal error at its
 ``fork``. The inputs other than the clocks are then taken as quiet in the
 power analysis.
 
@@ -236,16 +236,16 @@ Hand-off views against the netlist
 ----------------------------------
 
 ``checks/compare_views.py`` compares each hand-off Liberty view with the
-netlist's own timing at its corner: input setup and hold, and
-clock-to-output at the SDC's load, for every port (510 arcs a corner). Arcs
-that differ by more than 20 ps fail unless ``checks/view_allowances.txt``
-gives the cause, and that list holds only ports with no timing on either
-side. On the release 1.1 build every clock-to-output arc was 78 to 116 ps
-too large at the slow corner and 32 to 46 ps at the fast corner, because
-the view session kept the SDC's output load, which the table then adds
-again. With the loads left out (``a189602``), views written again from the
-same database read 0 of 1,020 arcs over 20 ps. ``make -f checks/checks.mk
-fail-views`` moves one setup value by 50 ps and sees the check fail.
+timing of the netlist at the corner of that view. It compares input setup and
+hold, and clock-to-output at the SDC load, for every port (510 arcs a corner).
+Arcs that differ by more than 20 ps fail unless ``checks/view_allowances.txt``
+gives the cause, and that list holds only ports with no timing on either side.
+On the release 1.1 build every clock-to-output arc was 78 to 116 ps too large
+at the slow corner and 32 to 46 ps at the fast corner, because the view
+session kept the SDC's output load, which the table then adds again. With the
+loads left out (``a189602``), views written again from the same database read
+0 of 1,020 arcs over 20 ps. ``make -f checks/checks.mk fail-views`` moves one
+setup value by 50 ps and sees the check fail.
 
 ECO 1
 -----
@@ -254,7 +254,7 @@ The ECO's bench is the release bench with ``eco/fbc_eco1_tb.patch``. The
 new counter's checks run inside the ``saturation`` run, because the bench
 is limited to twelve runs, and the ``registers`` run's refused writes of
 RB_ADDR moved from 262, now a counter, to 263. The 2^32 wrap of the counter
-can't be reached in simulation, as with the other counters, and neither
+cannot be reached in simulation, as with the other counters, and neither
 can the count's upper half, which takes 65,536 clipped samples. The
 sign-off command's design, bench and coverage checks on the patched RTL
 passed (twelve runs in 20.6 s, 925 of 927 lines and 384 of 385 branches,
@@ -380,21 +380,21 @@ and wiring of ``fbc_core``.
      - ``fabric_reset``
 
 The ``saturated_event`` survivor of seed 6 was a gap in the bench. The
-``saturation`` run now adds a short ``core_rst_n`` pulse after its
-``hresetn`` phase. The pin is sampled low at exactly three edges and a clipped receive
-strobe falls on the fourth, so the internal reset starts at the fifth edge
-as ``saturated_event`` rises. The port clear has ended by then and no
-strobe follows at once, so no stream clock edge falls within the reset. A
-flag without its reset survives the pulse and steps the cleared count at
-the next stream edge, and counter 262 then reads 1 where 0 is expected. The
-pulse clears the taps, so the run's longer core reset that follows now sees
+``saturation`` run now adds a short ``core_rst_n`` pulse after its ``hresetn``
+phase. The pin is sampled low at exactly three edges and a clipped receive
+strobe falls on the fourth, so the internal reset starts at the fifth edge as
+``saturated_event`` rises. The port clear has ended by then and no strobe
+follows at once, so no stream clock edge falls within the reset. A flag
+without its reset survives the pulse and steps the cleared count at the next
+stream edge, and counter 262 then reads 1 where 0 is expected. The pulse
+clears the taps, so the run's longer core reset that follows now sees
 full-scale samples that are no longer clipped, with the count already at 0.
-With this bench, ``signoff run signoff/fbc_eco1.toml --only design,bench -j 2``
-passed all twelve runs (12.9 s of simulation together), and a repeat of the
-seed 6 draw with ``--only mutants --seed 6 -j 2`` caught the mutant in the
-``saturation`` run. Its other verdicts were unchanged, and its control bar
-rose from 14 to 15 of 20. The draws of the other seeds have not been run
-again with this bench.
+With this bench,
+``signoff run signoff/fbc_eco1.toml --only design,bench -j 2`` passed all
+twelve runs (12.9 s of simulation together), and a repeat of the seed 6 draw
+with ``--only mutants --seed 6 -j 2`` caught the mutant in the ``saturation``
+run. Its other verdicts were unchanged, and its control bar rose from 14 to 15
+of 20. The draws of the other seeds have not been run again with this bench.
 
 The three survivors in the count's upper half change nothing before 65,536
 clipped samples. At most one sample is accepted in a slot of 64 edges, so
