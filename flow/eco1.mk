@@ -12,6 +12,9 @@ ECO1_RTL := $(addprefix $(ECO1_SOURCE)/,$(RTL_FILES))
 ECO1_STAMPS := $(ECO1_BUILD)/stamps
 # The stage's route is repeated exactly only at the thread count it ran with
 ECO1_THREADS ?= 12
+# The global route's estimate read the count's chain up to 0.65 ns faster
+# than extraction, so the stage's repairs aim that far above zero
+ECO1_SETUP_MARGIN ?= 0.6
 
 # The release's own rules serve the ECO's build folder in a make of its own
 ifneq ($(abspath $(BUILD)),$(abspath $(ECO1_BUILD)))
@@ -56,7 +59,7 @@ ECO1_INPUTS = $(BUILD)/6_final.odb $(ECO1_BUILD)/objects/1_synth.json eco/fbc_ec
   flow/eco_functional.py $(REPORTS_DIR)/scan_chains.csv $(BACKEND_LOAD)
 
 $(ECO1_STAMPS)/eco.sha: $(ECO1_BUILD)/objects/1_synth.json FORCE
-	{ echo '$(BACKEND_SETTINGS) $(ECO_END_ITER) $(ECO1_THREADS) $(ECO_SETUP_MARGIN) $(ECO_MAX_WIRE)'; sha256sum $(ECO1_INPUTS); } | sha256sum > $@.new
+	{ echo '$(BACKEND_SETTINGS) $(ECO_END_ITER) $(ECO1_THREADS) $(ECO1_SETUP_MARGIN) $(ECO_MAX_WIRE)'; sha256sum $(ECO1_INPUTS); } | sha256sum > $@.new
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
 
 $(ECO1_BUILD)/5_3_eco.odb: $(ECO1_STAMPS)/eco.sha
@@ -67,7 +70,7 @@ $(ECO1_BUILD)/5_3_eco.odb: $(ECO1_STAMPS)/eco.sha
 	  ECO_PATCH_JSON=$(ECO1_BUILD)/objects/patch.json ECO_PATCH_BINDING=eco/fbc_eco1_patch.json \
 	  ECO_CHAINS=$(REPORTS_DIR)/scan_chains.csv ECO_CHAINS_OUTPUT=$(ECO1_BUILD)/reports/scan_chains.csv \
 	  BUILD_DIR=$(ECO1_BUILD) REPORTS_DIR=$(ECO1_BUILD)/reports OBJECTS_DIR=$(ECO1_BUILD)/objects \
-	  $(OPENROAD_PYTHON) -threads $(ECO1_THREADS) flow/eco_functional.py 2>&1 | tee $(ECO1_BUILD)/logs/5_3_eco1.log
+	  ECO_SETUP_MARGIN=$(ECO1_SETUP_MARGIN) $(OPENROAD_PYTHON) -threads $(ECO1_THREADS) flow/eco_functional.py 2>&1 | tee $(ECO1_BUILD)/logs/5_3_eco1.log
 	echo "eco1 $$(( $$(date +%s) - start )) s" | tee $(ECO1_BUILD)/reports/5_3_eco1_runtime.txt
 
 # Final views and hand-off of the ECO's database

@@ -209,13 +209,15 @@ def net_with_room(root, position, count=1):
     while pending:
         net = pending.pop()
         sinks = loads(net)
+        driver = net.getFirstOutput()
         if len(sinks) + count <= MAX_FANOUT:
-            driver = net.getFirstOutput()
+            # A port's own net is taken last, and its new loads then get a
+            # buffer of their own, since a port meets logic only through one
             if driver is not None:
                 x, y = center(driver.getInst())
+                distance = abs(x - position[0]) + abs(y - position[1])
             else:
-                x, y = position
-            distance = abs(x - position[0]) + abs(y - position[1])
+                distance = 1e12
             if best is None or distance < best[0]:
                 best = (distance, net)
         for iterm in sinks:
@@ -280,6 +282,31 @@ for entry in added:
                 for bit in bits:
                     synth_bit_owner[bit] = entry
 
+# Find the bands of rows between the banks
+core = block.getCoreArea()
+macro_boxes = [inst.getBBox() for inst in block.getInsts() if inst.getMaster().isBlock()]
+spans = []
+for box in sorted(macro_boxes, key=lambda box: box.yMin()):
+    if spans and box.yMin() - spans[-1][1] < 10 * units:
+        spans[-1][1] = max(spans[-1][1], box.yMax())
+    else:
+        spans.append([box.yMin(), box.yMax()])
+
+
+def band_of(y):
+    band = 0
+    for low, high in spans:
+        if y >= (low + high) / 2:
+            band += 1
+    return band
+
+
+def band_range(band):
+    low = spans[band - 1][1] if band > 0 else core.yMin()
+    high = spans[band][0] if band < len(spans) else core.yMax()
+    return low, high
+
+
 # Estimate the place of every new cell
 # Each cell starts at the mean of the release pins it joins, and cells joined
 # only to new cells move to the mean of their neighbours.
@@ -308,7 +335,14 @@ def edge_anchor(kind, label):
     return center(driver.getInst())
 
 
+# A cell that takes over a register pin of the release is placed beside the
+# pin's old driver when that is a logic cell in the register's band, so that
+# the select drives the wire in its place. Placed beside the register, a
+# select left an a22oi_1 driving the wire and missed setup by 0.08 ns.
+# Placed beside a release buffer, it drove the buffer's long wire with
+# drive 1 and missed by 0.19 ns.
 bit_cells = collections.defaultdict(list)
+pinned = {}
 for index, entry in enumerate(added):
     cell = entry["cell"]
     netlist = entry["netlist"]
@@ -329,6 +363,12 @@ for index, entry in enumerate(added):
                     continue
             elif entry["tag"] == "patch" and bit in patch_outputs:
                 anchors[index].append(edge_anchor(*patch_outputs[bit]))
+                pinned[index] = anchors[index][-1]
+                inst_name, register_pin = patch_outputs[bit][1].rsplit("/", 1)
+                source = insts_by_name[inst_name].findITerm(register_pin).getNet().getFirstOutput()
+                if source is not None and not is_buffer(source.getInst().getMaster().getName()) \
+                        and band_of(center(source.getInst())[1]) == band_of(pinned[index][1]):
+                    pinned[index] = center(source.getInst())
                 continue
             elif entry["tag"] == "synth" and cell["port_directions"][pin] == "input" and bit not in synth_bit_owner:
                 driver = synth.drivers.get(bit)
@@ -350,8 +390,11 @@ middle = (sum(x for x, _ in everything) / len(everything), sum(y for _, y in eve
 for index in range(len(added)):
     points = anchors[index]
     positions[index] = (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points)) if points else middle
+positions.update(pinned)
 for _ in range(50):
     for index in range(len(added)):
+        if index in pinned:
+            continue
         points = list(anchors[index]) + [positions[other] for other in neighbours[index]]
         if points:
             positions[index] = (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
@@ -362,34 +405,10 @@ for _ in range(50):
 # router sent such nets over the banks, whose Metal4 the supply pins cover,
 # and they shorted with VSS. Each cell takes the band of most of its release
 # pins, or else of most of its new neighbours.
-core = block.getCoreArea()
-macro_boxes = [inst.getBBox() for inst in block.getInsts() if inst.getMaster().isBlock()]
-spans = []
-for box in sorted(macro_boxes, key=lambda box: box.yMin()):
-    if spans and box.yMin() - spans[-1][1] < 10 * units:
-        spans[-1][1] = max(spans[-1][1], box.yMax())
-    else:
-        spans.append([box.yMin(), box.yMax()])
-
-
-def band_of(y):
-    band = 0
-    for low, high in spans:
-        if y >= (low + high) / 2:
-            band += 1
-    return band
-
-
-def band_range(band):
-    low = spans[band - 1][1] if band > 0 else core.yMin()
-    high = spans[band][0] if band < len(spans) else core.yMax()
-    return low, high
-
-
-bands = {}
+bands = {index: band_of(y) for index, (_, y) in pinned.items()}
 for index in range(len(added)):
     votes = collections.Counter(band_of(y) for _, y in anchors[index])
-    if votes:
+    if votes and index not in bands:
         bands[index] = votes.most_common(1)[0][0]
 for _ in range(len(added)):
     changed = False
@@ -425,6 +444,129 @@ for inst in block.getInsts():
         fill_by_row[y].append([x, inst.getMaster().getWidth(), inst])
 for y in fill_by_row:
     fill_by_row[y].sort(key=lambda item: item[0])
+
+
+# Pack each bank of new registers with the logic that only it reads
+# The count's 32 flops took the places of their readback targets, spread
+# over 560 um of a thin band where few fill sites are free, and its carry
+# chain missed setup by 2.7 ns. The new registers of one name, with every new
+# cell whose loads all lie among them, get one target: the place nearest
+# their mean whose window of twice their area is at least 80% fill. Each
+# cell is then packed into the room nearest that target. At half fill in a
+# window of four times their area, the count packed at the edge of a full
+# region and its chain missed setup by 0.3 ns.
+def source_key(entry, bit):
+    if entry["tag"] == "patch" and bit in patch_inputs:
+        kind, label = patch_inputs[bit]
+        if kind == "net" and label in synth.bit_of:
+            return ("synth", synth.bit_of[label])
+        return None
+    return (entry["tag"], bit)
+
+
+driver_of_bit = {}
+for index, entry in enumerate(added):
+    for pin, bits in entry["cell"]["connections"].items():
+        if entry["cell"]["port_directions"][pin] == "output":
+            for bit in bits:
+                if isinstance(bit, int):
+                    driver_of_bit[(entry["tag"], bit)] = index
+loads_of = collections.defaultdict(set)
+for index, entry in enumerate(added):
+    for pin, bits in entry["cell"]["connections"].items():
+        if entry["cell"]["port_directions"][pin] == "output":
+            continue
+        for bit in bits:
+            key = source_key(entry, bit) if isinstance(bit, int) else None
+            if key in driver_of_bit:
+                loads_of[driver_of_bit[key]].add(index)
+register_banks = collections.defaultdict(set)
+for index, entry in enumerate(added):
+    if entry["tag"] == "synth" and is_flop(entry["cell"]["type"]):
+        register_banks[re.sub(r"\[\d+\]$", "", entry["name"])].add(index)
+
+
+fill_index = {}
+
+
+def fill_between(y, left, right):
+    if y not in fill_index:
+        items = fill_by_row.get(y, [])
+        sums = [0]
+        for _, width, _ in items:
+            sums.append(sums[-1] + width)
+        fill_index[y] = ([x for x, _, _ in items], [x + width for x, width, _ in items], sums)
+    starts, ends, sums = fill_index[y]
+    first = bisect.bisect_right(ends, left)
+    last = bisect.bisect_left(starts, right)
+    if first >= last:
+        return 0
+    covered = sums[last] - sums[first]
+    covered -= max(0, left - starts[first])
+    covered -= max(0, ends[last - 1] - right)
+    return covered
+
+
+for base, members in sorted(register_banks.items()):
+    if len(members) < MAX_FANOUT:
+        continue
+    # Only logic of the bank's band joins it, and a register only when its
+    # input logic lies in that band too. The saturation event register packed
+    # with the count left a 3.9 ns path between bands to its input, and the
+    # count's clock gate, which also clocks the carry register, stayed 350 um
+    # away while that register was left out.
+    band = collections.Counter(band_of(positions[index][1]) for index in members).most_common(1)[0][0]
+    while True:
+        joining = set()
+        for index, entry in enumerate(added):
+            if index in members:
+                continue
+            if is_flop(entry["cell"]["type"]):
+                bits = entry["cell"]["connections"].get("D", [])
+                source = driver_of_bit.get((entry["tag"], bits[0])) if bits and isinstance(bits[0], int) else None
+                if source is not None and (source in members or band_of(positions[source][1]) == band) \
+                        and loads_of[index] <= members:
+                    joining.add(index)
+            elif loads_of[index] and loads_of[index] <= members and band_of(positions[index][1]) == band:
+                joining.add(index)
+        if not joining:
+            break
+        members |= joining
+    area = sum(db.findMaster(added[index]["master"]).getWidth() * row_height for index in members)
+    mean = (sum(positions[index][0] for index in members) / len(members),
+            sum(positions[index][1] for index in members) / len(members))
+    low, high = band_range(band)
+    band_rows = [row.getBBox().yMin() for row in rows if low <= row.getBBox().yMin() and row.getBBox().yMin() + row_height <= high]
+    span = min(len(band_rows), max(1, int(math.sqrt(2 * area) // row_height)))
+    width = int(2 * area / (span * row_height))
+    candidates = []
+    for first in range(0, len(band_rows) - span + 1):
+        y = (band_rows[first] + band_rows[first + span - 1] + row_height) / 2
+        for left in range(core.xMin(), core.xMax() - width + 1, 5 * units):
+            candidates.append((abs(left + width / 2 - mean[0]) + abs(y - mean[1]), first, left))
+    best = None
+    for distance, first, left in sorted(candidates):
+        window_rows = band_rows[first:first + span]
+        if sum(fill_between(row_y, left, left + width) for row_y in window_rows) * row_height >= 1.6 * area:
+            best = (distance, (left + width / 2, (window_rows[0] + window_rows[-1] + row_height) / 2))
+            break
+    if best is None:
+        fail(f"no room for the bank {base}")
+    for index in members:
+        positions[index] = best[1]
+    print(f"ECO: bank {base} of {len(members)} cells ({area / units / units:.0f} um2) packed at "
+          f"({best[1][0] / units:.0f}, {best[1][1] / units:.0f}) um, {best[0] / units:.0f} um from its mean")
+
+
+# Place each other new register beside the new logic that drives it, since
+# its output has the whole cycle to reach its loads in another band
+banked = set().union(*[members for members in register_banks.values() if len(members) >= MAX_FANOUT])
+for index, entry in enumerate(added):
+    if index in banked or entry["tag"] != "synth" or not is_flop(entry["cell"]["type"]):
+        continue
+    bits = entry["cell"]["connections"].get("D", [])
+    if bits and isinstance(bits[0], int) and ("synth", bits[0]) in driver_of_bit:
+        positions[index] = positions[driver_of_bit[("synth", bits[0])]]
 
 
 # Index the wires on Metal2 by row
@@ -777,11 +919,13 @@ for index, entry in enumerate(added):
         connect(iterm, net)
 
 # Hand the changed register pins to the patch
+handed_over = collections.Counter()
 for bit, (kind, label) in patch_outputs.items():
     inst_name, pin = label.rsplit("/", 1)
     iterm = insts_by_name[inst_name].findITerm(pin)
     old = iterm.getNet()
     touched[old.getName()] = old
+    handed_over[old.getName()] += 1
     iterm.disconnect()
     iterm.connect(made_nets[("patch", bit)])
 print(f"ECO: {len(made_nets)} new nets, {len(patch_outputs)} register inputs taken over")
@@ -798,12 +942,40 @@ for chain in chains.values():
 scan_flops = [entry for entry in added if entry["tag"] == "synth" and is_flop(entry["cell"]["type"])]
 middle = (sum(center(entry["inst"])[0] for entry in scan_flops) / len(scan_flops),
           sum(center(entry["inst"])[1] for entry in scan_flops) / len(scan_flops))
+
+
+# The chain flop and the one ahead of it take the new flops' clock, so that
+# the chain changes clock no more often than before. The first run placed
+# core-clock flops ahead of a fabric-clock flop.
+def clock_source(inst):
+    iterm = inst.findITerm("CLK")
+    for _ in range(64):
+        net = None if iterm is None else iterm.getNet()
+        if net is None:
+            return None
+        ports = list(net.getBTerms())
+        if ports:
+            return ports[0].getName()
+        driver = net.getFirstOutput()
+        if driver is None:
+            return None
+        iterm = driver.getInst().findITerm("CLK") or driver.getInst().findITerm("A")
+    return None
+
+
+new_clocks = {clock_source(entry["inst"]) for entry in scan_flops}
+if len(new_clocks) != 1 or None in new_clocks:
+    fail(f"the new scan flops have clocks {sorted(str(name) for name in new_clocks)}")
 best = None
 for chain_index, chain in chains.items():
-    for position, name in chain:
+    for place, (position, name) in enumerate(chain):
         inst = insts_by_name[name]
         scan_net = inst.findITerm("SCD").getNet()
         if len(loads(scan_net)) + 1 > MAX_FANOUT:
+            continue
+        if clock_source(inst) not in new_clocks:
+            continue
+        if place > 0 and clock_source(insts_by_name[chain[place - 1][1]]) not in new_clocks:
             continue
         x, y = center(inst)
         distance = abs(x - middle[0]) + abs(y - middle[1])
@@ -894,6 +1066,27 @@ while pending_nets:
     pending_nets.append(net)
 print(f"ECO: {len(split_cells)} gate copies and buffers for the fanout limit")
 
+# Buffer the output of each new clock gate
+# sg13g2_slgcp_1 gave 325 ps of clock slew on eight packed registers and
+# 260 ps at the slow corner on four, against 150 ps at the typical corner. As
+# in the release's tree, each gate drives one buffer beside its registers.
+clock_buffer = db.findMaster("sg13g2_buf_8")
+gates = [inst for inst in [entry["inst"] for entry in added] + split_cells if is_gate(inst.getMaster().getName())]
+for gate in gates:
+    output = gate.findITerm("GCLK").getNet()
+    sinks = loads(output)
+    target = (sum(center(iterm.getInst())[0] for iterm in sinks) / len(sinks),
+              sum(center(iterm.getInst())[1] for iterm in sinks) / len(sinks))
+    buffer = place_cell(clock_buffer, f"eco1_clock_{len(split_cells)}", target)
+    branch = odb.dbNet_create(block, f"eco1_clock_net_{len(split_cells)}")
+    for iterm in sinks:
+        iterm.disconnect()
+        connect(iterm, branch)
+    connect(buffer.findITerm("A"), output)
+    connect(buffer.findITerm("X"), branch)
+    split_cells.append(buffer)
+print(f"ECO: {len(gates)} clock gates drive their registers through a buffer")
+
 # Join the supplies of the new cells
 power = block.findNet("VDD")
 ground = block.findNet("VSS")
@@ -927,19 +1120,29 @@ new_names = {inst.getName() for inst in [entry["inst"] for entry in added] + spl
 # The new loads of a release net can lie far from it, and the release driver
 # then saw up to 0.53 pF and 3.4 ns of slew. A buffer beside the driver takes
 # them over, so that the release net keeps its own wires and gains one load.
+# A net whose new loads only stand in for the register pins that it handed
+# to the patch needs none, since those loads lie beside the registers.
 buffer_master = db.findMaster("sg13g2_buf_4")
 isolated = 0
+# The new loads of a port's net get a buffer beside the port's own buffer.
 for net in list(touched.values()):
     driver = net.getFirstOutput()
-    if driver is None or driver.getInst().getName() in new_names or net.getSigType() == "CLOCK":
+    if net.getSigType() == "CLOCK" or (driver is not None and driver.getInst().getName() in new_names):
         continue
     far = [iterm for iterm in net.getITerms() if iterm.isInputSignal() and iterm.getInst().getName() in new_names]
-    if not far:
+    if not far or len(far) <= handed_over[net.getName()]:
         continue
+    if driver is not None:
+        source = tuple(driver.getAvgXY()[1:])
+    else:
+        kept = [iterm for iterm in net.getITerms() if iterm.isInputSignal() and iterm.getInst().getName() not in new_names]
+        if not kept or not net.getBTerms():
+            fail(f"net {net.getName()} has neither a driver cell nor a port with a buffer")
+        source = tuple(kept[0].getAvgXY()[1:])
     buffer = odb.dbInst_create(block, buffer_master, f"eco1_drive_{isolated}")
     branch = odb.dbNet_create(block, f"eco1_drive_net_{isolated}")
     isolated += 1
-    take_room(buffer, tuple(driver.getAvgXY()[1:]))
+    take_room(buffer, source)
     for iterm in far:
         iterm.disconnect()
         iterm.connect(branch)
@@ -949,61 +1152,88 @@ for net in list(touched.values()):
     touched[branch.getName()] = branch
     new_names.add(buffer.getName())
 print(f"ECO: {isolated} release nets drive their new loads through a buffer")
-sizes = {inst.getName(): (inst.getMaster().getName(), inst.getLocation(), inst.getMaster().getWidth())
-         for inst in block.getInsts() if inst.getName() in new_names}
+def repair(parasitics, hold):
+    changed = {inst.getName() for inst in block.getInsts()
+               if plain(inst.getName()) not in before and not inst.getName().startswith("eco1_fill_")}
+    sizes = {inst.getName(): (inst.getMaster().getName(), inst.getLocation(), inst.getMaster().getWidth())
+             for inst in block.getInsts() if inst.getName() in changed}
+
+    # Leave the release cells on the change's nets free
+    # A buffer can't go in front of a dont_touch pin, and the refusal (RSZ-3006)
+    # ended repair_design on the first such net, so that the count's reset net
+    # kept 4.2 ns of slew. Any of these cells that the repair resizes gets its
+    # master back below.
+    boundary = {iterm.getInst().getName() for net in touched.values() for iterm in net.getITerms()
+                if iterm.getInst().getName() not in changed}
+    tcl("set_dont_touch [get_nets *]")
+    for net in touched.values():
+        tcl(f"unset_dont_touch [get_nets {{{net.getName()}}}]")
+    tcl("set_dont_touch [get_cells *]")
+    for name in changed | boundary:
+        tcl(f"unset_dont_touch [get_cells {{{name}}}]")
+    tcl("report_worst_slack -max -digits 3")
+    tcl("report_worst_slack -min -digits 3")
+
+    # repair_design stops on some release nets (RSZ-3006 on u_core.u_rx_path.in_valid),
+    # so it sees only the nets that new cells drive
+    release_driven = [net for net in touched.values()
+                      if net.getFirstOutput() is not None and net.getFirstOutput().getInst().getName() not in changed]
+    for net in release_driven:
+        tcl(f"set_dont_touch [get_nets {{{net.getName()}}}]")
+    tcl(f"repair_design -max_wire_length {env['ECO_MAX_WIRE']} -verbose")
+    for net in release_driven:
+        tcl(f"unset_dont_touch [get_nets {{{net.getName()}}}]")
+    tcl(f"repair_timing -setup -setup_margin {env['ECO_SETUP_MARGIN']} -skip_buffer_removal -skip_gate_cloning "
+        "-skip_pin_swap -verbose")
+    if hold:
+        tcl("repair_timing -hold -hold_margin 0.08 -verbose")
+    tcl("report_worst_slack -max -digits 3")
+    tcl("report_worst_slack -min -digits 3")
+    tcl("unset_dont_touch [get_cells *]")
+    tcl("unset_dont_touch [get_nets *]")
+
+    # Give resized release cells their masters back
+    restored = 0
+    for name in boundary:
+        inst = block.findInst(name)
+        master = before[plain(name)][0]
+        if inst.getMaster().getName() != master:
+            inst.swapMaster(db.findMaster(master))
+            restored += 1
+    print(f"ECO: {restored} resized release cells given their masters back")
+
+    # Place the repair's cells
+    repaired = [inst for inst in block.getInsts()
+                if not (plain(inst.getName()) in before or inst.getName().startswith("eco1_fill_")
+                        or (inst.getName() in sizes and sizes[inst.getName()][0] == inst.getMaster().getName()))]
+    for inst in repaired:
+        name = inst.getName()
+        if name in sizes:
+            master, (x, y), width = sizes[name]
+            refill(row_of_y[y], x, x + width)
+            target = (x, y)
+        else:
+            target = inst.getLocation()
+            supply(inst)
+
+        # Move the cell unconnected, as the new cells were placed
+        pins = [(iterm, iterm.getNet()) for iterm in inst.getITerms()
+                if iterm.getNet() is not None and iterm.getSigType() == "SIGNAL"]
+        for iterm, net in pins:
+            iterm.disconnect()
+        take_room(inst, target)
+        for iterm, net in pins:
+            iterm.connect(net)
+        for iterm in inst.getITerms():
+            net = iterm.getNet()
+            if net is not None and iterm.getSigType() == "SIGNAL":
+                touched[net.getName()] = net
+    print(f"ECO: {len(repaired)} buffers and resized cells placed by the repair on {parasitics} parasitics")
+
+
 tcl("constrain")
 tcl("estimate_parasitics -placement")
-tcl("set_dont_touch [get_nets *]")
-for net in touched.values():
-    tcl(f"unset_dont_touch [get_nets {{{net.getName()}}}]")
-tcl("set_dont_touch [get_cells *]")
-for name in new_names:
-    tcl(f"unset_dont_touch [get_cells {{{name}}}]")
-tcl("report_worst_slack -max -digits 3")
-tcl("report_worst_slack -min -digits 3")
-# repair_design stops on some release nets (RSZ-3006 on u_core.u_rx_path.in_valid),
-# so it sees only the nets that new cells drive
-release_driven = [net for net in touched.values()
-                  if net.getFirstOutput() is not None and net.getFirstOutput().getInst().getName() not in new_names]
-for net in release_driven:
-    tcl(f"set_dont_touch [get_nets {{{net.getName()}}}]")
-tcl(f"repair_design -max_wire_length {env['ECO_MAX_WIRE']} -verbose")
-for net in release_driven:
-    tcl(f"unset_dont_touch [get_nets {{{net.getName()}}}]")
-tcl(f"repair_timing -setup -setup_margin {env['ECO_SETUP_MARGIN']} -skip_buffer_removal -skip_gate_cloning -verbose")
-tcl("repair_timing -hold -hold_margin 0.08 -verbose")
-tcl("report_worst_slack -max -digits 3")
-tcl("report_worst_slack -min -digits 3")
-tcl("unset_dont_touch [get_cells *]")
-tcl("unset_dont_touch [get_nets *]")
-
-# Place the repair's cells
-repaired = [inst for inst in block.getInsts()
-            if not (plain(inst.getName()) in before or inst.getName().startswith("eco1_fill_")
-                    or (inst.getName() in sizes and sizes[inst.getName()][0] == inst.getMaster().getName()))]
-for inst in repaired:
-    name = inst.getName()
-    if name in sizes:
-        master, (x, y), width = sizes[name]
-        refill(row_of_y[y], x, x + width)
-        target = (x, y)
-    else:
-        target = inst.getLocation()
-        supply(inst)
-
-    # Move the cell unconnected, as the new cells were placed
-    pins = [(iterm, iterm.getNet()) for iterm in inst.getITerms()
-            if iterm.getNet() is not None and iterm.getSigType() == "SIGNAL"]
-    for iterm, net in pins:
-        iterm.disconnect()
-    take_room(inst, target)
-    for iterm, net in pins:
-        iterm.connect(net)
-    for iterm in inst.getITerms():
-        net = iterm.getNet()
-        if net is not None and iterm.getSigType() == "SIGNAL":
-            touched[net.getName()] = net
-print(f"ECO: {len(repaired)} buffers and resized cells placed by the repair")
+repair("placement", hold=True)
 
 # Check the fanout of every touched net
 for net in touched.values():
@@ -1056,9 +1286,19 @@ def restore_guides():
             reaches.append(odb.Rect(min(x, middle_x) - guide_margin // 2, min(y, middle_y) - guide_margin // 2,
                                     max(x, middle_x) + guide_margin // 2, max(y, middle_y) + guide_margin // 2))
 
-        # A box over a bank would short with its supply pins
-        if any(reach.xMin() < bank.xMax() and reach.xMax() > bank.xMin() and reach.yMin() < bank.yMax()
-               and reach.yMax() > bank.yMin() for reach in reaches for bank in macro_boxes):
+        # A box over a bank would short with its supply pins, so a box that
+        # only reaches over a bank's edge is cut back to it
+        for number, reach in enumerate(reaches):
+            low, high = reach.yMin(), reach.yMax()
+            for bank in macro_boxes:
+                if reach.xMin() < bank.xMax() and reach.xMax() > bank.xMin() and low < bank.yMax() and high > bank.yMin():
+                    if (low + high) // 2 >= bank.yMax():
+                        low = bank.yMax()
+                    elif (low + high) // 2 <= bank.yMin():
+                        high = bank.yMin()
+            reaches[number] = odb.Rect(reach.xMin(), low, reach.xMax(), high)
+        if any(reach.yMin() >= reach.yMax() or (reach.xMin() < bank.xMax() and reach.xMax() > bank.xMin()
+               and reach.yMin() < bank.yMax() and reach.yMax() > bank.yMin()) for reach in reaches for bank in macro_boxes):
             continue
         net.clearGuides()
         for layer, via_layer, box in guides:
@@ -1077,6 +1317,21 @@ def restore_guides():
 # No congestion report is asked for: the router keeps the file name that
 # Python passes it after the string is freed, and later wrote reports under
 # garbled names into the working folder.
+tcl("global_route -end_incremental -allow_congestion")
+free_banks()
+
+# Repair setup again on the global route
+# The placement estimate takes no detour round a bank, and the routed runs
+# left the saturation event 2.4 to 3.9 ns late behind nets between bands.
+# Hold is not repaired here, since this estimate put 491 endpoints up to
+# 0.42 ns under that the extracted database meets.
+tcl("estimate_parasitics -global_routing")
+block_banks()
+tcl("global_route -start_incremental")
+repair("global route", hold=False)
+for net in touched.values():
+    if len(loads(net)) > MAX_FANOUT:
+        fail(f"net {net.getName()} has {len(loads(net))} loads")
 tcl("global_route -end_incremental -allow_congestion")
 free_banks()
 
