@@ -844,12 +844,18 @@ def connect(iterm, net):
 # Clock a new sink from a leaf of its release branch
 # The leaf is the nearest one with room among the leaves that clock release
 # registers of the same resynthesized clock net.
-def clock_leaf(bit, position):
+# A new clock gate takes the net that feeds those leaves instead, since the
+# count's gates and their buffers behind a leaf put its registers 2.844 ns
+# from the clock port, over the 2.7 ns limit.
+def clock_leaf(bit, position, gate=False):
     leaves = set()
     for sink, pin in synth.loads.get(bit, []):
         inst = insts_by_name.get(sink)
         if inst is not None and pin == "CLK" and is_flop(synth.cells[sink]["type"]):
             leaves.add(inst.findITerm("CLK").getNet())
+    if gate:
+        leaves = {net.getFirstOutput().getInst().findITerm("A").getNet() for net in leaves
+                  if is_buffer(net.getFirstOutput().getInst().getMaster().getName())}
     best = None
     for net in leaves:
         if len(loads(net)) + 1 > MAX_FANOUT:
@@ -885,7 +891,7 @@ for index, entry in enumerate(added):
             if driver[0] == "cell" and ("synth", driver[1]) in added_names:
                 connect(iterm, inner_net("synth", bit, synth))
             else:
-                connect(iterm, clock_leaf(bit, position))
+                connect(iterm, clock_leaf(bit, position, gate=is_gate(entry["master"])))
             continue
         output = cell["port_directions"][pin] == "output"
         if entry["tag"] == "patch" and bit in patch_outputs:
@@ -1046,7 +1052,7 @@ while pending_nets:
                 if iterm.isInputSignal() and iterm.getNet() is not None:
                     if iterm.getMTerm().getName() == "CLK":
                         source = by_instance[plain(driver.getName())]["cell"]["connections"]["CLK"][0]
-                        connect(copy.findITerm("CLK"), clock_leaf(source, target))
+                        connect(copy.findITerm("CLK"), clock_leaf(source, target, gate=True))
                     else:
                         source = net_with_room(iterm.getNet(), target) or iterm.getNet()
                         connect(copy.findITerm(iterm.getMTerm().getName()), source)
@@ -1069,15 +1075,14 @@ print(f"ECO: {len(split_cells)} gate copies and buffers for the fanout limit")
 # Buffer the output of each new clock gate
 # sg13g2_slgcp_1 gave 325 ps of clock slew on eight packed registers and
 # 260 ps at the slow corner on four, against 150 ps at the typical corner. As
-# in the release's tree, each gate drives one buffer beside its registers.
+# in the release's tree, each gate drives one buffer, placed beside the gate
+# to keep the gate's own load small.
 clock_buffer = db.findMaster("sg13g2_buf_8")
 gates = [inst for inst in [entry["inst"] for entry in added] + split_cells if is_gate(inst.getMaster().getName())]
 for gate in gates:
     output = gate.findITerm("GCLK").getNet()
     sinks = loads(output)
-    target = (sum(center(iterm.getInst())[0] for iterm in sinks) / len(sinks),
-              sum(center(iterm.getInst())[1] for iterm in sinks) / len(sinks))
-    buffer = place_cell(clock_buffer, f"eco1_clock_{len(split_cells)}", target)
+    buffer = place_cell(clock_buffer, f"eco1_clock_{len(split_cells)}", center(gate))
     branch = odb.dbNet_create(block, f"eco1_clock_net_{len(split_cells)}")
     for iterm in sinks:
         iterm.disconnect()
