@@ -9,7 +9,7 @@ implementation, section Clocking, on a database built with it at the clock
 tree stage, before its first full run. Cases C-9 to C-19 come from a review
 of the split branches and the delay above the stream gate, made from the
 requirements and a description of the changed tree before it was built.
-Cases E-1 to E-7 are the failing cases of ECO 1 that were weighed while its
+Cases E-1 to E-10 are the failing cases of ECO 1 that were weighed while its
 patches and its stage were written, and the route failures that its attempts
 met.
 
@@ -361,9 +361,11 @@ checks it. Bench runs are named by their ``+test=`` argument
        the fanout limit of 8 or raise the latest insertion delay.
      - serious
      - The count's clock gates are copied for each group of up to eight
-       registers and hung on leaves that have room.
-     - sign-off clocks and electrical items of the ECO's database
-       (``runs/eco1_02.rst``)
+       registers, each drives one buffer, and they hang on the net that
+       feeds their branch's leaves, which has room. Behind a leaf they put
+       the count 2.844 ns from the clock port.
+     - sign-off clocks and electrical items and the own insertion-delay
+       check of the ECO's database (``runs/eco1_03.rst``)
    * - E-5
      - The new scan flops lengthen one chain, so the integrator's patterns
        of release 1.1 no longer fit.
@@ -387,3 +389,29 @@ checks it. Bench runs are named by their ``+test=`` argument
      - The incremental global route accepts congestion, and only the nets
        of the change lose their wires.
      - ``runs/eco1_02.rst`` (attempts 5 to 10)
+   * - E-8
+     - The count's flops took the places of their readback targets, up to
+       560 um apart in a band with few free sites, and its carry chain
+       missed setup by 2.7 ns.
+     - serious
+     - A bank of new registers of one name is packed, with the logic of its
+       band that only it reads, into the nearest window of free sites.
+     - sign-off slack of the ECO's database (``runs/eco1_03.rst``)
+   * - E-9
+     - The repair could not buffer in front of a release pin held as
+       dont_touch, and the refusal ended ``repair_design`` on the first
+       such net, so the slew of the count's reset net varied from run to
+       run.
+     - serious
+     - The release cells on the change's nets stay free in the repair, and
+       any that it resizes get their masters back.
+     - sign-off electrical and frozen items (``cells_resized``) of the
+       ECO's database (``runs/eco1_03.rst``)
+   * - E-10
+     - The address check took the ``ahb_hwdata`` port nets directly, with
+       no buffer between the ports and the new logic.
+     - minor
+     - A port's own net takes new loads only when no buffered net of its
+       tree has room, and they then get a buffer beside the port's own.
+     - sign-off electrical item (``port_buffers``) of the ECO's database
+       (``runs/eco1_03.rst``)

@@ -37,9 +37,15 @@ LEF abstract keeps the pins and the outline of release 1.1. Replace the
 whole set together, and take the scan chain lengths and flop order for your
 test patterns from the release 1.2 hand-off.
 
-Until the run of release 1.2 is recorded, every figure on this page outside
-this section is that of release 1.1, from the run of commit ``9e04305``.
-Release 1.2's figures will be given in its run record.
+Every figure on this page outside this section is that of release 1.1,
+from the run of commit ``9e04305``, unless it names release 1.2. The run of
+release 1.2 (commit ``6999caf``, ``runs/eco1_03.rst``) gave setup +0.016 ns
+at the slow corner and hold +0.050 ns at the fast corner, the same worst
+setup path as release 1.1. Its latest core-clock sink is
+``u_core.u_counters.saturated_count_reg[16]`` at 2.654 ns, against 2.549 ns
+in release 1.1, and the count's clock gates hang on the net that feeds the
+leaves of the stream branch. Idle power is 5.64% of the workload's
+(5.65% in release 1.1).
 
 Hand-off files
 --------------
@@ -649,8 +655,9 @@ flops of each chain from the scan input onwards.
      - ``scan_out[12]``
 
 The lengths are from the hand-off of the run of commit ``9e04305``. In
-release 1.2 the chains that take the new scan flops of the ECO are longer,
-and release 1.2's lengths will be given in its run record.
+release 1.2, chain 10 holds the 34 new scan flops of the ECO and is 326
+flops long, and the other chains are unchanged (``scan_chains.csv`` of the
+run of commit ``6999caf``).
 
 To shift, hold ``test_mode`` high for the whole test, and hold ``scan_en``
 high while shifting. Run both clocks at 40 ns or slower, with ``core_rst_n``

@@ -404,11 +404,13 @@ it would add about 27 s to the 12.9 s of the twelve runs, against the 40 s
 that the sign-off command allows for all runs together, so no test was added
 for them.
 
-The sign-off command on the ECO's final database of ``d4fbbe1``
-(``runs/eco1_02.rst``) ran the patched bench with this check on the RTL, on
-the resynthesized netlist and on the final netlist. Every run passed (24 of
-24 gate-level items), and so did equivalence with the resynthesized netlist,
-the comparison with the patched RTL, coverage (3 of 3 items) and the
-default mutant draw. That database misses setup, so these results are not a
-sign-off of the ECO.
+The recorded run of release 1.2 (commit ``6999caf``, ``runs/eco1_03.rst``)
+ran the patched bench with this check on the RTL, on the resynthesized
+netlist and on the ECO's final netlist. Every run passed (24 of 24
+gate-level items), and so did equivalence with the resynthesized netlist,
+the comparison with the patched RTL, coverage (99.78% of lines and 99.74%
+of branches, the gap being the count's upper half) and the default mutant
+draw (27 of 30, and 20 of 20 control mutants). The run gave SIGNOFF PASS
+for the ECO's configuration. Of the other mutant seeds, only those listed
+above were run.
 

@@ -275,3 +275,21 @@ first column.
      - 0 (incremental)
      - 0 markers; routing, antenna, DRC and LVS pass
      - 627,429
+   * - ``eco1_03.rst`` (ECO 1, attempts 11 to 19, scratch folders)
+     - working tree, ``34263a8`` to ``b140653``
+     - ECO final database, timing session on the hand-off
+     - -3.856 to -0.017
+     - see record
+     - +0.028 to +0.062
+     - 0 (incremental)
+     - 0 markers in every attempt
+     - see record
+   * - ``eco1_03.rst`` (release 1.2, recorded ``make signoff``)
+     - ``6999caf``
+     - both configurations to sign-off (PASS and PASS)
+     - +0.016
+     - 0
+     - +0.050
+     - 0 (incremental)
+     - 0 markers; routing, antenna, DRC and LVS pass
+     - 627,777

@@ -14,3 +14,18 @@ fbc,setup_slack_ns,0.015572
 fbc,synth_cells,34222
 fbc,timed_endpoints,21007
 fbc,wire_length_um,2.74694e+06
+fbc_eco1,bench_rx_latency_cycles,3
+fbc_eco1,bench_slot_cycles,64
+fbc_eco1,cell_area_um2,627777
+fbc_eco1,core_area_um2,1.55473e+06
+fbc_eco1,die_area_um2,1.6176e+06
+fbc_eco1,excepted_endpoints,306
+fbc_eco1,exceptions,17
+fbc_eco1,hold_slack_ns,0.049869
+fbc_eco1,max_delays_ns,7.2727
+fbc_eco1,period_ns,7.2727
+fbc_eco1,power_mw,61.1594
+fbc_eco1,setup_slack_ns,0.015572
+fbc_eco1,synth_cells,34386
+fbc_eco1,timed_endpoints,21188
+fbc_eco1,wire_length_um,2.80963e+06
