@@ -11,6 +11,8 @@ CTS_DB ?= $(FBC_BUILD)/4_cts.odb
 FINAL_DB ?= $(FBC_BUILD)/6_final.odb
 FINAL_NETLIST ?= $(FBC_BUILD)/6_final.v
 FINAL_SPEF ?= $(FBC_BUILD)/6_final_slow.spef
+FINAL_LEF ?= $(FBC_BUILD)/6_final.lef
+PIN_REFERENCE ?= tests/cases/fbc_pins_release_1_2.csv
 SLICE_SITES ?= $(FBC_BUILD)/reports/slice_sites.csv
 CHAIN_LIST ?= $(FBC_BUILD)/reports/scan_chains.csv
 SYNTH_NETLIST ?= $(FBC_BUILD)/1_synth.v
@@ -20,6 +22,7 @@ FLOW_SETTINGS ?= $(wildcard Makefile) flow/floorplan.tcl flow/route.tcl flow/eco
 .PHONY: check-floorplan check-slices check-insertion-delay check-insertion-delay-final check-idle-power \
 	check-four-state check-four-state-netlist check-scan-shift check-views checks-final \
 	fail-floorplan fail-slices fail-insertion-delay fail-idle-power fail-four-state fail-scan-shift fail-views checks-fail
+.PHONY: check-pins fail-pins
 
 # Floorplan, pins, layers and chains of the placed database (CI)
 check-floorplan:
@@ -58,8 +61,13 @@ check-scan-shift:
 check-views:
 	python3 checks/compare_views.py --build $(FBC_BUILD) --work $(CHECKS_BUILD)/compare_views --threads $(CHECKS_THREADS)
 
+# Pins and size of the abstract against release 1.2
+check-pins:
+	python3 checks/check_pins.py $(FINAL_LEF) --reference $(PIN_REFERENCE)
+
 checks-final: check-floorplan check-slices check-insertion-delay-final check-idle-power check-four-state \
 	check-four-state-netlist check-scan-shift
+checks-final: check-pins
 
 # Each check on a bad input must fail
 # A recipe passes only when the check prints FAIL and exits non-zero.
@@ -111,4 +119,15 @@ fail-views: | $(CHECKS_BUILD)/fail
 	grep -F "$$port" $(CHECKS_BUILD)/fail/views.log | grep "setup_rise .*NOT ALLOWED" \
 		|| { echo "views: the moved arc of $$port is not listed"; exit 1; }
 
+# The check must name the moved pin, so that a pin the abstract already gets
+# wrong cannot stand in for it.
+fail-pins: | $(CHECKS_BUILD)/fail
+	python3 tests/cases/checks/move_pin.py $(FINAL_LEF) $(CHECKS_BUILD)/fail/moved_pin.lef > $(CHECKS_BUILD)/fail/moved_pin.txt
+	cat $(CHECKS_BUILD)/fail/moved_pin.txt
+	@$(call expect_fail,python3 checks/check_pins.py $(CHECKS_BUILD)/fail/moved_pin.lef --reference $(PIN_REFERENCE),pins)
+	@pin=$$(sed -n 's/^moved pin \(\S*\) .*/\1/p' $(CHECKS_BUILD)/fail/moved_pin.txt); \
+	grep -F "pin $$pin at " $(CHECKS_BUILD)/fail/pins.log \
+		|| { echo "pins: the moved pin $$pin is not named"; exit 1; }
+
 checks-fail: fail-floorplan fail-slices fail-insertion-delay fail-idle-power fail-four-state fail-scan-shift fail-views
+checks-fail: fail-pins

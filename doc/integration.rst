@@ -374,6 +374,16 @@ under such an obstruction. The pins carry no antenna figures, so the chip's
 router cannot count the gate area behind them. Give long chip wires to these
 pins a diode of their own.
 
+The outline, the pins and their order stay those of release 1.2. The pin
+check holds the final abstract to a table of release 1.2's pin shapes and
+fails on any pin that is missing, added or on another layer, side or
+rectangle, and on a change of the block's size. You run it with
+``make -f checks/checks.mk check-pins FBC_BUILD=BUILD_FOLDER``, which reads
+``6_final.lef`` there and ends with PASS or FAIL. The table,
+``tests/cases/fbc_pins_release_1_2.csv``, is written by
+``checks/pin_reference.py`` from the hand-off LEF of release 1.2 (commit
+``6999caf``).
+
 Power
 -----
 
