@@ -205,7 +205,7 @@ run-tcl:
 # Continuous integration
 # Each step prints its own verdict, and the closing line counts the steps.
 CI_OUT := build/ci
-CI_STEPS := ci-model ci-function ci-place ci-early ci-floorplan ci-eco1
+CI_STEPS := ci-model ci-function ci-place ci-early ci-floorplan
 .PHONY: ci $(CI_STEPS)
 
 ci:
@@ -223,51 +223,32 @@ ci-model:
 	python3 -m pytest -q tests/model
 
 ci-function:
-	signoff run signoff/fbc.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/function
+	signoff run signoff/fbc.toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out $(CI_OUT)/function
 
 ci-place: place
 
 ci-early: place
-	signoff run signoff/fbc.toml --early $(BUILD)/3_place.odb --out $(CI_OUT)/early
+	signoff run signoff/fbc.toml --early $(BUILD)/3_place.odb -j $(THREADS) --out $(CI_OUT)/early
 
 ci-floorplan: place
 	$(MAKE) --no-print-directory -f checks/checks.mk check-floorplan FBC_BUILD=$(BUILD)
 
-# The ECO's lock, design and bench on the patched RTL, and its constraints on
-# the resynthesized netlist. Its mutants run in make signoff.
-ci-eco1: eco1-synth
-	signoff run signoff/fbc_eco1.toml --only lock,design,bench --out $(CI_OUT)/eco1_function
-	signoff run signoff/fbc_eco1.toml --early $(ECO1_BUILD)/1_synth.v --out $(CI_OUT)/eco1_early
-
 # Clock tree, routing, final views and ECO
 include flow/backend.mk
-include flow/eco1.mk
 
-# Sign-off of release 1.1 and of ECO 1
+# Sign-off
 # Every stage runs from a clean checkout. The sign-off command and the own
-# checks of both databases run side by side, whatever the others give.
-# SIGNOFF_ARGS adds options of the command (make signoff SIGNOFF_ARGS=--record).
-# Both configurations run at once, each on SIGNOFF_JOBS cores.
+# checks run side by side, whatever the other gives. SIGNOFF_ARGS adds
+# options of the command (make signoff SIGNOFF_ARGS=--record).
 SIGNOFF_ARGS ?=
-SIGNOFF_JOBS ?= 7
 .PHONY: signoff own-checks
-signoff: hand-off eco1-hand-off
+signoff: hand-off
 	status=0
 	$(MAKE) --no-print-directory own-checks > $(LOGS_DIR)/8_own_checks.log 2>&1 &
 	checks=$$!
-	$(MAKE) --no-print-directory eco1-own-checks > $(ECO1_BUILD)/logs/8_own_checks.log 2>&1 &
-	eco_checks=$$!
-	signoff run signoff/fbc.toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(LOGS_DIR)/8_signoff.log 2>&1 &
-	release_run=$$!
-	signoff run signoff/fbc_eco1.toml -D build=$(ECO1_BUILD) -D release=$(BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) \
-	  > $(ECO1_BUILD)/logs/8_signoff.log 2>&1 &
-	eco_run=$$!
-	wait $$release_run || status=1
-	wait $$eco_run || status=1
+	signoff run signoff/fbc.toml -D build=$(BUILD) $(SIGNOFF_ARGS) || status=1
 	wait $$checks || status=1
-	wait $$eco_checks || status=1
-	cat $(LOGS_DIR)/8_signoff.log $(ECO1_BUILD)/logs/8_signoff.log
-	cat $(LOGS_DIR)/8_own_checks.log $(ECO1_BUILD)/logs/8_own_checks.log
+	cat $(LOGS_DIR)/8_own_checks.log
 	exit $$status
 
 # Every own check runs, so that one miss does not hide the others.

@@ -16,7 +16,6 @@ PIN_REFERENCE ?= tests/cases/fbc_pins_release_1_2.csv
 SLICE_SITES ?= $(FBC_BUILD)/reports/slice_sites.csv
 CHAIN_LIST ?= $(FBC_BUILD)/reports/scan_chains.csv
 SYNTH_NETLIST ?= $(FBC_BUILD)/1_synth.v
-DESIGN_FILE ?= design.json
 FLOW_SETTINGS ?= $(wildcard Makefile) flow/floorplan.tcl flow/route.tcl flow/eco.tcl
 
 .PHONY: check-floorplan check-slices check-insertion-delay check-insertion-delay-final check-idle-power \
@@ -47,7 +46,7 @@ check-idle-power:
 
 # Four-state run after reset
 check-four-state:
-	checks/four_state.sh --design $(DESIGN_FILE) --work $(CHECKS_BUILD)/four_state
+	checks/four_state.sh --work $(CHECKS_BUILD)/four_state
 
 check-four-state-netlist:
 	checks/four_state.sh --netlist $(FINAL_NETLIST) --work $(CHECKS_BUILD)/four_state_netlist

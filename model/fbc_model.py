@@ -25,6 +25,7 @@ KIND_END = 0
 KIND_RX = 1
 KIND_TX = 2
 KIND_WRITE = 3
+KIND_READ = 4
 
 # A register write is applied at edge + 48 when receive is idle then. The
 # stimulus keeps strobes and the start of receive idle out of edge .. edge + 63
@@ -33,7 +34,7 @@ WRITE_ARRIVAL = 48
 WRITE_QUIET = 64
 
 COUNTER_NAMES = ("rx_overrun", "tx_overrun", "rx_uncancelled",
-                 "corr_skipped", "tx_dropped", "windows_done")
+                 "corr_skipped", "tx_dropped", "windows_done", "rx_saturated")
 
 
 def saturate(value, bits):
@@ -149,6 +150,7 @@ class FbcModel:
         self.tx_out = []
         self.tx_symbols = []
         self.writes = []
+        self.reads = []
         self.slots = []
         self.applied = []
         self.ambiguous = []
@@ -196,6 +198,7 @@ class FbcModel:
     def run(self, events, end_edge):
         rx_at = {}
         tx_at = {}
+        read_at = {}
         pending = deque()
         write_edges = []
         for event in sorted(events, key=lambda item: (item.edge, item.kind)):
@@ -211,6 +214,10 @@ class FbcModel:
             elif event.kind == KIND_WRITE:
                 pending.append((event.edge, self.write_register(event.first, event.second)))
                 write_edges.append(event.edge)
+            elif event.kind == KIND_READ:
+                if not 0 <= event.first < len(COUNTER_NAMES):
+                    raise ModelError(f"counter index {event.first} at edge {event.edge} does not exist")
+                read_at.setdefault(event.edge, []).append(event.first)
             elif event.kind != KIND_END:
                 raise ModelError(f"unknown stimulus kind {event.kind}")
 
@@ -262,6 +269,10 @@ class FbcModel:
                 self.drop_check = None
             if tx_accept:
                 self._transmit(edge, tx, full_before)
+
+            # Counter reads see every event up to this edge
+            for index in read_at.get(edge, ()):
+                self.reads.append((edge, index, self.counters[COUNTER_NAMES[index]] & 0xFFFFFFFF))
 
         if pending:
             raise ModelError(f"write at edge {pending[0][0]} never applied by the end edge")
@@ -347,6 +358,8 @@ class FbcModel:
                     self.saturation["residual_high"] += 1
                 elif value < -2048:
                     self.saturation["residual_low"] += 1
+            if residual != wide:
+                self.counters["rx_saturated"] += 1
         else:
             residual = rx
         if config.cancel and not cancelled:

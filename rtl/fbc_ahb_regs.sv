@@ -44,7 +44,7 @@ module fbc_ahb_regs #(
   localparam logic [31:0] ID_VALUE           = 32'h4642_4301;
   localparam logic [8:0]  TAP_COUNT          = 9'(48 * LANES);
   localparam logic [8:0]  COUNTER_FIRST      = 9'd256;
-  localparam logic [8:0]  COUNTER_LAST       = 9'd261;
+  localparam logic [8:0]  COUNTER_LAST       = 9'd262;
 
   logic        transfer;
   logic [2:0]  address_offset;

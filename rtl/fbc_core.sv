@@ -84,6 +84,7 @@ module fbc_core #(
   logic [11:0] residual_i;
   logic [11:0] residual_q;
   logic        rx_uncancelled;
+  logic        rx_saturated;
   logic        rx_busy;
   logic        tx_busy;
   logic        tx_step;
@@ -241,6 +242,7 @@ module fbc_core #(
     .residual_i    (residual_i),
     .residual_q    (residual_q),
     .uncancelled   (rx_uncancelled),
+    .saturated     (rx_saturated),
     .busy          (rx_busy),
     .out_valid     (rpt_rx_valid),
     .out_i         (rpt_rx_i),
@@ -280,6 +282,7 @@ module fbc_core #(
     .corr_skipped   (corr_skipped),
     .tx_dropped     (tx_dropped),
     .windows_done   (window_end),
+    .rx_saturated   (rx_saturated),
     .select         (rb_counter_index),
     .value          (counter_value),
     .busy           (counters_busy)

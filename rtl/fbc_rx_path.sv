@@ -18,6 +18,7 @@ module fbc_rx_path (
   output logic [11:0] residual_i,
   output logic [11:0] residual_q,
   output logic        uncancelled,
+  output logic        saturated,
   output logic        busy,
 
   output logic        out_valid,
@@ -34,6 +35,8 @@ module fbc_rx_path (
   logic [12:0] difference_q;
   logic [11:0] cancelled_i;
   logic [11:0] cancelled_q;
+  logic        clipped_i;
+  logic        clipped_q;
 
   // Input register
   always_ff @(posedge clk or negedge reset_n) begin
@@ -56,13 +59,17 @@ module fbc_rx_path (
   assign difference_q = {in_q[11], in_q} - {estimate_q[11], estimate_q};
   assign uncancelled = in_valid & cancel_enable & ~slot_fresh;
 
+  assign clipped_i = difference_i[12] != difference_i[11];
+  assign clipped_q = difference_q[12] != difference_q[11];
+  assign saturated = in_valid & cancel & (clipped_i | clipped_q);
+
   always_comb begin
-    if (difference_i[12] != difference_i[11]) begin
+    if (clipped_i) begin
       cancelled_i = {difference_i[12], {11{~difference_i[12]}}};
     end else begin
       cancelled_i = difference_i[11:0];
     end
-    if (difference_q[12] != difference_q[11]) begin
+    if (clipped_q) begin
       cancelled_q = {difference_q[12], {11{~difference_q[12]}}};
     end else begin
       cancelled_q = difference_q[11:0];

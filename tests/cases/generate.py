@@ -32,10 +32,15 @@ def round_half_up(value):
     return math.floor(value + 0.5)
 
 
+# Cases made before rx_saturated existed read six counters, and their files stay as released
+RELEASED_COUNTERS = 6
+
+
 class Stimulus:
-    def __init__(self, name, setup):
+    def __init__(self, name, setup, counters=RELEASED_COUNTERS):
         self.name = name
         self.setup = list(setup)
+        self.counters = counters
         self.events = []
         self.end_edge = None
 
@@ -47,6 +52,9 @@ class Stimulus:
 
     def write(self, edge, index, value):
         self.events.append(fbc.Event(edge, fbc.KIND_WRITE, index, value))
+
+    def read(self, edge, counter):
+        self.events.append(fbc.Event(edge, fbc.KIND_READ, fbc.COUNTER_NAMES.index(counter)))
 
     def rx_edges(self):
         return sorted(event.edge for event in self.events if event.kind == fbc.KIND_RX)
@@ -60,7 +68,7 @@ class Stimulus:
 
     def with_rx(self, samples):
         """Copy with the receive samples replaced, in receive edge order."""
-        copy = Stimulus(self.name, self.setup)
+        copy = Stimulus(self.name, self.setup, self.counters)
         copy.end_edge = self.end_edge
         rx_events = sorted((event for event in self.events if event.kind == fbc.KIND_RX),
                            key=lambda event: event.edge)
@@ -141,11 +149,18 @@ def write_words(path, words, digits):
     path.write_text("\n".join(lines) + "\n")
 
 
-def stim_words(stimulus):
+def stim_words(stimulus, model):
     words = []
+    reads = {(edge, index): value for edge, index, value in model.reads}
     for event in sorted(stimulus.events, key=lambda item: (item.edge, item.kind)):
         if event.kind in (fbc.KIND_RX, fbc.KIND_TX):
             payload = ((event.first & 0xFFF) << 12) | (event.second & 0xFFF)
+        elif event.kind == fbc.KIND_READ:
+            # A counter read carries the value that the model expects
+            value = reads[(event.edge, event.first)]
+            if value >= 1 << 24:
+                raise ValueError(f"{stimulus.name}: read at edge {event.edge} expects {value}, above 24 bits")
+            payload = ((event.first & 0xF) << 24) | value
         else:
             payload = ((event.first & 0xF) << 24) | (event.second & 0xFFFFFF)
         words.append((event.edge << 32) | (event.kind << 28) | payload)
@@ -163,11 +178,11 @@ def write_case(stimulus, model):
     setup = [(3 << 28) | ((index & 0xF) << 24) | (value & 0xFFFFFF) for index, value in stimulus.setup]
     files = {
         "setup.hex": (setup, 16),
-        "stim.hex": (stim_words(stimulus), 16),
+        "stim.hex": (stim_words(stimulus, model), 16),
         "exp_rx.hex": (output_words(model.rx_out), 16),
         "exp_tx.hex": (output_words(model.tx_out), 16),
         "exp_taps.hex": (model.tap_words(), 8),
-        "exp_counters.hex": (model.counter_words(), 8),
+        "exp_counters.hex": (model.counter_words()[: stimulus.counters], 8),
     }
     total = 0
     for name, (words, digits) in files.items():
@@ -755,6 +770,143 @@ def case_config_change():
     return stimulus, model
 
 
+def residual_choice(kind, estimate, rng):
+    """Receive component for a wanted residual kind against one estimate component, or None."""
+    if kind == "normal":
+        return max(-2048, min(2047, estimate + rng.randint(-1500, 1500)))
+    if kind == "limit":
+        kind = "high" if estimate <= 0 else "low"
+    if kind == "high":
+        return estimate + 2047 if estimate <= 0 else None
+    if kind == "low":
+        return estimate - 2048 if estimate >= 0 else None
+    if estimate == 0:
+        return None
+
+    # Clip by one, at full scale, or in between
+    room = abs(estimate)
+    margin = rng.choice((1, room, rng.randint(1, room)))
+    return estimate + 2047 + margin if estimate < 0 else estimate - 2048 - margin
+
+
+SATURATION_KINDS = {
+    "limit_i_high": ("high", "normal"),
+    "limit_i_low": ("low", "normal"),
+    "limit_q_high": ("normal", "high"),
+    "limit_q_low": ("normal", "low"),
+    "limit_both": ("limit", "limit"),
+    "clip_i": ("clip", "normal"),
+    "clip_q": ("normal", "clip"),
+    "clip_both": ("clip", "clip"),
+    "clip_i_limit_q": ("clip", "limit"),
+    "clip_q_limit_i": ("limit", "clip"),
+}
+
+
+def case_saturation_count():
+    rng = random.Random(8008)
+    setup = [(fbc.REG_PROBE_LEVEL, 4), (fbc.REG_WINDOW, 10), (fbc.REG_SHIFT, 4),
+             (fbc.REG_CTRL, CTRL_ALL)]
+    stimulus = Stimulus("saturation_count", setup, counters=len(fbc.COUNTER_NAMES))
+
+    # Lane 0 adapts in the first window; the test slots follow its update and end before the second window
+    first = 1024 + 30
+    limits = ["limit_i_high", "limit_i_low", "limit_q_high", "limit_q_low", "limit_both"] * 2
+    plan = [(first, limits + ["read"]),
+            (first + 26, ["clip_i"] * 3 + ["read"]),
+            (first + 40, ["clip_q"] * 5 + ["read"]),
+            (first + 56, ["clip_both"] * 3 + ["read", "clip_both", "clip_both", "clip_both"]),
+            (first + 72, ["clip_i_limit_q", "clip_q_limit_i", "read"]),
+            (first + 90, ["clip_both"] * 4 + ["clip_i", "clip_q"] + ["read"]),
+            (first + 116, ["clip_both", "read", "clip_both"])]
+    cancel_off = first + 82
+    cancel_on = first + 104
+    stale = [first + 106, first + 109, first + 112]
+    count = first + 130
+    writes = {cancel_off: (fbc.REG_CTRL, CTRL_ADAPT | CTRL_PROBE), cancel_on: (fbc.REG_CTRL, CTRL_ALL)}
+    schedule = Schedule(count, 16, lambda n: SLOT, lambda n: -5, writes=writes,
+                        gaps={stale[0]: 150, stale[1]: 400, stale[2]: 90})
+    schedule.fill(stimulus, lambda n: ofdm_like(rng, 600))
+    echoes = [(SLOT * 3, 0.70 + 0.30j), (SLOT * 9, -0.40 + 0.50j), (SLOT * 30, 0.20 - 0.15j)]
+    stimulus = with_echo(stimulus, echoes, rng)
+
+    # The estimates of the test slots do not depend on their receive samples, since no
+    # tap changes there, so a first pass gives them and a second checks the outcome
+    first_pass = stimulus.simulate()
+    check(all(edge < schedule.rx[first] for edge, _, _, _ in first_pass.update_steps),
+          "saturation_count: the tap update runs into the test slots")
+    slot_of = {slot.edge: index for index, slot in enumerate(first_pass.slots)}
+    samples = [slot.rx for slot in first_pass.slots]
+    wanted = {}
+    reads = []
+    for start, items in plan:
+        n = start
+        for item in items:
+            if item == "read":
+                reads.append(n - 1)
+                continue
+            while True:
+                estimate = first_pass.slots[slot_of[schedule.rx[n]]].estimate
+                parts = SATURATION_KINDS[item]
+                sample = tuple(residual_choice(kind, value, rng) for kind, value in zip(parts, estimate))
+                if None not in sample:
+                    break
+                n += 1
+            samples[slot_of[schedule.rx[n]]] = sample
+            wanted[n] = item
+            n += 1
+
+    # Stale slots take samples that would clip with the held estimate
+    for n in stale:
+        estimate = first_pass.slots[slot_of[schedule.rx[n]]].estimate
+        samples[slot_of[schedule.rx[n]]] = tuple(residual_choice("clip", value, rng) or 0 for value in estimate)
+        wanted[n] = "stale"
+    stimulus = stimulus.with_rx(samples)
+    for n in reads:
+        stimulus.read(schedule.rx[n] + 1, "rx_saturated")
+    model = stimulus.simulate()
+    counters, nonzero = report(stimulus, model)
+    window_report(model)
+
+    # Tally the counted samples from the plan and compare with the model
+    check([slot.estimate for slot in model.slots] == [slot.estimate for slot in first_pass.slots],
+          "saturation_count: an estimate depends on the receive samples")
+    applied = {edge for edge, _, _ in model.applied}
+    tally = 0
+    expected_reads = []
+    kinds = {}
+    for n in range(count):
+        slot = model.slots[slot_of[schedule.rx[n]]]
+        item = wanted.get(n)
+        if item is not None:
+            cancel = slot.cancelled
+            counted = cancel and item.startswith("clip")
+            tally += counted
+            kinds.setdefault((item, cancel), 0)
+            kinds[(item, cancel)] += 1
+            limit_hit = any(value in (2047, -2048) for value in slot.residual)
+            check(not cancel or limit_hit, f"saturation_count: slot {n} ({item}) reaches no limit")
+            if item == "stale":
+                check(slot.d > 2 and not cancel, f"saturation_count: slot {n} is not stale (d {slot.d})")
+        if n in reads:
+            expected_reads.append(tally)
+    print(f"  test slots by kind and cancelled: {dict(sorted(kinds.items()))}")
+    print(f"  reads of rx_saturated: {[value for _, _, value in model.reads]}, applied at {sorted(applied)}")
+    check(tally == counters["rx_saturated"], f"saturation_count: tally {tally}, model {counters['rx_saturated']}")
+    check([value for _, _, value in model.reads] == expected_reads, "saturation_count: reads differ from the tally")
+    check(counters["windows_done"] == 1, "saturation_count: lane 0 window not ended once")
+    for n in range(first, count):
+        slot = model.slots[slot_of[schedule.rx[n]]]
+        if wanted.get(n, "").startswith("clip") and cancel_off < n <= cancel_on:
+            check(not slot.cancelled, f"saturation_count: slot {n} cancelled with cancel_en clear")
+
+    # Every read but the last needs six quiet slots before the next register access
+    accesses = sorted([schedule.rx[n] for n in reads] + [edge for edge, _, _ in schedule.writes])
+    check(all(later - earlier > 6 * SLOT for earlier, later in zip(accesses, accesses[1:])),
+          "saturation_count: register accesses too close")
+    return stimulus, model
+
+
 CASES = {
     "workload": case_workload,
     "dab_spacing": case_dab_spacing,
@@ -763,6 +915,7 @@ CASES = {
     "rx_gap": case_rx_gap,
     "overrun": case_overrun,
     "config_change": case_config_change,
+    "saturation_count": case_saturation_count,
 }
 
 

@@ -114,6 +114,43 @@ def test_rx_overrun_spacing():
     assert model.counters["rx_overrun"] == 2
 
 
+def run_with_tap(rx_samples, ctrl=1, gaps=None):
+    """Tap 0 at gain 1 and transmit 1000 - 1000j in every slot, so every estimate after the first is that sample."""
+    model = fbc.FbcModel()
+    model.setup([(fbc.REG_CTRL, ctrl)])
+    model.tap_i[0] = 16384
+    events = []
+    edge = 100
+    for n, (i, q) in enumerate(rx_samples):
+        edge += (gaps or {}).get(n, 0)
+        events.append(fbc.Event(edge - 5, fbc.KIND_TX, 1000, -1000))
+        events.append(fbc.Event(edge, fbc.KIND_RX, i, q))
+        edge += 64
+    events.append(fbc.Event(edge + 1, fbc.KIND_READ, fbc.COUNTER_NAMES.index("rx_saturated")))
+    return model.run(events, edge + 300)
+
+
+def test_rx_saturated_counts_each_clipped_sample_once():
+    # Residuals exactly at -2048 and 2047, then clipped in I, in Q, in both, and in I with Q at its limit
+    samples = [(0, 0), (-1048, 1047), (-1049, 0), (0, 1048), (-2048, 2047), (-2048, 1047)]
+    model = run_with_tap(samples)
+    assert [(i, q) for _, i, q in model.rx_out] == [(0, 0), (-2048, 2047), (-2048, 1000), (-1000, 2047),
+                                                    (-2048, 2047), (-2048, 2047)]
+    assert model.counters["rx_saturated"] == 4
+    assert model.reads[-1][2] == 4 and len(model.counter_words()) == 7
+
+
+def test_rx_saturated_ignores_samples_sent_unchanged():
+    # Cancel clear: nothing is cancelled, so nothing is counted
+    model = run_with_tap([(0, 0), (-2048, 2047), (-2048, 2047)], ctrl=0)
+    assert model.counters["rx_saturated"] == 0 and model.counters["rx_uncancelled"] == 0
+
+    # A late sample has a stale estimate and is sent unchanged; the one after it is cancelled
+    model = run_with_tap([(0, 0), (-2048, 2047), (-2048, 2047), (-2048, 2047)], gaps={2: 300})
+    assert model.slots[2].d > 2 and not model.slots[2].cancelled
+    assert model.counters["rx_saturated"] == 2 and model.counters["rx_uncancelled"] == 2
+
+
 if __name__ == "__main__":
     failed = 0
     for name, function in sorted(globals().items()):

@@ -1,1 +1,0 @@
-# The counter checks run inside +test=saturation
