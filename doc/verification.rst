@@ -28,7 +28,10 @@ Bench runs
        stepped across every edge of the gap between slots
    * - ``saturation``
      - saturation of the transmit output, estimate, residual and taps, both
-       ways
+       ways. The run goes on with the ``saturation_count`` vectors, which
+       read ``rx_saturated`` back in traffic, and ends with clipped samples
+       around ``hresetn``, a three-edge ``core_rst_n`` pulse and a longer
+       core reset.
    * - ``tx_stop``
      - transmit stopped for two windows while receive runs, then 640 slots
        whose estimate sums lie on a rounding boundary
@@ -163,6 +166,18 @@ it failing on a bad input.
 The block is one level, so there is no flat-timing script across a
 hierarchy.
 
+Current state
+-------------
+
+From commit ``16e71fc`` the RTL, the testbench and the model hold the
+counter ``rx_saturated`` of release 1.2, and its checks are part of the
+main bench in the ``saturation`` run, as the table of section *Bench runs*
+lists. The twelve runs pass on that RTL (sign-off bench, 16 of 16 items).
+The latest recorded
+coverage and mutant figures are those of the recorded run of release 1.2,
+given at the end of section *ECO 1*, and they stand until the run of
+release 1.3.
+
 State at release 1.1
 --------------------
 
@@ -250,19 +265,19 @@ setup value by 50 ps and sees the check fail.
 ECO 1
 -----
 
-The ECO's bench is the release bench with ``eco/fbc_eco1_tb.patch``. The
-new counter's checks run inside the ``saturation`` run, because the bench
-is limited to twelve runs, and the ``registers`` run's refused writes of
-RB_ADDR moved from 262, now a counter, to 263. The 2^32 wrap of the counter
-cannot be reached in simulation, as with the other counters, and neither
-can the count's upper half, which takes 65,536 clipped samples. The
-sign-off command's design, bench and coverage checks on the patched RTL
-passed (twelve runs in 20.6 s, 925 of 927 lines and 384 of 385 branches,
-the two lines being that upper-half step). Its mutant draw with the
-default seed put no mutant in the new logic, and the draw with seed 2 put
-one there (``readback_counter`` stuck at 1), which the ``registers`` run
-caught. Three mutants of the new logic were also made by hand, and each
-made the ``saturation`` run fail:
+The ECO's bench was the release bench with the counter's checks added as a
+patch, which the main bench now contains. The new counter's checks run
+inside the ``saturation`` run, because the bench is limited to twelve runs,
+and the ``registers`` run's refused writes of RB_ADDR moved from 262, now a
+counter, to 263. The 2^32 wrap of the counter cannot be reached in
+simulation, as with the other counters, and neither can the count's upper
+half, which takes 65,536 clipped samples. The sign-off command's design,
+bench and coverage checks on the patched RTL passed (twelve runs in 20.6 s,
+925 of 927 lines and 384 of 385 branches, the two lines being that
+upper-half step). Its mutant draw with the default seed put no mutant in the
+new logic, and the draw with seed 2 put one there (``readback_counter``
+stuck at 1), which the ``registers`` run caught. Three mutants of the new
+logic were also made by hand, and each made the ``saturation`` run fail:
 
 .. list-table::
    :header-rows: 1
@@ -277,16 +292,17 @@ made the ``saturation`` run fail:
      - readback 262 returned 0x310, expected 0
 
 Mutant draws with seeds 3 to 12 were run on the patched RTL, one seed at a
-time, with ``signoff run signoff/fbc_eco1.toml --only mutants --seed N -j 2``
-and the bench as it was before the check described below. Each took 409 to
-696 s. The draws of seeds 3 and 8 failed the bar over all modules (24 and 25
-of 30 caught) on survivors outside the new logic, and the other eight passed
-both bars. The table lists every mutant that the ten draws put in the new
-logic, with the address check whose upper limit moved to 262 counted as new.
-Line numbers are those of the patched source. The mutants of seeds 10 and 11
-in that check act alike, so the table holds 17 distinct mutants. No draw
-landed on the counter select branch (``select == 3'd6``) or on the new ports
-and wiring of ``fbc_core``.
+time, with the ECO's sign-off configuration of commit ``6999caf`` (``--only
+mutants --seed N -j 2``) and the bench as it was before the check described
+below. Each took 409 to 696 s. The draws of seeds 3 and 8 failed the bar
+over all modules (24 and 25 of 30 caught) on survivors outside the new
+logic, and the other eight passed both bars. The table lists every mutant
+that the ten draws put in the new logic, with the address check whose upper
+limit moved to 262 counted as new. Line numbers are those of the patched
+source, which the RTL now holds. The mutants of seeds 10 and 11 in that
+check act alike, so the table holds 17 distinct mutants. No draw landed on
+the counter select branch (``select == 3'd6``) or on the new ports and
+wiring of ``fbc_core``.
 
 .. list-table::
    :header-rows: 1
@@ -380,21 +396,21 @@ and wiring of ``fbc_core``.
      - ``fabric_reset``
 
 The ``saturated_event`` survivor of seed 6 was a gap in the bench. The
-``saturation`` run now adds a short ``core_rst_n`` pulse after its ``hresetn``
-phase. The pin is sampled low at exactly three edges and a clipped receive
-strobe falls on the fourth, so the internal reset starts at the fifth edge as
-``saturated_event`` rises. The port clear has ended by then and no strobe
-follows at once, so no stream clock edge falls within the reset. A flag
-without its reset survives the pulse and steps the cleared count at the next
-stream edge, and counter 262 then reads 1 where 0 is expected. The pulse
-clears the taps, so the run's longer core reset that follows now sees
-full-scale samples that are no longer clipped, with the count already at 0.
-With this bench,
-``signoff run signoff/fbc_eco1.toml --only design,bench -j 2`` passed all
-twelve runs (12.9 s of simulation together), and a repeat of the seed 6 draw
-with ``--only mutants --seed 6 -j 2`` caught the mutant in the ``saturation``
-run. Its other verdicts were unchanged, and its control bar rose from 14 to 15
-of 20. The draws of the other seeds have not been run again with this bench.
+``saturation`` run now adds a short ``core_rst_n`` pulse after its
+``hresetn`` phase. The pin is sampled low at exactly three edges and a
+clipped receive strobe falls on the fourth, so the internal reset starts at
+the fifth edge as ``saturated_event`` rises. The port clear has ended by
+then and no strobe follows at once, so no stream clock edge falls within the
+reset. A flag without its reset survives the pulse and steps the cleared
+count at the next stream edge, and counter 262 then reads 1 where 0 is
+expected. The pulse clears the taps, so the run's longer core reset that
+follows now sees full-scale samples that are no longer clipped, with the
+count already at 0. With this bench, the ECO's configuration with ``--only
+design,bench -j 2`` passed all twelve runs (12.9 s of simulation together),
+and a repeat of the seed 6 draw with ``--only mutants --seed 6 -j 2`` caught
+the mutant in the ``saturation`` run. Its other verdicts were unchanged, and
+its control bar rose from 14 to 15 of 20. The draws of the other seeds have
+not been run again with this bench.
 
 The three survivors in the count's upper half change nothing before 65,536
 clipped samples. At most one sample is accepted in a slot of 64 edges, so
