@@ -11,7 +11,10 @@ of the split branches and the delay above the stream gate, made from the
 requirements and a description of the changed tree before it was built.
 Cases E-1 to E-10 are the failing cases of ECO 1 that were weighed while its
 patches and its stage were written, and the route failures that its attempts
-met.
+met. Cases P-1 to P-3 come from a review of the clock power plan of
+release 1.3 (Antares-FBC implementation, section Clocking, Clock power),
+made from the requirements, the plan and its sizing script before the tree
+was built in full.
 
 Each row gives the failing case, its severity, the fix now in the
 specification (or the reason for none), and the bench run or flow run that
@@ -415,3 +418,34 @@ checks it. Bench runs are named by their ``+test=`` argument
        tree has room, and they then get a buffer beside the port's own.
      - sign-off electrical item (``port_buffers``) of the ECO's database
        (``runs/eco1_03.rst``)
+   * - P-1
+     - A leaf sized down to buf_1 with eight registers and 30 um of wire
+       reads 0.180 ns of slew at the slow corner and passes a sizing target
+       of 0.18 ns. At the typical corner it reaches 150 ps at 34.9 fF, so
+       66 um of routed detour breaks the clock slew limit, and the repair
+       round on the routed database splits only gate copies.
+     - serious
+     - The sizing target is 0.16 ns at the slow corner (about 103 ps
+       typical), which leaves about 47 ps for routing.
+     - sign-off clock slew item of release 1.3's run
+       (``runs/cts_02.rst``)
+   * - P-2
+     - The plan called the gate copies' split threshold of 0.22 ns at the
+       slow corner about 135 ps typical. With the gate's ratio of 1.543 it is
+       143 ps, so a copy can stay unsplit with 7 ps of margin.
+     - minor
+     - The implementation guide now gives 143 ps. The threshold stays, since
+       the copies' wires are short and add about 1 ps.
+     - sign-off clock slew item of release 1.3's run
+       (``runs/cts_02.rst``)
+   * - P-3
+     - The SRAM input hold reaches 1.38 ns at the slow corner, not 1.2 ns,
+       and the 0.8 ns lead shrinks to about 0.4 ns at the fast corner, so a
+       flop with 0.17 ns of clock-to-output misses hold on an SRAM input
+       without a hold buffer.
+     - serious
+     - No change to the lead. Hold repair after the tree and on the routed
+       database adds the buffers, and their count at the SRAM inputs is
+       reported after the tree. The guide now gives 1.38 ns.
+     - sign-off hold at the fast and slow corners of release 1.3's run
+       (``runs/cts_02.rst``)

@@ -143,7 +143,7 @@ uncertainty is 0.218 ns, and cell and net delays carry 5% derates.
      - no logic after DOUT, the capture flop beside its pin, and the SRAM
        clock leading its flops by about 0.8 ns
    * - SRAM inputs
-     - hold of 0.5 to 1.2 ns at the slow corner
+     - hold of 0.5 to 1.38 ns at the slow corner
      - every input comes straight from a flop, and the same clock lead covers
        the hold
    * - Multiply
@@ -409,7 +409,7 @@ registers directly. The copies share the gate's enable and test inputs. With
 seven or eight registers, a copy broke the 150 ps clock slew limit at the
 typical corner. A copy whose register wires detour can still break it, so
 the repair round on the routed database splits every copy whose output slew
-passes 0.22 ns at the slow corner (about 135 ps at the typical corner,
+passes 0.22 ns at the slow corner (about 143 ps at the typical corner,
 ``ECO_GATE_SLEW``), with a second copy for half of its registers.
 
 The tree builder then builds each branch below a root gate, the always-on
@@ -434,8 +434,10 @@ that its long wire leaves the level net.
 
 The subtrees that hang on each branch are then balanced. Each subtree whose
 mean register arrival lies more than 60 ps before the latest subtree's gets
-buf_8 delay stages at its root, one at a time, each measured with placement
-parasitics, until it is within 60 ps. For the stream gate and its copy
+buf_2 delay stages at its root, one at a time, each measured with placement
+parasitics, until it is within 60 ps. A buf_2 stage adds about the same
+0.1 ns as a buf_8 stage, since both have 0.128 ns of intrinsic delay at the
+slow corner, for a quarter of the internal energy. For the stream gate and its copy
 (``CTS_ROOT_DELAY``), and for the always-on buffer, the delay that all of
 their subtrees need goes in front of the gate's clock pin instead, so that
 the gate's clock arrives later and its enable from the ports has that much
@@ -448,13 +450,15 @@ clocked 1.09 ns after the correlator registers that capture them, which
 cost 0.42 ns of setup (``runs/route_11.rst``).
 
 Each SRAM clock pin is meant to lead its flops by about 0.8 ns at the slow
-corner, which covers the macros' input hold of up to 1.2 ns and lengthens
-their read path by the same amount. Because the subtrees are balanced again
-after the SRAM pins hang, the routed leads came out at 0.81 to 1.34 ns in
-the run of ``a73aed5`` (``runs/route_13.rst``), and every SRAM input met
-setup and hold. The SRAM clock pins are taken off the tree while it
-is built and then hung on the branch net whose arrival gives that lead, or
-on a buffer beside the macro fed from such a net.
+corner, which covers most of the macros' input hold of up to 1.38 ns and
+lengthens their read path by the same amount. Because the subtrees are
+balanced again after the SRAM pins hang, the routed leads came out at 0.81
+to 1.34 ns in the run of ``a73aed5`` (``runs/route_13.rst``), and every SRAM
+input met setup and hold. Hold repair adds the rest on the inputs whose lead
+is short, mostly at the fast corner, where the lead is about half as long.
+The SRAM clock pins are taken off the tree while it is built and then hung
+on the branch net whose arrival gives that lead, or on a buffer beside the
+macro fed from such a net.
 
 The stream gate's enable comes from the ``cnv_rx_valid`` and
 ``rpt_tx_valid`` pins, which arrive 3.3 and 3.6 ns into the period, while
@@ -463,6 +467,97 @@ that feed only a root gate's enable are therefore moved beside the gate,
 long enable wires get buffers of their own, and the stream gate's clock
 passes the delay stages described above. The other gates are
 enabled by always-on sequencer registers with 4 to 5 ns to spare.
+
+Clock power
+~~~~~~~~~~~
+
+On the sustained workload the clock network is the largest group of
+standard-cell power. On release 1.2's routed database (typical corner,
+extracted parasitics, the workload's activity) it took 19.35 mW of
+43.72 mW, and ``flow/clock_cells.py`` and a power session by cell gave the
+split below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Count
+     - Power (mW)
+   * - Tree builder buffers, all buf_16
+     - 466
+     - 14.57
+   * - Fine gate copies (sg13g2_slgcp_1)
+     - 897
+     - 2.40
+   * - Dummy loads of the tree builder
+     - 200
+     - 0.85
+   * - Leaf group buffers (buf_8 and buf_16)
+     - 71
+     - 0.65
+   * - Balancing stages (buf_8)
+     - 57
+     - 0.46
+   * - Port, trunk, root gates, gate drivers, SRAM leads
+     - 16
+     - 0.42
+
+The tree builder picks its strongest buffer for every level when it is
+given buf_16, so a leaf that drives eight registers (about 23 fF) loads its
+own parent with 17 fF. The Liberty figures at the typical corner set the
+plan.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Input (fF)
+     - Energy per rise (fJ)
+     - Load for 105 ps (fF)
+   * - sg13g2_buf_1
+     - 2.26
+     - 5.8
+     - 23
+   * - sg13g2_buf_2
+     - 2.62
+     - 10.2
+     - 47
+   * - sg13g2_buf_4
+     - 3.70
+     - 18.9
+     - 94
+   * - sg13g2_buf_8
+     - 8.57
+     - 39.1
+     - 187
+   * - sg13g2_buf_16
+     - 17.05
+     - 77.8
+     - 374
+
+The slow corner's transitions are 1.55 times the typical ones for the same
+load. After the tree and its added buffers are built, every buffer on the
+two clocks is sized from the deepest level up, one level at a time with
+fresh placement parasitics. Each takes the smallest of buf_1 to buf_16 for
+which its loads see at most 0.16 ns of slew at the slow corner (about
+0.10 ns typical, under the 150 ps limit with room for routing) and its
+latest sink stays 0.10 ns inside the clock's latest arrival before sizing.
+The level below is timed again with each candidate, because its delay
+follows the new slew. Without the margin, the slew that each level passes
+down reached below the level that was being sized, and the latest sink
+came 0.10 ns later after sizing than before. The latest branches therefore keep strong buffers and
+the insertion delay, while every earlier branch is sized down, which
+also leaves the balancing less to add. The port buffer, trunk repeater and
+gate drivers pass the same test. The tree builder adds no dummy loads
+(``-dont_use_dummy_load``), because the subtree balancing below does their
+work.
+
+Gating stays where it is. The four root gates at the trunk end make the
+idle figure, and each fine gate copy with up to four registers keeps the
+enabled registers' skew and slew. The copies' outputs switched only
+0.46 mW of the 2.40 mW above, because their enables are mostly low on the
+workload, and their clock pins (4.98 fF each) are loads of the sized
+leaves.
 
 Latency budget
 ~~~~~~~~~~~~~~

@@ -441,7 +441,7 @@ foreach cell $trunk_end {
 # against another, so the subtrees are balanced below.
 set cts_flags {-buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16 \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
-  -distance_between_buffers 250 -apply_ndr none -repair_clock_nets \
+  -distance_between_buffers 250 -apply_ndr none -repair_clock_nets -dont_use_dummy_load \
   -macro_clustering_size 8 -macro_clustering_max_diameter 150}
 set top_branches {}
 foreach driver [concat $root_drivers [list $always_on_buffer]] {
@@ -744,6 +744,125 @@ global_connect
 detailed_placement
 estimate_parasitics -placement
 
+# Size the clock buffers to their loads
+# The tree builder and the steps above place buf_16 and buf_8 throughout,
+# and their internal power and input pins made up most of the clock group.
+# From the deepest level up, each buffer takes the smallest size whose loads
+# see at most size_slew at the slow corner and whose latest sink stays
+# size_margin inside its clock's latest arrival, so only the latest branches
+# keep strong buffers. The balancing below then needs fewer stages. With no
+# margin the latest sink still came 0.10 ns later after sizing, because each
+# level's slew reaches beyond the level below it.
+set size_masters {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set size_slew 0.16
+set size_margin 0.10
+proc pin_arrival {iterm} {
+  set arrival [get_property [sta_pin $iterm] arrival_max_rise]
+  if {![string is double -strict $arrival]} { error "no clock arrival at [iterm_name $iterm]" }
+  return $arrival
+}
+proc tree_cells {net} {
+  set cells {}
+  set pending [list [list $net 0]]
+  while {[llength $pending]} {
+    set pending [lassign $pending item]
+    lassign $item net level
+    incr level
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {![regexp {^sg13g2_(buf|s?lgcp)_} [[$inst getMaster] getName]]} continue
+      lappend cells [list $inst $level $iterm]
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend pending [list [$output getNet] $level] }
+      }
+    }
+  }
+  return $cells
+}
+proc clock_output {inst} {
+  return [$inst findITerm [expr {[$inst findITerm GCLK] ne "NULL" ? "GCLK" : "X"}]]
+}
+proc latest_below {inst {fresh 1}} {
+  global below
+  set latest 0
+  set slew 0
+  foreach load [[[clock_output $inst] getNet] getITerms] {
+    if {![$load isInputSignal]} continue
+    set arrival [pin_arrival $load]
+    set depth 0
+    if {[dict exists $below [[$load getInst] getName]]} {
+      # Take the level below afresh, since its delay follows this slew
+      if {$fresh} {
+        set depth [expr {[lindex [latest_below [$load getInst] 0] 0] - $arrival}]
+      } else {
+        set depth [dict get $below [[$load getInst] getName]]
+      }
+    }
+    set latest [expr {max($latest, $arrival + $depth)}]
+    set slew [expr {max($slew, [get_property [sta_pin $load] slew_max])}]
+  }
+  return [list $latest $slew]
+}
+set below [dict create]
+set resized [dict create]
+foreach port {core_clk hclk} {
+  set root_net [[$block findBTerm $port] getNet]
+  set latest 0
+  foreach sink [clock_sinks $root_net] { set latest [expr {max($latest, [pin_arrival $sink])}] }
+  puts [format "%s latest sink before sizing: %.3f ns" $port $latest]
+  set tree_levels [dict create]
+  set clock_inputs [dict create]
+  set original_size [dict create]
+  foreach entry [tree_cells $root_net] {
+    lassign $entry inst level input
+    dict lappend tree_levels $level $inst
+    dict set clock_inputs [$inst getName] $input
+  }
+
+  # Size one level at a time
+  # Each pass estimates the parasitics afresh, because the timer's
+  # incremental update after replace_cell read far too little wire.
+  foreach level [lsort -integer -decreasing [dict keys $tree_levels]] {
+    set pending {}
+    foreach inst [dict get $tree_levels $level] {
+      set original [lsearch $size_masters [[$inst getMaster] getName]]
+      if {$original < 0} continue
+      dict set original_size [$inst getName] $original
+      replace_cell [$inst getName] [lindex $size_masters 0]
+      lappend pending $inst
+    }
+    while {[llength $pending]} {
+      estimate_parasitics -placement
+      set failed {}
+      foreach inst $pending {
+        lassign [latest_below $inst] arrival slew
+        set size [lsearch $size_masters [[$inst getMaster] getName]]
+        if {($slew > $size_slew || $arrival > $latest - $size_margin) && $size < [dict get $original_size [$inst getName]]} {
+          replace_cell [$inst getName] [lindex $size_masters [expr {$size + 1}]]
+          lappend failed $inst
+        }
+      }
+      set pending $failed
+    }
+    foreach inst [dict get $tree_levels $level] {
+      set master [[$inst getMaster] getName]
+      if {[dict exists $original_size [$inst getName]]} {
+        dict incr resized "[lindex $size_masters [dict get $original_size [$inst getName]]] to $master"
+      }
+      lassign [latest_below $inst] arrival slew
+      dict set below [$inst getName] [expr {$arrival - [pin_arrival [dict get $clock_inputs [$inst getName]]]}]
+    }
+  }
+  estimate_parasitics -placement
+  set after 0
+  foreach sink [clock_sinks $root_net] { set after [expr {max($after, [pin_arrival $sink])}] }
+  puts [format "%s latest sink after sizing: %.3f ns" $port $after]
+}
+dict for {change count} $resized { puts "Clock buffers $change: $count" }
+detailed_placement
+estimate_parasitics -placement
+
 # Balance the subtrees
 # The tree builder does not count the gate copies' own delay, and their
 # registers came 0.35 to 0.5 ns late. Each early subtree gets measured buf_8
@@ -776,7 +895,7 @@ proc balance_subtrees {top_branches} {
     }
   }
   set target [tcl::mathfunc::max {*}[lmap subtree $subtrees {lindex $subtree 2}]]
-  set delay_master [[ord::get_db] findMaster sg13g2_buf_8]
+  set delay_master [[ord::get_db] findMaster sg13g2_buf_2]
   set tolerance $::env(CTS_BALANCE_TOLERANCE)
 
   # Delay the stream gate's clock instead of its registers'
