@@ -20,7 +20,7 @@ FLOW_SETTINGS ?= $(wildcard Makefile) flow/floorplan.tcl flow/route.tcl flow/eco
 
 .PHONY: check-floorplan check-slices check-insertion-delay check-insertion-delay-final check-idle-power \
 	check-four-state check-four-state-netlist check-scan-shift check-views checks-final \
-	fail-floorplan fail-slices fail-insertion-delay fail-idle-power fail-four-state fail-scan-shift fail-views checks-fail
+	fail-floorplan fail-slices fail-insertion-delay fail-idle-power fail-clock-power fail-four-state fail-scan-shift fail-views checks-fail
 .PHONY: check-pins fail-pins
 
 # Floorplan, pins, layers and chains of the placed database (CI)
@@ -97,6 +97,13 @@ fail-idle-power: | $(CHECKS_BUILD)/fail
 		--reuse $(CHECKS_BUILD)/idle_power \
 		--work $(CHECKS_BUILD)/fail/idle_power,idle_power)
 
+fail-clock-power: | $(CHECKS_BUILD)/fail
+	@$(call expect_fail,python3 checks/idle_power.py --netlist $(CHECKS_BUILD)/idle_power/netlist.v \
+		--database $(CHECKS_BUILD)/idle_power/design.odb $(if $(wildcard $(FINAL_SPEF)),--spef $(FINAL_SPEF)) \
+		--sdc $(FUNC_SDC) --clock-limit 1.0 \
+		--reuse $(CHECKS_BUILD)/idle_power \
+		--work $(CHECKS_BUILD)/fail/clock_power,clock_power)
+
 fail-four-state: | $(CHECKS_BUILD)/fail
 	@$(call expect_fail,checks/four_state.sh --netlist tests/cases/checks/unknown_hresp.v \
 		--work $(CHECKS_BUILD)/fail/four_state,four_state)
@@ -128,5 +135,5 @@ fail-pins: | $(CHECKS_BUILD)/fail
 	grep -F "pin $$pin at " $(CHECKS_BUILD)/fail/pins.log \
 		|| { echo "pins: the moved pin $$pin is not named"; exit 1; }
 
-checks-fail: fail-floorplan fail-slices fail-insertion-delay fail-idle-power fail-four-state fail-scan-shift fail-views
+checks-fail: fail-floorplan fail-slices fail-insertion-delay fail-idle-power fail-clock-power fail-four-state fail-scan-shift fail-views
 checks-fail: fail-pins

@@ -330,6 +330,7 @@ def main():
     parser.add_argument("--sdc", help="constraints (default: the two clocks alone)")
     parser.add_argument("--work", default=os.path.join(ROOT, "build", "checks", "idle_power"))
     parser.add_argument("--limit", type=float, default=15.0, help="largest idle/workload ratio, percent")
+    parser.add_argument("--clock-limit", type=float, default=11.0, help="largest clock-group power of the workload, mW")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--scope", default="TOP/fbc_tb/dut", help="SAIF instance of the design")
     parser.add_argument("--coverage", type=float, default=95.0, help="smallest share of pins with simulated activity, percent")
@@ -429,6 +430,10 @@ def main():
     print("Idle/workload standard-cell power: %.2f%% (limit %g%%)" % (ratio, args.limit))
     if ratio > args.limit:
         failures.append("idle power is %.2f%% of the workload's, above %g%%" % (ratio, args.limit))
+    clock_mw = group_power(results["workload"]["report"], "clock") * 1e3
+    print("Workload clock network: %.2f mW (limit %g mW)" % (clock_mw, args.clock_limit))
+    if clock_mw > args.clock_limit:
+        failures.append("the workload's clock network takes %.2f mW, above %g mW" % (clock_mw, args.clock_limit))
     if not args.spef:
         print("note: no SPEF given, so wire loads are %s" % ("estimated from placement" if args.database else "left out"))
     print()
