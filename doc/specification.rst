@@ -14,8 +14,7 @@ processing runs on ``core_clk`` at 137.5 MHz. Configuration and readback use an
 AHB-Lite slave on ``hclk`` at 50 MHz, which is asynchronous to the core.
 Ports and registers are listed in the *Antares-FBC interface*. This document
 gives the behaviour bit for bit. The reference model (``model/fbc_model.py``)
-and the testbench implement and check the behaviour of release 1.1, and they
-do not include the change of release 1.2.
+and the testbench implement and check the behaviour of release 1.2.
 
 The RTL is frozen at ``LANES`` = 4 from commit ``dae9547`` on. Its synthesized
 netlist at 54% starting utilization and a 3:2 outline gives a die of
@@ -24,12 +23,12 @@ netlist at 54% starting utilization and a 3:2 outline gives a die of
 1040.47 x 1560.70 um (``runs/route_05.rst``). Later changes are physical
 only, or an ECO with a separate patch.
 
-Release 1.2 is the first ECO after release 1.1. Its patch
-(``eco/fbc_eco1_rtl.patch``) adds the event counter ``rx_saturated`` at
-readback address 262, and the RTL in ``rtl/`` stays that of release 1.1.
-Each place that the ECO changes is marked "Changed in release 1.2" and
-states what release 1.1 does. The rest of this document holds for both
-releases.
+Release 1.2 was the first ECO after release 1.1. It added the event counter
+``rx_saturated`` at readback address 262 as a patch on release 1.1's
+database. The RTL in ``rtl/`` holds that counter since commit ``16e71fc``
+and is frozen again from there, and release 1.3 is built from it. Each place
+that the counter changes is marked "Changed in release 1.2" and states what
+release 1.1 does.
 
 Sizes and arithmetic
 --------------------
