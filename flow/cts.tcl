@@ -753,6 +753,13 @@ estimate_parasitics -placement
 # keep strong buffers. The balancing below then needs fewer stages. With no
 # margin the latest sink still came 0.10 ns later after sizing, because each
 # level's slew reaches beyond the level below it.
+#
+# The loads are those of a global route with the route stage's settings.
+# Sized on placement parasitics, a leaf whose net crossed a bank got buf_2
+# for 24 fF of wire, the global route took that net 600 um round the bank
+# (156 fF), and the latest sink came 0.56 ns later at global route than
+# after the tree. Over the whole tree the global route read 65% more clock
+# wire than the placement estimate.
 set size_masters {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set size_slew 0.16
 set size_margin 0.10
@@ -804,8 +811,12 @@ proc latest_below {inst {fresh 1}} {
   }
   return [list $latest $slew]
 }
+routing_layers
+global_route -allow_congestion
+estimate_parasitics -global_routing
 set below [dict create]
 set resized [dict create]
+set sized_from [dict create]
 foreach port {core_clk hclk} {
   set root_net [[$block findBTerm $port] getNet]
   set latest 0
@@ -821,19 +832,20 @@ foreach port {core_clk hclk} {
   }
 
   # Size one level at a time
-  # Each pass estimates the parasitics afresh, because the timer's
-  # incremental update after replace_cell read far too little wire.
+  # Each pass estimates the parasitics afresh from the routes, because the
+  # timer's incremental update after replace_cell read far too little wire.
   foreach level [lsort -integer -decreasing [dict keys $tree_levels]] {
     set pending {}
     foreach inst [dict get $tree_levels $level] {
       set original [lsearch $size_masters [[$inst getMaster] getName]]
       if {$original < 0} continue
       dict set original_size [$inst getName] $original
+      dict set sized_from [$inst getName] [lindex $size_masters $original]
       replace_cell [$inst getName] [lindex $size_masters 0]
       lappend pending $inst
     }
     while {[llength $pending]} {
-      estimate_parasitics -placement
+      estimate_parasitics -global_routing
       set failed {}
       foreach inst $pending {
         lassign [latest_below $inst] arrival slew
@@ -854,7 +866,7 @@ foreach port {core_clk hclk} {
       dict set below [$inst getName] [expr {$arrival - [pin_arrival [dict get $clock_inputs [$inst getName]]]}]
     }
   }
-  estimate_parasitics -placement
+  estimate_parasitics -global_routing
   set after 0
   foreach sink [clock_sinks $root_net] { set after [expr {max($after, [pin_arrival $sink])}] }
   puts [format "%s latest sink after sizing: %.3f ns" $port $after]
@@ -1161,6 +1173,22 @@ dict for {clock_pin trials} $measured {
   }
   $clock_pin connect $net
 }
+
+# Give the SRAM pins' drivers their size back
+# A driver sized for its registers alone slowed down under the SRAM clock
+# pins: a buf_1 that took two of them delayed its subtree's mean by 0.25 ns,
+# and the balancing below then delayed every other subtree as much.
+set restored 0
+dict for {clock_pin entry} $sram_clocks {
+  set driver [[$clock_pin getNet] getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set name [[$driver getInst] getName]
+  if {[dict exists $sized_from $name] && [[[$driver getInst] getMaster] getName] ne [dict get $sized_from $name]} {
+    replace_cell $name [dict get $sized_from $name]
+    incr restored
+  }
+}
+puts "SRAM clock drivers given their size back: $restored"
 estimate_parasitics -placement
 dict for {clock_pin entry} $sram_clocks {
   set registers [lindex $entry 1]

@@ -33,6 +33,20 @@ proc open_design {database {corners {slow fast}}} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
 
+# Set the routing layers and their global-route capacity
+# TopMetal1 carries the power grid and TopMetal2 belongs to the chip. Every
+# north-south net passes beside a bank on the channels' Metal2 and Metal4
+# tracks; with 0.65 on Metal2 and 0.15 above, about 180 nets stayed over the
+# banks. The clock tree's sizing routes with the same settings as the
+# route stage, so that it sees the same detours.
+proc routing_layers {} {
+  set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+  set_global_routing_layer_adjustment Metal2 0.5
+  set_global_routing_layer_adjustment Metal3 0.3
+  set_global_routing_layer_adjustment Metal4 0.0
+  set_global_routing_layer_adjustment Metal5 0.0
+}
+
 # Constrain with the tree built
 proc constrain {} {
   set ::clock_tree_built 1

@@ -19,18 +19,8 @@ if {$::env(ROUTE_STEP) eq "global"} {
     }
   }
 
-  # Set the routing layers
-  # TopMetal1 carries the power grid and TopMetal2 belongs to the chip.
-  set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-
-  # Keep the channels' vertical tracks
-  # Every north-south net passes beside a bank on the channels' Metal2 and
-  # Metal4 tracks. With 0.65 on Metal2 and 0.15 above, about 180 nets stayed
-  # over the banks.
-  set_global_routing_layer_adjustment Metal2 0.5
-  set_global_routing_layer_adjustment Metal3 0.3
-  set_global_routing_layer_adjustment Metal4 0.0
-  set_global_routing_layer_adjustment Metal5 0.0
+  # Set the routing layers and keep the channels' vertical tracks
+  routing_layers
 
   # Route globally
   proc congested_places {file} {
