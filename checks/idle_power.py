@@ -331,6 +331,8 @@ def main():
     parser.add_argument("--work", default=os.path.join(ROOT, "build", "checks", "idle_power"))
     parser.add_argument("--limit", type=float, default=15.0, help="largest idle/workload ratio, percent")
     parser.add_argument("--clock-limit", type=float, default=11.0, help="largest clock-group power of the workload, mW")
+    parser.add_argument("--report-clock", action="store_true",
+                        help="report the clock group against its limit without judging it (the hand-off's report)")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--scope", default="TOP/fbc_tb/dut", help="SAIF instance of the design")
     parser.add_argument("--coverage", type=float, default=95.0, help="smallest share of pins with simulated activity, percent")
@@ -431,8 +433,9 @@ def main():
     if ratio > args.limit:
         failures.append("idle power is %.2f%% of the workload's, above %g%%" % (ratio, args.limit))
     clock_mw = group_power(results["workload"]["report"], "clock") * 1e3
-    print("Workload clock network: %.2f mW (limit %g mW)" % (clock_mw, args.clock_limit))
-    if clock_mw > args.clock_limit:
+    print("Workload clock network: %.2f mW (limit %g mW%s)" % (
+        clock_mw, args.clock_limit, ", judged by the own check, not here" if args.report_clock else ""))
+    if clock_mw > args.clock_limit and not args.report_clock:
         failures.append("the workload's clock network takes %.2f mW, above %g mW" % (clock_mw, args.clock_limit))
     if not args.spef:
         print("note: no SPEF given, so wire loads are %s" % ("estimated from placement" if args.database else "left out"))

@@ -144,9 +144,12 @@ $(REPORTS_DIR)/7_slice_check.txt: $(STAMPS)/slice_check.sha
 	cp $(LOGS_DIR)/7_3_slice_check.log $@
 
 # Idle power against the workload
+# The clock group is reported here and judged by the own check
+# (checks/checks.mk, check-idle-power), so that a clock-power miss stands
+# beside the other checks' results instead of stopping the hand-off.
 $(REPORTS_DIR)/7_idle_power.txt: $(STAMPS)/idle_power.sha
 	python3 checks/idle_power.py --database $(BUILD)/6_final.odb --spef $(BUILD)/6_final_slow.spef --sdc $(FUNC_SDC) \
-	  --work $(OBJECTS_DIR)/idle_power --threads $(THREADS) 2>&1 | tee $(LOGS_DIR)/7_4_idle_power.log
+	  --work $(OBJECTS_DIR)/idle_power --threads $(THREADS) --report-clock 2>&1 | tee $(LOGS_DIR)/7_4_idle_power.log
 	cp $(LOGS_DIR)/7_4_idle_power.log $@
 
 # Hand-off folder
