@@ -542,15 +542,22 @@ fresh placement parasitics. Each takes the smallest of buf_1 to buf_16 for
 which its loads see at most 0.16 ns of slew at the slow corner (about
 0.10 ns typical, under the 150 ps limit with room for routing) and its
 latest sink stays 0.10 ns inside the clock's latest arrival before sizing.
-The level below is timed again with each candidate, because its delay
-follows the new slew. Without the margin, the slew that each level passes
+The loads are read from a global route with the route stage's settings,
+made for the sizing, because the placement estimate missed the detours
+round the banks: a leaf sized on it for 24 fF of wire drove 157 fF once its
+net went round a bank, and the latest sink came 0.56 ns later at global
+route than after the tree (``runs/cts_02.rst``). The level below is timed
+again with each candidate, because its delay follows the new slew. Without the margin, the slew that each level passes
 down reached below the level that was being sized, and the latest sink
 came 0.10 ns later after sizing than before. The latest branches therefore keep strong buffers and
 the insertion delay, while every earlier branch is sized down, which
 also leaves the balancing less to add. The port buffer, trunk repeater and
 gate drivers pass the same test. The tree builder adds no dummy loads
 (``-dont_use_dummy_load``), because the subtree balancing below does their
-work.
+work. Once the SRAM clock pins hang, each net that took one gets its
+driver's size from before the sizing back: a buf_1 that took two of them
+delayed its subtree by 0.25 ns, and the second balancing then delayed every
+other subtree as much.
 
 Gating stays where it is. The four root gates at the trunk end make the
 idle figure, and each fine gate copy with up to four registers keeps the
@@ -558,6 +565,17 @@ enabled registers' skew and slew. The copies' outputs switched only
 0.46 mW of the 2.40 mW above, because their enables are mostly low on the
 workload, and their clock pins (4.98 fF each) are loads of the sized
 leaves.
+
+In release 1.3 this tree (t6 of ``runs/cts_02.rst``) has 76 buf_16,
+90 buf_8, 136 buf_4, 204 buf_2 and 95 buf_1 after the tree stage, with
+917 gate cells, 38,369 um2 in all against 55,660 um2. On the routed
+database the clock group is 11.38 mW of 35.26 mW of standard-cell power
+(19.35 mW of 43.72 mW in release 1.1's routed database), against a target
+of 11.0 mW. The gate copies' internal power (about 1.9 mW) and the routed
+clock wire, whose switching power rose from 4.75 mW after the tree to
+6.24 mW routed in tree t4, are what is left. Copies of up to six registers
+(tree t7) took 1.2 mW off at the tree stage and at global route but put
+the latest sink 0.02 ns later at global route; that tree was not released.
 
 Latency budget
 ~~~~~~~~~~~~~~

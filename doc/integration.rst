@@ -8,11 +8,63 @@ TopMetal2 is left free for the chip's grid. The ports and registers are
 described in the *Antares-FBC interface*, and the behaviour in the
 *Antares-FBC specification*.
 
-The figures on this page come from the run of commit ``9e04305``, release
-1.1, whose record is ``runs/route_15.rst``. The hand-off figures are from its
-build folder and the sign-off figures from ``make signoff`` on that build.
+Release 1.3 changes the clock tree and the power figures, as its section
+below gives. The other figures on this page come from the run of commit
+``9e04305``, release 1.1, whose record is ``runs/route_15.rst``. The
+hand-off figures are from its build folder and the sign-off figures from ``make signoff`` on that build.
 The build was made in steps at earlier commits whose inputs to those steps
 are unchanged at ``9e04305``, as the record describes.
+
+Changes in release 1.3
+----------------------
+
+Release 1.3 is a new implementation of the RTL of release 1.2 with a clock
+tree sized to its loads (*Antares-FBC implementation*, section *Clocking*).
+Its function, ports, outline, pins, pin order and supply straps are those
+of release 1.2: the pin check holds the final abstract to release 1.2's
+table (section *Placement and pins*). Every other hand-off file is new,
+and the scan chains are stitched afresh, so take the chain lengths and flop
+order from the release 1.3 hand-off. The figures in this section come from
+the build described in the README (commits ``0c6fe6d`` and ``78d0db3`` with
+one ECO round, ``runs/cts_02.rst``); the rest of this page gives those of
+release 1.1 unless it names another release.
+
+The Liberty views give these clock latencies from the pin with an ideal
+edge (rising edges; release 1.1's figure in parentheses):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Liberty, earliest to latest
+   * - ``core_clk``
+     - slow
+     - 0.997 to 2.342 ns (0.974 to 2.261 ns)
+   * - ``core_clk``
+     - fast
+     - 0.465 to 1.136 ns (0.450 to 1.139 ns)
+   * - ``hclk``
+     - slow
+     - 0.479 to 0.743 ns (0.468 to 0.570 ns)
+   * - ``hclk``
+     - fast
+     - 0.210 to 0.316 ns (0.212 to 0.258 ns)
+
+The latest ``core_clk`` sink is ``u_core.probe_symbols[119]_reg/CLK``, 2.633
+ns from the pin at the slow corner in the project's insertion-delay check
+(2.654 ns in release 1.2). The ``hclk`` tree is later than in release 1.1
+because its buffers are smaller; balance the chip's
+``hclk`` tree to these figures.
+
+Power on the bench's workload at the typical corner: sign-off gives
+52.91 mW for the block (61.16 mW in release 1.2), about 44 mA from
+the 1.2 V supply (51 mA in release 1.2). The idle-power script gives
+35.26 mW of standard cells, of which the clock network takes 11.38 mW
+(43.72 mW and 19.35 mW in release 1.1's routed database), and 21.35 mW in
+the SRAMs. Idle power is 4.16% of the workload's standard-cell power. The
+static drop that sign-off reads inside the block is 0.05% on ``VDD`` and
+0.06% on ``VSS`` (0.059% and 0.083% in release 1.1).
 
 Changes in release 1.2
 ----------------------

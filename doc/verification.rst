@@ -173,10 +173,13 @@ From commit ``16e71fc`` the RTL, the testbench and the model hold the
 counter ``rx_saturated`` of release 1.2, and its checks are part of the
 main bench in the ``saturation`` run, as the table of section *Bench runs*
 lists. The twelve runs pass on that RTL (sign-off bench, 16 of 16 items).
-The latest recorded
-coverage and mutant figures are those of the recorded run of release 1.2,
-given at the end of section *ECO 1*, and they stand until the run of
-release 1.3.
+The recorded sign-off of release 1.3 (README, ``runs/cts_02.rst``) ran
+the folded bench on the RTL and on the final netlist of the new
+implementation: the twelve runs passed (16 of 16 bench items), and so did the 24
+gate-level items, equivalence with the final netlist, coverage (99.78% of
+lines and 99.74% of branches, the gap being the count's upper half) and the
+default mutant draw (27 of 30, and 20 of 20 control mutants, the same three
+survivors as in release 1.2).
 
 State at release 1.1
 --------------------

@@ -293,3 +293,22 @@ first column.
      - 0 (incremental)
      - 0 markers; routing, antenna, DRC and LVS pass
      - 627,777
+   * - ``cts_02.rst`` (trees t1 to t5, scratch folders)
+     - working tree, ``4eb614a`` (t4)
+     - tree stage (t1 to t3, t5 to global route); t4 to the routed
+       extraction
+     - t4: -0.064 at global route after repair
+     - see record
+     - t4: -0.132 fast at global route
+     - 0
+     - not run
+     - see record
+   * - ``cts_02.rst`` (release 1.3, ``make signoff`` resumed twice)
+     - ``0c6fe6d``, ``78d0db3``, one ECO round
+     - sign-off (FAIL on slack alone)
+     - -0.078
+     - -0.107
+     - +0.035
+     - 0
+     - 0 markers; routing, antenna, DRC and LVS pass
+     - 603,960
