@@ -574,8 +574,9 @@ database the clock group is 11.38 mW of 35.26 mW of standard-cell power
 of 11.0 mW. The gate copies' internal power (about 1.9 mW) and the routed
 clock wire, whose switching power rose from 4.75 mW after the tree to
 6.24 mW routed in tree t4, are what is left. Copies of up to six registers
-(tree t7) took 1.2 mW off at the tree stage and at global route but put
-the latest sink 0.02 ns later at global route; that tree was not released.
+(tree t7) took 1.2 mW off at the tree stage and read 10.14 mW routed,
+but its latest sink came 2.731 ns from the pin routed, over the limit, and
+that tree was not released.
 
 Latency budget
 ~~~~~~~~~~~~~~

@@ -127,8 +127,9 @@ Trees
        -0.115 ns after the first repair round (TNS -0.256 ns), fast hold
        +0.078 ns. Routed (before the flow's repair round on the routed
        database): own check 2.731 ns, over the limit, and the repair round
-       stopped on congested guides (DRT-0352). Clock power routed: see
-       below.
+       stopped on congested guides (DRT-0352). Clock 10.14 mW of
+       33.91 mW on the routed extraction, idle 4.28%: under the 11.0 mW
+       target, but over the insertion limit and without its repair round.
 
 What each tree showed
 ~~~~~~~~~~~~~~~~~~~~~
