@@ -312,7 +312,10 @@ three enable buffers into the stream gate, whose clock (three balancing
 stages after the trunk, 0.75 ns) leads the mean register arrival from which
 the port's budget counts. The ECO's repair on sign-off's parasitics did
 not hold once the path was routed again. Both misses stand in
-``signoff/pending``.
+``signoff/pending``. ``signoff run signoff/fbc.toml --release`` on the same
+build at ``d7ea4a7`` gave ``SIGNOFF FAIL fbc (not signed off): 28 passed;
+failed: slack; not applicable: lock, frozen, rebuilt, levels, faults``,
+with the record item passing (17 of 17 figures as recorded).
 
 Before and after
 ----------------
