@@ -353,3 +353,7 @@ Before and after
    * - Cell area (sign-off)
      - 627,777 um2
      - 603,960 um2
+
+The clock-power limit fails as it should on a bad limit: ``make -f
+checks/checks.mk fail-clock-power`` on the same build (1 mW limit, the own
+check's activity reused) printed ``clock_power: failed as it should``.
