@@ -91,12 +91,13 @@ foreach gate $root_gates {
 }
 
 # Bring the root gates' enable logic to the trunk end
-# Each cell that feeds only a gate's enable moves to the mean of its drivers
-# and loads, because the placer left the stream enable crossing the die twice.
-proc pin_xy {iterm} {
-  lassign [$iterm getAvgXY] found x y
-  return [list $x $y]
-}
+# A root gate's clock leads its registers by the whole subtree below it, so
+# its enable paths have the least time of any, and those from the stream
+# ports have only what the port budget leaves. Each cell that feeds only a
+# gate's enable therefore stands beside the gate, and the legalization below
+# finds its site. Placed at the mean of its drivers and loads instead, the
+# stream enable ran from rpt_tx_valid 500 um west, 400 um north and 750 um
+# back to the gate (tree t6 at CTS: 1.62 ns from the port to the gate).
 set moved_enable_cells 0
 foreach gate $root_gates {
   set cone {}
@@ -119,37 +120,9 @@ foreach gate $root_gates {
       if {[$input isInputSignal]} { lappend pending $input }
     }
   }
-  for {set round 0} {$round < 20} {incr round} {
-    foreach inst $cone {
-      set points {}
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-        if {[$iterm isInputSignal]} {
-          set driver [$net getFirstOutput]
-          if {$driver ne "NULL"} {
-            lappend points [pin_xy $driver]
-          } else {
-            foreach bterm [$net getBTerms] {
-              lassign [$bterm getFirstPinLocation] found x y
-              lappend points [list $x $y]
-            }
-          }
-        } else {
-          foreach load [$net getITerms] {
-            if {[$load isInputSignal]} { lappend points [pin_xy $load] }
-          }
-        }
-      }
-      if {![llength $points]} continue
-      set sum_x 0
-      set sum_y 0
-      foreach point $points {
-        set sum_x [expr {$sum_x + [lindex $point 0]}]
-        set sum_y [expr {$sum_y + [lindex $point 1]}]
-      }
-      $inst setLocation [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]
-    }
+  lassign [$gate getLocation] gate_x gate_y
+  foreach inst $cone {
+    $inst setLocation $gate_x [expr {$gate_y - $row_height}]
   }
   foreach inst $cone {
     lassign [$inst getLocation] x y
@@ -204,8 +177,11 @@ dict for {clock_pin entry} $sram_clocks {
 
 # Clone the fine clock gates per cluster of their sinks
 # A fine gate's own tree took 1.8 ns of the latest sink's 3.7 ns, so each copy
-# drives up to 4 registers within 40 um directly. The gate cell has one size,
-# and copies of 7 or 8 registers broke the 150 ps clock slew limit.
+# drives up to CTS_GATE_GROUP registers within 40 um directly. The gate cell
+# has one size, and copies of 7 or 8 registers broke the 150 ps clock slew
+# limit. Copies of up to 4 gave 917 gate cells and 11.38 mW of routed clock
+# power, copies of up to 6 gave 735 and 10.14 mW, with the latest sink
+# 0.1 ns later (trees t6 and t7).
 # CTS_FINE_GATES = tree keeps one gate and builds a tree below it.
 set fine_gate_nets {}
 set clone_count 0
@@ -237,7 +213,7 @@ if {$::env(CTS_FINE_GATES) eq "clone"} {
       lappend loads [list $x $y $iterm]
     }
     if {![llength $loads]} continue
-    set groups [sink_groups $loads $clone_limit 4]
+    set groups [sink_groups $loads $clone_limit $::env(CTS_GATE_GROUP)]
     set index 0
     foreach group $groups {
       if {$index == 0} {

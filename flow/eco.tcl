@@ -361,6 +361,23 @@ puts "ECO: $added cells added, [dict size $touched] nets to reroute"
 # routing then decides, and a round that leaves markers is discarded below.
 global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/${eco_name}_congestion.rpt
 
+# Let detailed routing decide on congested guides
+# The detailed router refuses any guide that the global router marked
+# congested (DRT-0352), which stopped a round on tree t7 before it routed a
+# single net. Such guides are written again unmarked, and the markers check
+# below still discards a round that does not route clean.
+set congested_guides {}
+foreach net [$block getNets] {
+  foreach guide [$net getGuides] {
+    if {[$guide isCongested]} { lappend congested_guides $guide }
+  }
+}
+foreach guide $congested_guides {
+  odb::dbGuide_create [$guide getNet] [$guide getLayer] [$guide getViaLayer] [$guide getBox] 0
+  odb::dbGuide_destroy $guide
+}
+puts "Congested guides written again unmarked: [llength $congested_guides]"
+
 # Route the changes
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 # Bound the router's passes
