@@ -94,7 +94,7 @@ export ECO_REPAIR_MARGIN ?= 0.1
 export ECO_WIRE_REACH ?= 150
 export CTS_FINE_GATES ?= clone
 # Registers on each fine clock gate's copy (flow/cts.tcl)
-export CTS_GATE_GROUP ?= 4
+export CTS_GATE_GROUP ?= 5
 export CTS_TRUNK_TAPS ?= *u_gate_correlator*
 export CTS_DISTRIBUTION ?= builder
 export CTS_REPEAT_SPAN ?= 350
