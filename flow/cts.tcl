@@ -855,7 +855,18 @@ estimate_parasitics -placement
 # The tree builder does not count the gate copies' own delay, and their
 # registers came 0.35 to 0.5 ns late. Each early subtree gets measured buf_8
 # stages at its root until it is within CTS_BALANCE_TOLERANCE of the latest.
+#
+# Each subtree's mean is read on the parasitics of a global route with the
+# route stage's settings, and each stage's delay on placement parasitics,
+# since a stage and its net stand one row from the subtree's root. Measured
+# on placement parasitics alone, the always-on branch of tree t8 read its
+# branch wire and first buffer 0.17 ns slower than its global route did, and
+# took two root stages it did not need; the port registers on it came
+# 0.58 ns before the mean register arrival at sign-off, over the port skew
+# limit of 0.5 ns, while the correlator branch, which the placement
+# parasitics read early, took two stages and held the latest sink.
 proc subtree_mean {net corner} {
+  global grt_offset
   set total 0.0
   set count 0
   foreach sink [clock_sinks $net] {
@@ -866,11 +877,41 @@ proc subtree_mean {net corner} {
     set total [expr {$total + $arrival}]
     incr count
   }
-  return [expr {$count ? $total / $count : ""}]
+  if {!$count} { return "" }
+  set offset 0.0
+  if {[dict exists $grt_offset [$net getName]]} { set offset [dict get $grt_offset [$net getName]] }
+  return [expr {$total / $count + $offset}]
+}
+set grt_offset [dict create]
+proc measure_grt_offsets {top_branches} {
+  global grt_offset
+  set grt_offset [dict create]
+  set nets {}
+  foreach net $top_branches {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {![regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} continue
+      lappend nets [[$inst findITerm X] getNet]
+    }
+  }
+  global_route -allow_congestion
+  estimate_parasitics -global_routing
+  set routed {}
+  foreach net $nets { dict set routed [$net getName] [subtree_mean $net slow] }
+  estimate_parasitics -placement
+  foreach net $nets {
+    set placed [subtree_mean $net slow]
+    set grt [dict get $routed [$net getName]]
+    if {$placed eq "" || $grt eq ""} continue
+    dict set grt_offset [$net getName] [expr {$grt - $placed}]
+    puts [format "Subtree on %s: mean %.3f ns on placement, %.3f ns on global route" [$net getName] $placed $grt]
+  }
 }
 set balance_stages 0
 proc balance_subtrees {top_branches} {
   global block row_height balance_stages
+  measure_grt_offsets $top_branches
   set subtrees {}
   foreach net $top_branches {
     foreach iterm [$net getITerms] {

@@ -361,23 +361,6 @@ puts "ECO: $added cells added, [dict size $touched] nets to reroute"
 # routing then decides, and a round that leaves markers is discarded below.
 global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/${eco_name}_congestion.rpt
 
-# Let detailed routing decide on congested guides
-# The detailed router refuses any guide that the global router marked
-# congested (DRT-0352), which stopped a round on tree t7 before it routed a
-# single net. Such guides are written again unmarked, and the markers check
-# below still discards a round that does not route clean.
-set congested_guides {}
-foreach net [$block getNets] {
-  foreach guide [$net getGuides] {
-    if {[$guide isCongested]} { lappend congested_guides $guide }
-  }
-}
-foreach guide $congested_guides {
-  odb::dbGuide_create [$guide getNet] [$guide getLayer] [$guide getViaLayer] [$guide getBox] 0
-  odb::dbGuide_destroy $guide
-}
-puts "Congested guides written again unmarked: [llength $congested_guides]"
-
 # Route the changes
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 # Bound the router's passes
@@ -385,11 +368,32 @@ set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 # each on a few dozen shorts, so the round has a pass limit.
 set route_options [list -output_drc $report_dir/${eco_name}_drc.rpt -verbose 1 \
   -droute_end_iter $::env(ECO_END_ITER)]
-detailed_route {*}$route_options
+
+# Let detailed routing decide on congested guides
+# The detailed router refuses any guide that the global router marked
+# congested (DRT-0352). The antenna repair's incremental global route marked
+# some in the ECO round of tree t9, whose first detailed route had passed.
+# Such guides are written again unmarked before each detailed route, and the
+# markers check below still discards a round that does not route clean.
+proc route_eco {route_options} {
+  set congested {}
+  foreach net [[ord::get_db_block] getNets] {
+    foreach guide [$net getGuides] {
+      if {[$guide isCongested]} { lappend congested $guide }
+    }
+  }
+  foreach guide $congested {
+    odb::dbGuide_create [$guide getNet] [$guide getLayer] [$guide getViaLayer] [$guide getBox] 0
+    odb::dbGuide_destroy $guide
+  }
+  puts "Congested guides written again unmarked: [llength $congested]"
+  detailed_route {*}$route_options
+}
+route_eco $route_options
 set rounds 0
 while {[check_antennas] && $rounds < 3} {
   repair_antennas sg13g2_antennanp
-  detailed_route {*}$route_options
+  route_eco $route_options
   incr rounds
 }
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
