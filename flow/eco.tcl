@@ -208,15 +208,30 @@ if {$edits ne ""} {
     }
   }
   puts "Drivers of slew and capacitance misses: [dict size $drivers]"
+  set slew_buffers 0
   dict for {name cell} $drivers {
     set master [[[sta::sta_to_db_inst $cell] getMaster] getName]
     if {![regexp {^(.*_)(\d+)$} $master -> family size]} continue
+    set upsized 0
     foreach larger {2 4 8 16} {
       if {$larger <= $size || [[ord::get_db] findMaster $family$larger] eq "NULL"} continue
       puts "  $name: $master to $family$larger"
       replace_cell $cell $family$larger
+      set upsized 1
       break
     }
+    if {$upsized} continue
+    # A driver with no larger size gets a buffer beside it for all its loads
+    set output [lindex [get_pins -of_objects $cell -filter "direction==output"] 0]
+    set net [get_nets -of_objects $output]
+    set loads [get_pins -of_objects $net -filter "direction==input"]
+    if {![llength $loads] || [llength $loads] > 8} continue
+    lassign [[sta::sta_to_db_pin $output] getAvgXY] found driver_x driver_y
+    incr slew_buffers
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads \
+      -location [list [expr {$driver_x / 1000.0}] [expr {$driver_y / 1000.0}]] \
+      -buffer_name eco_slew_$slew_buffers -net_name eco_slew_net_$slew_buffers
+    puts "  $name: $master has no larger size, buffer eco_slew_$slew_buffers beside it"
   }
 
   # Repair setup by sizing and pin swaps only
@@ -253,20 +268,25 @@ if {$edits ne ""} {
       if {$net eq "NULL" || [dict exists $buffered [$net getName]]} continue
       if {[llength [$net getBTerms]] || [$net getSigType] eq "CLOCK"} continue
       if {[regexp {^sg13g2_buf_} [[[$pin getInst] getMaster] getName]]} continue
-      set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-      if {[llength $loads] != 1} continue
       lassign [$pin getAvgXY] found driver_x driver_y
-      lassign [[lindex $loads 0] getAvgXY] found load_x load_y
-      set reach [expr {(abs($load_x - $driver_x) + abs($load_y - $driver_y)) / 1000.0}]
-      if {$reach <= $::env(ECO_WIRE_REACH)} continue
+      set far {}
+      set reach 0
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [$iterm getAvgXY] found load_x load_y
+        set distance [expr {(abs($load_x - $driver_x) + abs($load_y - $driver_y)) / 1000.0}]
+        if {$distance <= $::env(ECO_WIRE_REACH)} continue
+        lappend far [sta_pin $iterm]
+        set reach [expr {max($reach, $distance)}]
+      }
+      if {![llength $far] || [llength $far] > 8} continue
       dict set buffered [$net getName] 1
       incr wire_buffers
-      set load [sta_pin [lindex $loads 0]]
-      insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [list $load] \
+      insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $far \
         -location [list [expr {$driver_x / 1000.0}] [expr {$driver_y / 1000.0}]] \
         -buffer_name eco_wire_$wire_buffers -net_name eco_wire_net_$wire_buffers
       puts [format "  %s to %s: %.0f um, path slack %.3f ns" [[$pin getInst] getName] \
-        [get_full_name $load] $reach [get_property $path slack]]
+        [join [lmap load $far {get_full_name $load}] ", "] $reach [get_property $path slack]]
     }
   }
   puts "Long wires buffered near setup misses: $wire_buffers"
