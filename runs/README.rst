@@ -312,3 +312,40 @@ first column.
      - 0
      - 0 markers; routing, antenna, DRC and LVS pass
      - 603,960
+   * - ``cts_03.rst`` (tree t8)
+     - ``bc7c904``
+     - sign-off (FAIL on port skew and a stale pending row; DRC stopped by
+       hand)
+     - +0.115
+     - 0
+     - +0.058
+     - 0
+     - 0 markers; routing, antenna and LVS pass
+     - 597,224
+   * - ``cts_03.rst`` (tree t9)
+     - ``21e478c``
+     - repair round on the routed database (stopped on DRT-0352)
+     - +0.059 at global route
+     - 0
+     - +0.081 at global route
+     - 0
+     - not run
+     - see record
+   * - ``cts_03.rst`` (tree t10)
+     - ``642df7b``
+     - sign-off (FAIL on slack and slew)
+     - -0.161
+     - -0.171
+     - +0.078
+     - 0
+     - 0 markers; routing, antenna, DRC and LVS pass
+     - 597,438
+   * - ``cts_03.rst`` (release 1.3, tree t11, one uninterrupted run)
+     - ``57754fd``
+     - sign-off (SIGNOFF PASS)
+     - +0.152
+     - 0
+     - +0.072
+     - 0
+     - 0 markers; routing, antenna, DRC and LVS pass
+     - 598,063
