@@ -403,9 +403,11 @@ Every root gate drives only a buf_16 one row above it, because the gate
 cell comes in one size and is too weak for a branch wire.
 
 Synthesis adds fine gates for enabled registers of four or more flops. Each
-fine gate is cloned for every group of up to four of its registers within
-40 um, and each copy stands at its group's centre and drives those
-registers directly. The copies share the gate's enable and test inputs. With
+fine gate is cloned for every group of up to five of its registers within
+40 um (``CTS_GATE_GROUP``), and each copy stands at its group's centre and
+drives those registers directly. Groups of four gave 917 gate cells, and
+groups of five 762, because the 40 um limit binds as often as the count;
+the fewer copies carry about 1.2 mW less clock power (``runs/cts_03.rst``). The copies share the gate's enable and test inputs. With
 seven or eight registers, a copy broke the 150 ps clock slew limit at the
 typical corner. A copy whose register wires detour can still break it, so
 the repair round on the routed database splits every copy whose output slew
@@ -434,8 +436,14 @@ that its long wire leaves the level net.
 
 The subtrees that hang on each branch are then balanced. Each subtree whose
 mean register arrival lies more than 60 ps before the latest subtree's gets
-buf_2 delay stages at its root, one at a time, each measured with placement
-parasitics, until it is within 60 ps. A buf_2 stage adds about the same
+buf_2 delay stages at its root, one at a time, until it is within 60 ps.
+Each subtree's mean is read on the parasitics of a global route with the
+route stage's settings, and each stage's delay on placement parasitics,
+since a stage and its net stand one row from the subtree's root. Read on
+placement parasitics alone, the always-on branch came 0.2 ns earlier at
+global route than it had been balanced for, and its sequencer's port
+registers came 0.58 ns before the mean at sign-off (tree t8,
+``runs/cts_03.rst``). A buf_2 stage adds about the same
 0.1 ns as a buf_8 stage, since both have 0.128 ns of intrinsic delay at the
 slow corner, for a quarter of the internal energy. For the stream gate and its copy
 (``CTS_ROOT_DELAY``), and for the always-on buffer, the delay that all of
@@ -465,7 +473,12 @@ The stream gate's enable comes from the ``cnv_rx_valid`` and
 the gate's clock arrives well before the registers' mean. The logic cells
 that feed only a root gate's enable are therefore moved beside the gate,
 long enable wires get buffers of their own, and the stream gate's clock
-passes the delay stages described above. The other gates are
+passes the delay stages described above. Up to ``bc7c904`` the script put
+those cells at the mean of their drivers and loads instead, and the
+enable from ``rpt_tx_valid``, whose pin lies 90 um from the gate, ran
+500 um west, 400 um north and back (1.62 ns from the port on tree t6);
+beside the gate it takes 1.38 ns, and sign-off found no setup miss
+(``runs/cts_03.rst``). The other gates are
 enabled by always-on sequencer registers with 4 to 5 ns to spare.
 
 Clock power
@@ -560,23 +573,24 @@ delayed its subtree by 0.25 ns, and the second balancing then delayed every
 other subtree as much.
 
 Gating stays where it is. The four root gates at the trunk end make the
-idle figure, and each fine gate copy with up to four registers keeps the
+idle figure, and each fine gate copy with up to five registers keeps the
 enabled registers' skew and slew. The copies' outputs switched only
 0.46 mW of the 2.40 mW above, because their enables are mostly low on the
 workload, and their clock pins (4.98 fF each) are loads of the sized
 leaves.
 
-In release 1.3 this tree (t6 of ``runs/cts_02.rst``) has 76 buf_16,
-90 buf_8, 136 buf_4, 204 buf_2 and 95 buf_1 after the tree stage, with
-917 gate cells, 38,369 um2 in all against 55,660 um2. On the routed
-database the clock group is 11.38 mW of 35.26 mW of standard-cell power
-(19.35 mW of 43.72 mW in release 1.1's routed database), against a target
-of 11.0 mW. The gate copies' internal power (about 1.9 mW) and the routed
-clock wire, whose switching power rose from 4.75 mW after the tree to
-6.24 mW routed in tree t4, are what is left. Copies of up to six registers
-(tree t7) took 1.2 mW off at the tree stage and read 10.14 mW routed,
-but its latest sink came 2.731 ns from the pin routed, over the limit, and
-that tree was not released.
+In release 1.3 the tree (t11 of ``runs/cts_03.rst``) has 73 buf_16,
+47 buf_8, 127 buf_4, 244 buf_2 and 105 buf_1 after the tree stage, with
+762 gate cells, 32,743 um2 in all against 55,660 um2 in release 1.2. On the
+routed database the clock group is 10.28 mW of 34.15 mW of standard-cell
+power (19.35 mW of 43.72 mW in release 1.1's routed database), under the
+target of 11.0 mW. Copies of up to four registers (tree t6 of
+``runs/cts_02.rst``, 917 gate cells) read 11.38 mW, over it: the copies'
+internal power and the clock wire they add were what the target left no
+room for. The fewer copies cost insertion delay: every tree with copies of
+five or six registers came 2.73 to 2.78 ns from the pin, over the 2.7 ns
+limit, against 2.633 ns for t6, and the latest path in t8, t10 and t11 is
+the same correlator level net round the banks (README, *Open items*).
 
 Latency budget
 ~~~~~~~~~~~~~~

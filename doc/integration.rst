@@ -25,9 +25,9 @@ of release 1.2: the pin check holds the final abstract to release 1.2's
 table (section *Placement and pins*). Every other hand-off file is new,
 and the scan chains are stitched afresh, so take the chain lengths and flop
 order from the release 1.3 hand-off. The figures in this section come from
-the build described in the README (commits ``0c6fe6d`` and ``78d0db3`` with
-one ECO round, ``runs/cts_02.rst``); the rest of this page gives those of
-release 1.1 unless it names another release.
+the build described in the README (one uninterrupted ``make signoff`` of
+commit ``57754fd``, ``runs/cts_03.rst``); the rest of this page gives those
+of release 1.1 unless it names another release.
 
 The Liberty views give these clock latencies from the pin with an ideal
 edge (rising edges; release 1.1's figure in parentheses):
@@ -40,31 +40,32 @@ edge (rising edges; release 1.1's figure in parentheses):
      - Liberty, earliest to latest
    * - ``core_clk``
      - slow
-     - 0.997 to 2.342 ns (0.974 to 2.261 ns)
+     - 0.952 to 2.460 ns (0.974 to 2.261 ns)
    * - ``core_clk``
      - fast
-     - 0.465 to 1.136 ns (0.450 to 1.139 ns)
+     - 0.425 to 1.151 ns (0.450 to 1.139 ns)
    * - ``hclk``
      - slow
-     - 0.479 to 0.743 ns (0.468 to 0.570 ns)
+     - 0.482 to 0.721 ns (0.468 to 0.570 ns)
    * - ``hclk``
      - fast
-     - 0.210 to 0.316 ns (0.212 to 0.258 ns)
+     - 0.211 to 0.313 ns (0.212 to 0.258 ns)
 
-The latest ``core_clk`` sink is ``u_core.probe_symbols[119]_reg/CLK``, 2.633
-ns from the pin at the slow corner in the project's insertion-delay check
-(2.654 ns in release 1.2). The ``hclk`` tree is later than in release 1.1
+The latest ``core_clk`` sink is ``u_core.u_tap_update.shifted_i_reg[27]/CLK``,
+2.757 ns from the pin at the slow corner in the project's insertion-delay
+check (2.654 ns in release 1.2), over the specification's 2.7 ns (README,
+*Open items*). The ``hclk`` tree is later than in release 1.1
 because its buffers are smaller; balance the chip's
 ``hclk`` tree to these figures.
 
 Power on the bench's workload at the typical corner: sign-off gives
-52.91 mW for the block (61.16 mW in release 1.2), about 44 mA from
+51.87 mW for the block (61.16 mW in release 1.2), about 43 mA from
 the 1.2 V supply (51 mA in release 1.2). The idle-power script gives
-35.26 mW of standard cells, of which the clock network takes 11.38 mW
+34.15 mW of standard cells, of which the clock network takes 10.28 mW
 (43.72 mW and 19.35 mW in release 1.1's routed database), and 21.35 mW in
-the SRAMs. Idle power is 4.16% of the workload's standard-cell power. The
-static drop that sign-off reads inside the block is 0.05% on ``VDD`` and
-0.06% on ``VSS`` (0.059% and 0.083% in release 1.1).
+the SRAMs. Idle power is 4.35% of the workload's standard-cell power. The
+static drop that sign-off reads inside the block is 0.06% on ``VDD`` and
+0.07% on ``VSS`` (0.059% and 0.083% in release 1.1).
 
 Changes in release 1.2
 ----------------------

@@ -173,7 +173,8 @@ From commit ``16e71fc`` the RTL, the testbench and the model hold the
 counter ``rx_saturated`` of release 1.2, and its checks are part of the
 main bench in the ``saturation`` run, as the table of section *Bench runs*
 lists. The twelve runs pass on that RTL (sign-off bench, 16 of 16 items).
-The recorded sign-off of release 1.3 (README, ``runs/cts_02.rst``) ran
+The recorded sign-off of release 1.3 (README, ``runs/cts_03.rst``, commit
+``57754fd``) ran
 the folded bench on the RTL and on the final netlist of the new
 implementation: the twelve runs passed (16 of 16 bench items), and so did the 24
 gate-level items, equivalence with the final netlist, coverage (99.78% of
