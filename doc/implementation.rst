@@ -741,14 +741,21 @@ and the final views come from its result. It runs these steps in order:
    than ``ECO_LEAF_REACH`` (200 um) from their driver, move to the nearest
    driver of another leaf of the same tree that is within half that
    distance, has an earlier output and stays within the fanout limit of 8.
-#. Drivers of slew and capacitance misses go up one size.
+#. Drivers of slew and capacitance misses go up one size. A driver that
+   has no larger size (an sg13g2_a22oi_1 that gave 2.515 ns of slew on
+   tree t10, ``runs/cts_03.rst``) gets an sg13g2_buf_4 beside it for all
+   its loads.
 #. Setup is repaired by sizing and pin swaps only, aiming 0.1 ns above zero
    (``ECO_REPAIR_MARGIN``), since sign-off's extraction read the worst paths
    about 0.1 ns slower than the flow's own. Buffering on routed nets stopped
    the repair (RSZ-0074).
-#. On each path within ``ECO_SETUP_MARGIN`` (0.3 ns) of a setup miss, a net
-   with one load more than ``ECO_WIRE_REACH`` (150 um) from a logic driver
-   gets an sg13g2_buf_4 beside that driver. Lane product registers sit in
+#. On each path within ``ECO_SETUP_MARGIN`` (0.3 ns) of a setup miss, the
+   loads of a net that lie more than ``ECO_WIRE_REACH`` (150 um) from its
+   logic driver (up to eight) get an sg13g2_buf_4 beside that driver, and
+   the nearer loads stay on the driver. Up to ``642df7b`` only nets with a
+   single load were buffered, and an sg13g2_o21ai_1 that drove a lane
+   register and one more load over 363 um missed setup by 0.161 ns on
+   tree t10. Lane product registers sit in
    their slices about 400 um from the adder cells of their lane, and an
    sg13g2_xnor2_1, which comes in one size, took 1.57 ns and 1.9 ns of slew
    on such a wire. Nets already driven by a buffer are left to sizing: a
@@ -758,8 +765,11 @@ and the final views come from its result. It runs these steps in order:
    scan data pin gets a delay cell for the shift mode.
 #. Only new and resized cells are legalized, the wires of every touched net
    are cleared, and the nets are routed again, with up to three antenna
-   rounds. A round that leaves routing markers is discarded, and the markers
-   go on to sign-off.
+   rounds. Before each detailed route the guides that the global router
+   marked congested are written again unmarked, since the detailed router
+   refuses them (DRT-0352 stopped tree t9's round after an antenna
+   repair); a round that leaves routing markers is discarded, and the
+   markers go on to sign-off.
 
 The new buffers' wires have no extracted parasitics until the round ends,
 so the round judges them only by the next extraction. Three rounds ran on
