@@ -286,6 +286,24 @@ floorplan check passed as well. The insertion delay is the one own check
 that fails; it stands in ``signoff/pending`` under a row of the project's
 own.
 
+``signoff run signoff/fbc.toml -D build=build/fbc --release`` on the same
+build, with the checkout at ``7299bc0`` (this record and the pending row
+added, no flow file changed) and its own output folder, gave:
+
+.. code-block:: text
+
+   PASS  record       17 of 17 items passed, 0 s
+   figures: ... power_mw=51.871 period_ns=7.2727 setup_slack_ns=0.15168 hold_slack_ns=0.0715 ...
+   SIGNOFF PASS fbc: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+The hand-off views (GDS, LEF, netlist, Liberty and SPEF at the slow and
+fast corners, the SDC of both modes, slice sites and script, the idle and
+clock-power report and the view check) are those of this run's
+``build/fbc/handoff``, and ``doc/fbc_layout.png`` is drawn from its final
+database (``make picture PICTURE_DB=build/fbc/6_final.odb``). ``.ci/run``
+on a clean clone of ``7299bc0`` with an empty ``HOME`` passed in 393 s
+(``ci: 5 passed, 0 failed``).
+
 Before and after
 ~~~~~~~~~~~~~~~~
 
