@@ -99,7 +99,7 @@ export CTS_TRUNK_TAPS ?= *u_gate_correlator*
 export CTS_DISTRIBUTION ?= builder
 export CTS_REPEAT_SPAN ?= 350
 export CTS_BALANCE_TOLERANCE ?= 0.06
-export CTS_SPLIT_GAP ?= 150
+export CTS_BAND_MIN ?= 4
 export CTS_ROOT_DELAY ?= *u_gate_stream*
 
 # Folders

@@ -481,6 +481,88 @@ beside the gate it takes 1.38 ns, and sign-off found no setup miss
 (``runs/cts_03.rst``). The other gates are
 enabled by always-on sequencer registers with 4 to 5 ns to spare.
 
+Branches and banks
+~~~~~~~~~~~~~~~~~~
+
+The SRAM macros span the core from x = 127 to 911 um and stand in five rows,
+the tap bank 0 and the correlator's Q accumulator touching. The clock
+routes over no macro, so a net from one side of a row to the other runs
+round it through the west or east channel, up to 400 um longer than its
+straight distance. The rows divide the core into bands, and every clock
+net below a root gate should stay within one band.
+
+The tree builder places a branch's top buffers at the centre of its sinks'
+bounding box. The correlator's 1,149 sinks reach from y = 470 to 1,525 um,
+so on the trees of release 1.3 that centre fell inside the tap and
+accumulator rows and was legalized to their south edge at y = 918 um, while
+670 of the sinks lie in the band north of the accumulator row. The latest
+sink's level net ran round both rows (0.25 ns of wire routed) into a buf_4
+leaf that then took 0.43 ns on the slow input slew. The lanes' and the
+stream's trees cross the history banks the same way between their levels.
+
+Each root gate's loads are therefore divided by band. A load in a side
+channel beside a row joins the band that its nearer end of the row faces.
+The band with the gate keeps the gate, and every other band with at least
+``CTS_BAND_MIN`` (4) loads gets a copy of the gate, which shares its enable
+and test enable and taps the trunk at that band's mean height. Smaller bands
+join the nearest kept band. The tree builder then builds each copy's tree
+inside its own band, and the balancing treats it as a branch of its own.
+This takes the place of the split at the widest gap (``CTS_SPLIT_GAP``) of
+release 1.3, which left the correlator alone because its gate taps the
+trunk.
+
+The SRAM clock pins, hung on level nets of the lanes and correlator trees,
+slowed those trees as a whole. On the tree stage of release 1.3, taking the
+two history and tap pins and the lead buffer off the lanes tree brought its
+sinks' mean 0.14 ns earlier (2.41 to 2.27 ns, placement parasitics), and
+the second balancing had raised every other subtree to that later mean.
+Each SRAM pin's lead buffer therefore stands beside the driver of the net
+that gives its lead, not beside the macro, so the long wire to the pin is
+the buffer's own and the level net carries one buffer input.
+
+The budget from the ``core_clk`` pin to the latest sink at the slow corner,
+with the SDC's derates, is given below beside the routed path of release
+1.3 (``u_core.u_tap_update.shifted_i_reg[27]``, kit Liberty).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Release 1.3 (ns)
+     - Budget (ns)
+   * - Pin wire, port buffer and trunk wire
+     - 0.288
+     - 0.29
+   * - Root gate and its buf_16 driver with the branch wire
+     - 0.492
+     - 0.50
+   * - Balancing stages at the subtree root
+     - 0.328
+     - 0.20
+   * - Tree builder levels (four buf_16)
+     - 0.689
+     - 0.70
+   * - Level net into the leaf and the leaf buffer
+     - 0.686
+     - 0.35
+   * - Fine gate copy and its register wire
+     - 0.314
+     - 0.32
+   * - Latest sink
+     - 2.797 (2.757 with the platform Liberty of the own check)
+     - 2.35 to 2.55
+
+Branches that pass the trunk repeater add about 0.2 ns before their gate
+and take correspondingly fewer balancing stages. The balancing target is
+the latest subtree's mean, so the insertion delay is that mean plus the
+latest branch's spread above its own mean, 0.17 to 0.18 ns on the routed
+release 1.3. On trees t8 to t11 the latest sink came 0.10 to 0.15 ns earlier
+routed than at global route, and each branch's latest 0.03 to 0.15 ns
+earlier. A tree goes on to detailed routing only when every branch's latest
+sink at global route is at most 2.70 ns, the clock group of the workload at
+the tree stage at most 9.0 mW, and setup, hold, slew and port skew hold at
+global route.
+
 Clock power
 ~~~~~~~~~~~
 

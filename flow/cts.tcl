@@ -282,67 +282,114 @@ if {$::env(CTS_FINE_GATES) eq "clone"} {
 }
 
 
-# Split the branches whose loads lie in two bands
-# The tree builder roots such a branch between the bands and takes all of it
-# to the far band's depth. Where a root gate's loads leave a gap in y wider
-# than CTS_SPLIT_GAP, the far band gets a copy of the gate on the trunk at the
-# band's mean height.
-# CTS_SPLIT_GAP = 0 splits none.
-set split_gap [ord::microns_to_dbu $::env(CTS_SPLIT_GAP)]
+# Find the bands between the SRAM rows
+# The macros span the core and no clock net routes over them, so a net that
+# crosses a row runs round it through a side channel. Rows closer than
+# 10 um count as one.
+set walls {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  lappend walls [list [[$inst getBBox] yMin] [[$inst getBBox] yMax]]
+}
+set merged {}
+foreach wall [lsort -integer -index 0 $walls] {
+  lassign $wall low high
+  if {[llength $merged] && $low - [lindex $merged end 1] < [ord::microns_to_dbu 10]} {
+    lset merged end 1 [expr {max($high, [lindex $merged end 1])}]
+  } else {
+    lappend merged [list $low $high]
+  }
+}
+set walls $merged
+proc band_of {y} {
+  global walls
+  set band 0
+  foreach wall $walls {
+    lassign $wall low high
+    if {$y >= $high} {
+      incr band
+    } elseif {$y > $low} {
+      # A load beside a row joins the band that its nearer end faces
+      if {2 * $y > $low + $high} { incr band }
+      break
+    } else {
+      break
+    }
+  }
+  return $band
+}
+
+# Split each root gate's loads by band
+# The tree builder puts a branch's top buffers at the centre of its sinks,
+# which for the correlator fell inside the tap and accumulator rows, and its
+# level nets then ran round them. The band with the gate keeps it, and every
+# other band with at least CTS_BAND_MIN loads gets a copy of the gate on the
+# trunk at the band's mean height. Smaller bands join the nearest kept band.
+# CTS_BAND_MIN = 0 splits none.
+set band_min $::env(CTS_BAND_MIN)
 set split_copies {}
 foreach gate $root_gates {
-  if {$split_gap <= 0 || [lsearch $tapped_gates $gate] >= 0} continue
+  if {$band_min <= 0} break
   set branch [[$gate findITerm GCLK] getNet]
-  set loads {}
+  set bands [dict create]
   foreach iterm [$branch getITerms] {
     if {![$iterm isInputSignal]} continue
     lassign [$iterm getAvgXY] found x y
-    lappend loads [list $y $iterm]
+    dict lappend bands [band_of $y] [list $y $iterm]
   }
-  if {[llength $loads] < 2} continue
-  set loads [lsort -integer -index 0 $loads]
-  set widest 0
-  set cut 0
-  for {set index 1} {$index < [llength $loads]} {incr index} {
-    set gap [expr {[lindex $loads $index 0] - [lindex $loads [expr {$index - 1}] 0]}]
-    if {$gap > $widest} {
-      set widest $gap
-      set cut $index
-    }
-  }
-  if {$widest <= $split_gap} continue
   lassign [$gate getLocation] gate_x gate_y
-  set south [lrange $loads 0 [expr {$cut - 1}]]
-  set north [lrange $loads $cut end]
-  set south_y [expr {[tcl::mathop::+ {*}[lmap load $south {lindex $load 0}]] / [llength $south]}]
-  set north_y [expr {[tcl::mathop::+ {*}[lmap load $north {lindex $load 0}]] / [llength $north]}]
-  if {abs($north_y - $gate_y) > abs($south_y - $gate_y)} {
-    set far $north
-    set far_y $north_y
-  } else {
-    set far $south
-    set far_y $south_y
+  set home [band_of $gate_y]
+  set kept {}
+  dict for {band loads} $bands {
+    if {[llength $loads] >= $band_min || $band == $home} { lappend kept $band }
   }
-  set copy [odb::dbInst_create $block [$gate getMaster] [$gate getName]_tap]
-  set net [odb::dbNet_create $block [$branch getName]_tap]
-  $net setSigType CLOCK
-  foreach pin {CLK GATE SCE} {
-    set source [[$gate findITerm $pin] getNet]
-    if {$source ne "NULL"} { [$copy findITerm $pin] connect $source }
+  if {[llength $kept] < 2} continue
+  if {[lsearch $kept $home] < 0} {
+    set home [lindex [lsort -integer -decreasing -index 1 [lmap band $kept {list $band [llength [dict get $bands $band]]}]] 0 0]
   }
-  [$copy findITerm GCLK] connect $net
-  foreach load $far {
-    set iterm [lindex $load 1]
-    $iterm disconnect
-    $iterm connect $net
+  set members [dict create]
+  dict for {band loads} $bands {
+    set nearest [lindex $kept 0]
+    foreach candidate $kept {
+      set distance [expr {abs($candidate - $band)}]
+      set best [expr {abs($nearest - $band)}]
+      if {$distance < $best || ($distance == $best && \
+          [llength [dict get $bands $candidate]] > [llength [dict get $bands $nearest]])} {
+        set nearest $candidate
+      }
+    }
+    dict lappend members $nearest {*}$loads
   }
-  set tap_y [expr {$far_y - $far_y % $row_height + $row_height / 2}]
-  $copy setLocation [expr {$centre_x - $width / 2}] [expr {$tap_y - $row_height / 2}]
-  $copy setPlacementStatus PLACED
-  lappend split_copies $copy
-  puts [format "Root gate %s split at a %.0f um gap: %d loads stay, %d go to %s, trunk tap at %.1f um" \
-    [$gate getName] [ord::dbu_to_microns $widest] [expr {[llength $loads] - [llength $far]}] \
-    [llength $far] [$copy getName] [ord::dbu_to_microns $tap_y]]
+  set index 0
+  foreach band [lsort -integer $kept] {
+    set loads [dict get $members $band]
+    if {$band == $home} {
+      puts [format "Root gate %s keeps band %d: %d loads" [$gate getName] $band [llength $loads]]
+      continue
+    }
+    incr index
+    set suffix [expr {$index == 1 ? "_tap" : "_tap$index"}]
+    set copy [odb::dbInst_create $block [$gate getMaster] [$gate getName]$suffix]
+    set net [odb::dbNet_create $block [$branch getName]$suffix]
+    $net setSigType CLOCK
+    foreach pin {CLK GATE SCE} {
+      set source [[$gate findITerm $pin] getNet]
+      if {$source ne "NULL"} { [$copy findITerm $pin] connect $source }
+    }
+    [$copy findITerm GCLK] connect $net
+    foreach load $loads {
+      set iterm [lindex $load 1]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    set band_y [expr {[tcl::mathop::+ {*}[lmap load $loads {lindex $load 0}]] / [llength $loads]}]
+    set tap_y [expr {$band_y - $band_y % $row_height + $row_height / 2}]
+    $copy setLocation [expr {$centre_x - $width / 2}] [expr {$tap_y - $row_height / 2}]
+    $copy setPlacementStatus PLACED
+    lappend split_copies $copy
+    puts [format "Root gate %s: band %d with %d loads goes to %s, trunk tap at %.1f um" \
+      [$gate getName] $band [llength $loads] [$copy getName] [ord::dbu_to_microns $tap_y]]
+  }
 }
 set root_gates [concat $root_gates $split_copies]
 set tapped_gates [concat $tapped_gates $split_copies]
@@ -577,8 +624,8 @@ if {[llength $top_buffers]} {
 }
 
 # Repeat the trunk at its taps
-# The port buffer drives the tapped gates and a buf_16 beside them, and that
-# buffer drives the rest of the trunk.
+# The port buffer drives the tapped gates down to the first tap and a buf_16
+# beside it, and that buffer drives the rest of the trunk.
 if {[llength $tapped_gates]} {
   lassign [[lindex $tapped_gates 0] getLocation] tap_x tap_y
   set repeater [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] clkbuf_trunk_1]
@@ -587,12 +634,41 @@ if {[llength $tapped_gates]} {
   [$repeater findITerm A] connect $clock_net
   [$repeater findITerm X] connect $trunk_net
   foreach iterm [$clock_net getITerms] {
-    if {![$iterm isInputSignal] || [$iterm getInst] eq $repeater || [lsearch $tapped_gates [$iterm getInst]] >= 0} continue
+    if {![$iterm isInputSignal] || [$iterm getInst] eq $repeater} continue
+    if {[lsearch $tapped_gates [$iterm getInst]] >= 0 && [lindex [[$iterm getInst] getLocation] 1] >= $tap_y} continue
     $iterm disconnect
     $iterm connect $trunk_net
   }
   $repeater setLocation [expr {$tap_x + [[[lindex $tapped_gates 0] getMaster] getWidth]}] $tap_y
   $repeater setPlacementStatus PLACED
+
+  # Share the trunk below the first tap among repeaters side by side
+  # With a copy of a root gate in every band, the trunk below the first tap
+  # has more loads than the fanout limit. Repeaters beside the first, each on
+  # the port buffer, take runs of taps in order of height, so every tap
+  # keeps the same two stages from the pin.
+  set taps {}
+  foreach iterm [$trunk_net getITerms] {
+    if {[$iterm isInputSignal]} { lappend taps [list [lindex [[$iterm getInst] getLocation] 1] $iterm] }
+  }
+  set runs [expr {([llength $taps] + 7) / 8}]
+  set size [expr {([llength $taps] + $runs - 1) / $runs}]
+  set taps [lsort -integer -decreasing -index 0 $taps]
+  for {set run 1} {$run < $runs} {incr run} {
+    set extra [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] clkbuf_trunk_[expr {$run + 1}]]
+    set extra_net [odb::dbNet_create $block clknet_trunk_[expr {$run + 1}]]
+    $extra_net setSigType CLOCK
+    [$extra findITerm A] connect $clock_net
+    [$extra findITerm X] connect $extra_net
+    foreach tap [lrange $taps [expr {$run * $size}] [expr {($run + 1) * $size - 1}]] {
+      set iterm [lindex $tap 1]
+      $iterm disconnect
+      $iterm connect $extra_net
+    }
+    $extra setLocation [expr {$tap_x + [[[lindex $tapped_gates 0] getMaster] getWidth]}] [expr {$tap_y - $run * $row_height}]
+    $extra setPlacementStatus PLACED
+  }
+  puts "Trunk repeaters below the first tap: $runs"
 }
 
 # Split clock nets over the fanout limit
@@ -792,7 +868,6 @@ global_route -allow_congestion
 estimate_parasitics -global_routing
 set below [dict create]
 set resized [dict create]
-set sized_from [dict create]
 foreach port {core_clk hclk} {
   set root_net [[$block findBTerm $port] getNet]
   set latest 0
@@ -816,7 +891,6 @@ foreach port {core_clk hclk} {
       set original [lsearch $size_masters [[$inst getMaster] getName]]
       if {$original < 0} continue
       dict set original_size [$inst getName] $original
-      dict set sized_from [$inst getName] [lindex $size_masters $original]
       replace_cell [$inst getName] [lindex $size_masters 0]
       lappend pending $inst
     }
@@ -1049,13 +1123,18 @@ detailed_placement
 estimate_parasitics -placement
 
 # Hang each SRAM clock pin on its branch
-# Candidate nets have a driver near the pin on the macro's pin side, because
-# one beyond the macro would reach the pin only around it. The few nearest the
-# lead are tried in place, and the closest measured lead is kept.
+# Each pin gets a buffer beside the driver of the branch net whose arrival
+# gives the lead, so the wire to the pin is the buffer's own. Hung on a
+# level net directly, the history and tap bank pins and a lead buffer beside
+# the macro delayed the whole lanes tree by 0.14 ns, and the balancing then
+# delayed every other subtree as much. Candidate drivers stand in the band
+# on the macro's pin side within reach, the few nearest the lead are tried
+# in place, and the closest measured lead is kept.
 set lead 0.8
 set corner slow
 set wire_delay 0.0004
-set reach 300
+set buffer_delay 0.12
+set reach [ord::microns_to_dbu 450]
 proc mean_arrival {pins corner} {
   set arrivals {}
   foreach pin $pins { lappend arrivals [clock_arrival $pin $corner] }
@@ -1068,152 +1147,116 @@ proc load_count {net} {
   }
   return $count
 }
-set candidates {}
+proc place_beside {buffer net} {
+  global row_height
+  lassign [[[$net getFirstOutput] getInst] getLocation] x y
+  $buffer setLocation $x [expr {$y + $row_height}]
+  $buffer setPlacementStatus PLACED
+}
+set sram_buffer [[ord::get_db] findMaster sg13g2_buf_8]
+set sram_buffers 0
+set lead_buffers [dict create]
+set candidates [dict create]
 dict for {clock_pin entry} $sram_clocks {
   lassign $entry branch registers
-  if {![llength $registers]} {
-    $clock_pin connect $branch
-    continue
-  }
-  set mean [mean_arrival $registers $corner]
-  lassign [$clock_pin getAvgXY] found pin_x pin_y
-  set outline [[$clock_pin getInst] getBBox]
-  set pins_below [expr {$pin_y - [$outline yMin] < [$outline yMax] - $pin_y}]
+  incr sram_buffers
+  set buffer [odb::dbInst_create $block $sram_buffer clkbuf_sram_$sram_buffers]
+  set net [odb::dbNet_create $block clknet_sram_$sram_buffers]
+  $net setSigType CLOCK
+  [$buffer findITerm X] connect $net
+  $clock_pin connect $net
+  dict set lead_buffers $clock_pin $buffer
+
+  # Gather the branch's nets, its copies in other bands included
   set nets [list $branch]
+  foreach other [$block getNets] {
+    if {[string match "[$branch getName]_tap*" [$other getName]]} { lappend nets $other }
+  }
   set ranked {}
-  while {[llength $nets]} {
-    set nets [lassign $nets net]
-    set driver [$net getFirstOutput]
-    if {$driver ne "NULL" && [load_count $net] < 8 && ![string match clkbalance_* [[$driver getInst] getName]]} {
-      lassign [$driver getAvgXY] found x y
-      if {$pins_below ? $y <= [$outline yMin] : $y >= [$outline yMax]} {
-        set distance [ord::dbu_to_microns [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
-        set predicted [expr {[clock_arrival $driver $corner] + $wire_delay * $distance}]
-        lappend ranked [list [expr {abs($mean - $predicted - $lead)}] $net $distance]
+  set anywhere {}
+  if {[llength $registers]} {
+    set mean [mean_arrival $registers $corner]
+    lassign [$clock_pin getAvgXY] found pin_x pin_y
+    set outline [[$clock_pin getInst] getBBox]
+    if {$pin_y - [$outline yMin] < [$outline yMax] - $pin_y} {
+      set side_band [band_of [expr {[$outline yMin] - $row_height}]]
+    } else {
+      set side_band [band_of [expr {[$outline yMax] + $row_height}]]
+    }
+    while {[llength $nets]} {
+      set nets [lassign $nets candidate]
+      set driver [$candidate getFirstOutput]
+      if {$driver ne "NULL" && [load_count $candidate] < 8 && ![string match clkbalance_* [[$driver getInst] getName]]} {
+        lassign [$driver getAvgXY] found x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        set predicted [expr {[clock_arrival $driver $corner] + $buffer_delay + \
+          $wire_delay * [ord::dbu_to_microns $distance]}]
+        set score [list [expr {abs($mean - $predicted - $lead)}] $candidate]
+        if {[band_of $y] == $side_band && $distance <= $reach} {
+          lappend ranked $score
+        } else {
+          lappend anywhere $score
+        }
+      }
+      foreach iterm [$candidate getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {![regexp {^sg13g2_buf_} [[$inst getMaster] getName]] || [string match clkbuf_sram_* [$inst getName]]} continue
+        set output [[$inst findITerm X] getNet]
+        if {$output ne "NULL"} { lappend nets $output }
       }
     }
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      if {![regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} continue
-      set output [[$inst findITerm X] getNet]
-      if {$output ne "NULL"} { lappend nets $output }
-    }
   }
-  set near {}
-  foreach candidate $ranked {
-    if {[lindex $candidate 2] <= $reach} { lappend near $candidate }
-  }
-  if {[llength $near]} { set ranked $near }
+  if {![llength $ranked]} { set ranked $anywhere }
   set tried {}
   foreach candidate [lrange [lsort -real -index 0 $ranked] 0 3] {
     lappend tried [lindex $candidate 1]
   }
-  if {![llength $tried]} {
-    $clock_pin connect $branch
-    continue
-  }
+  if {![llength $tried]} { set tried [list $branch] }
   dict set candidates $clock_pin $tried
 }
-set measured {}
+
+# Try the candidates in place
+set measured [dict create]
 for {set round 0} {$round < 4} {incr round} {
   set trial {}
   dict for {clock_pin nets} $candidates {
     if {$round < [llength $nets]} {
-      $clock_pin connect [lindex $nets $round]
+      set buffer [dict get $lead_buffers $clock_pin]
+      [$buffer findITerm A] connect [lindex $nets $round]
+      place_beside $buffer [lindex $nets $round]
       lappend trial $clock_pin
     }
   }
   if {![llength $trial]} break
   estimate_parasitics -placement
   foreach clock_pin $trial {
+    set buffer [dict get $lead_buffers $clock_pin]
     set registers [lindex [dict get $sram_clocks $clock_pin] 1]
-    set mean [mean_arrival $registers $corner]
     set arrival [clock_arrival $clock_pin $corner]
-    dict lappend measured $clock_pin [list [expr {abs($mean - $arrival - $lead)}] [$clock_pin getNet] $mean $arrival]
-    $clock_pin disconnect
+    set error 0.0
+    if {[llength $registers]} { set error [expr {abs([mean_arrival $registers $corner] - $arrival - $lead)}] }
+    dict lappend measured $clock_pin [list $error [[$buffer findITerm A] getNet]]
+    [$buffer findITerm A] disconnect
   }
 }
+dict for {clock_pin trials} $measured {
+  set best [lindex [lsort -real -index 0 $trials] 0 1]
+  set buffer [dict get $lead_buffers $clock_pin]
+  [$buffer findITerm A] connect $best
+  place_beside $buffer $best
+}
+estimate_parasitics -placement
 set report [open $report_dir/4_cts_sram_clock.rpt w]
 puts $report [format "%-44s %9s %9s %9s %s" pin registers pin lead net]
-set buffer_delay 0.12
-set sram_buffer [[ord::get_db] findMaster sg13g2_buf_8]
-set sram_buffers 0
-dict for {clock_pin trials} $measured {
-  foreach trial [lsort -real -index 0 $trials] {
-    lassign $trial error net mean arrival
-    if {[load_count $net] < 8} break
-  }
-
-  # Bring a distant branch to the pin by a buffer
-  # Where no branch net near the pin arrives early enough, a buffer beside
-  # the pin is driven from the net that best suits the lead wherever it runs.
-  if {$error > 0.1} {
-    lassign [$clock_pin getAvgXY] found pin_x pin_y
-    set outline [[$clock_pin getInst] getBBox]
-    if {$pin_y - [$outline yMin] < [$outline yMax] - $pin_y} {
-      set buffer_y [expr {[$outline yMin] - 2 * $row_height}]
-    } else {
-      set buffer_y [expr {[$outline yMax] + $row_height}]
-    }
-    set best {}
-    set nets [list [lindex [dict get $sram_clocks $clock_pin] 0]]
-    while {[llength $nets]} {
-      set nets [lassign $nets candidate]
-      set driver [$candidate getFirstOutput]
-      if {$driver ne "NULL" && [load_count $candidate] < 8 && ![string match clkbalance_* [[$driver getInst] getName]]} {
-        lassign [$driver getAvgXY] found x y
-        set distance [ord::dbu_to_microns [expr {abs($x - $pin_x) + abs($y - $buffer_y)}]]
-        set predicted [expr {[clock_arrival $driver $corner] + $wire_delay * $distance + $buffer_delay}]
-        set miss [expr {abs($mean - $predicted - $lead)}]
-        if {![llength $best] || $miss < [lindex $best 0]} { set best [list $miss $candidate] }
-      }
-      foreach iterm [$candidate getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set inst [$iterm getInst]
-        if {![regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} continue
-        set output [[$inst findITerm X] getNet]
-        if {$output ne "NULL"} { lappend nets $output }
-      }
-    }
-    if {[llength $best] && [lindex $best 0] < $error} {
-      incr sram_buffers
-      set buffer [odb::dbInst_create $block $sram_buffer clkbuf_sram_$sram_buffers]
-      set net [odb::dbNet_create $block clknet_sram_$sram_buffers]
-      $net setSigType CLOCK
-      [$buffer findITerm A] connect [lindex $best 1]
-      [$buffer findITerm X] connect $net
-      $buffer setLocation $pin_x $buffer_y
-      $buffer setPlacementStatus PLACED
-      estimate_parasitics -placement
-    }
-  }
-  $clock_pin connect $net
-}
-
-# Give the SRAM pins' drivers their size back
-# A driver sized for its registers alone slowed down under the SRAM clock
-# pins: a buf_1 that took two of them delayed its subtree's mean by 0.25 ns,
-# and the balancing below then delayed every other subtree as much.
-set restored 0
-dict for {clock_pin entry} $sram_clocks {
-  set driver [[$clock_pin getNet] getFirstOutput]
-  if {$driver eq "NULL"} continue
-  set name [[$driver getInst] getName]
-  if {[dict exists $sized_from $name] && [[[$driver getInst] getMaster] getName] ne [dict get $sized_from $name]} {
-    replace_cell $name [dict get $sized_from $name]
-    incr restored
-  }
-}
-puts "SRAM clock drivers given their size back: $restored"
-estimate_parasitics -placement
 dict for {clock_pin entry} $sram_clocks {
   set registers [lindex $entry 1]
   if {![llength $registers]} continue
   set mean [mean_arrival $registers $corner]
   set arrival [clock_arrival $clock_pin $corner]
+  set buffer [dict get $lead_buffers $clock_pin]
   puts $report [format "%-44s %9.3f %9.3f %9.3f %s" [iterm_name $clock_pin] $mean $arrival \
-    [expr {$mean - $arrival}] [[$clock_pin getNet] getName]]
+    [expr {$mean - $arrival}] [[[$buffer findITerm A] getNet] getName]]
 }
 detailed_placement
 estimate_parasitics -placement
@@ -1221,8 +1264,8 @@ close $report
 puts [exec cat $report_dir/4_cts_sram_clock.rpt]
 
 # Balance the subtrees again
-# An SRAM clock pin loads the net that it hangs on, which delays that
-# subtree. Balancing stages carry no SRAM pin.
+# A lead buffer loads the net that it hangs on, which delays that subtree
+# a little. Balancing stages carry no SRAM pin.
 balance_subtrees $top_branches
 puts "Branch balancing stages after the SRAM pins: $balance_stages"
 detailed_placement
