@@ -100,6 +100,7 @@ export CTS_DISTRIBUTION ?= builder
 export CTS_REPEAT_SPAN ?= 350
 export CTS_BALANCE_TOLERANCE ?= 0.06
 export CTS_BAND_MIN ?= 4
+export CTS_SIZE_CEILING ?= 2.30
 export CTS_ROOT_DELAY ?= *u_gate_stream*
 
 # Folders

@@ -806,6 +806,13 @@ estimate_parasitics -placement
 # margin the latest sink still came 0.10 ns later after sizing, because each
 # level's slew reaches beyond the level below it.
 #
+# On core_clk a buffer may also slow its sinks up to CTS_SIZE_CEILING. With
+# the branches split by band the latest sink came 1.91 ns before sizing and
+# the rest within 0.2 ns of it, so the margin alone kept 108 buf_16 and
+# 154 buf_8 and the clock group read 10.54 mW after the tree (tree t12).
+# About 0.3 ns comes on top of the ceiling from the SRAM lead buffers, the
+# balancing and the first global route.
+#
 # The loads are those of a global route with the route stage's settings.
 # Sized on placement parasitics, a leaf whose net crossed a bank got buf_2
 # for 24 fF of wire, the global route took that net 600 um round the bank
@@ -873,6 +880,8 @@ foreach port {core_clk hclk} {
   set latest 0
   foreach sink [clock_sinks $root_net] { set latest [expr {max($latest, [pin_arrival $sink])}] }
   puts [format "%s latest sink before sizing: %.3f ns" $port $latest]
+  set ceiling [expr {$latest - $size_margin}]
+  if {$port eq "core_clk"} { set ceiling [expr {max($ceiling, $::env(CTS_SIZE_CEILING))}] }
   set tree_levels [dict create]
   set clock_inputs [dict create]
   set original_size [dict create]
@@ -900,7 +909,7 @@ foreach port {core_clk hclk} {
       foreach inst $pending {
         lassign [latest_below $inst] arrival slew
         set size [lsearch $size_masters [[$inst getMaster] getName]]
-        if {($slew > $size_slew || $arrival > $latest - $size_margin) && $size < [dict get $original_size [$inst getName]]} {
+        if {($slew > $size_slew || $arrival > $ceiling) && $size < [dict get $original_size [$inst getName]]} {
           replace_cell [$inst getName] [lindex $size_masters [expr {$size + 1}]]
           lappend failed $inst
         }
