@@ -14,7 +14,10 @@ patches and its stage were written, and the route failures that its attempts
 met. Cases P-1 to P-3 come from a review of the clock power plan of
 release 1.3 (Antares-FBC implementation, section Clocking, Clock power),
 made from the requirements, the plan and its sizing script before the tree
-was built in full.
+was built in full. Cases B-1 to B-8 come from a review of the branch split by
+band and the SRAM lead buffers of release 1.4 (Antares-FBC implementation,
+section Clocking, Branches and banks), made from the requirements and the
+plan while the first tree with them was being built.
 
 Each row gives the failing case, its severity, the fix now in the
 specification (or the reason for none), and the bench run or flow run that
@@ -449,3 +452,77 @@ checks it. Bench runs are named by their ``+test=`` argument
        reported after the tree. The guide now gives 1.38 ns.
      - sign-off hold at the fast and slow corners of release 1.3's run
        (``runs/cts_02.rst``)
+   * - B-1
+     - The SRAM clock pins are taken off before the split, and their lead
+       was searched only in the tree below their original net. After the
+       split the lanes' history and tap banks 1 face the band of a gate
+       copy, so their leads would come from nets across two history rows,
+       through a buf_8 with no reach limit.
+     - serious
+     - The search covers the nets of every copy of the gate. Candidates
+       stand in the band on the macro's pin side within 450 um of the pin,
+       and only when none does is any net of the branch taken.
+     - SRAM lead report of the tree stage and the clock slew item of
+       sign-off (``runs/cts_04.rst``)
+   * - B-2
+     - A band with fewer than ``CTS_BAND_MIN`` loads joins the nearest kept
+       band across a row. One such sink reached over a row takes the
+       0.25 ns detour and the slow leaf of release 1.3, which alone can
+       break the 2.7 ns limit.
+     - serious
+     - No change to the rule. The band census of each tree lists the
+       sinks that stand outside their branch's band. On tree t12 only one
+       configuration register crosses a row (the 65 um history bank 0),
+       and the latest sink of each branch is reported by
+       ``flow/branch_latency.tcl``.
+     - branch report at the tree stage, global route and routed
+       (``runs/cts_04.rst``)
+   * - B-3
+     - The always-on branch is not split. It feeds registers in the bands
+       north of the tap and accumulator rows and near the stream ports, and
+       in tree t8 its port registers came 0.58 ns before the mean.
+     - moderate
+     - Not split, because its buffer is not a gate and its delay stands in
+       front of it. Its latest sink and port registers are judged at each
+       stage. On tree t12 it holds the latest subtree mean (1.914 ns at
+       global route) and the port registers lie within 0.235 ns of the mean.
+     - port skew item of sign-off (``runs/cts_04.rst``)
+   * - B-4
+     - The plan gated slew at global route with no figure at the typical
+       corner, while the flow loads only the slow and fast corners.
+     - moderate
+     - The clock slew item of sign-off, read at the typical corner, decides.
+       The sizing keeps its 0.16 ns limit at the slow corner (about 103 ps
+       typical).
+     - clock slew item of sign-off (``runs/cts_04.rst``)
+   * - B-5
+     - Moving only the lead buffer would leave the history and tap pins on
+       the lanes' level nets, and the 0.14 ns was read on placement
+       parasitics while the balancing reads global route.
+     - moderate
+     - Every SRAM clock pin gets its own buffer beside its driver. The
+       lanes' latest subtree mean at global route is given in the record.
+     - balancing log of the tree stage (``runs/cts_04.rst``)
+   * - B-6
+     - The budget gave the leaf row 0.35 ns where a routed lanes path read
+       0.413 ns, and left out the 60 ps balancing tolerance.
+     - minor
+     - The budget is checked against each tree's measured branches, and a
+       tree goes on only with every branch at most 2.70 ns at global route.
+     - branch report at global route (``runs/cts_04.rst``)
+   * - B-7
+     - Port skew grew from 0.125 ns at global route to 0.190 ns at
+       sign-off in t10, so a tree near 0.5 ns at global route can fail.
+     - minor
+     - A tree goes on only with its port registers within 0.35 ns of the
+       mean at the tree stage.
+     - port skew item of sign-off (``runs/cts_04.rst``)
+   * - B-8
+     - The trunk below the first tap carries the trunk end and every copy
+       south of it, nine or more loads. The fanout split sorts by x, and all
+       taps share one x, so it would add a buf_8 level on every branch.
+     - moderate
+     - Repeaters side by side beside the first tap, each on the port
+       buffer, take runs of taps in order of height, so every tap keeps two
+       stages from the pin.
+     - fanout item of sign-off and the tree log (``runs/cts_04.rst``)
