@@ -323,33 +323,41 @@ if {$edits ne ""} {
 }
 
 # Legalize only the new and resized cells
-# A resized register that the slice script placed is FIRM, which the
-# detailed placer never moves: left so, it overlapped its neighbours once it
-# grew (DPL-0033 after fill). It is freed for the legalization and made
-# FIRM again after it.
-set locked {}
-set freed {}
+# A resized register that the slice script placed stays FIRM at its site,
+# and the unchanged cells beside it in its row are freed so that the
+# legalization moves them instead. Freed itself, such a register grew out
+# of its slot between locked neighbours and moved 11.4 um into the next
+# rows, past the 5 um that the slice check allows.
+set grown {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $before $name]} continue
-  if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
-    if {[$inst getPlacementStatus] eq "FIRM"} {
-      $inst setPlacementStatus PLACED
-      lappend freed $inst
-    }
+  if {![dict exists $before $name] || [$inst getPlacementStatus] ne "FIRM"} continue
+  if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} { lappend grown [$inst getBBox] }
+}
+set reach [ord::microns_to_dbu 30]
+set locked {}
+set neighbours 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [$inst getPlacementStatus] ne "PLACED"} continue
+  if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
+  set box [$inst getBBox]
+  set near 0
+  foreach register $grown {
+    if {[$box yMin] == [$register yMin] && [$box xMax] > [$register xMin] - $reach && \
+        [$box xMin] < [$register xMax] + $reach} { set near 1 }
+  }
+  if {$near} {
+    incr neighbours
     continue
   }
-  if {[$inst getPlacementStatus] ne "PLACED"} continue
   $inst setPlacementStatus LOCKED
   lappend locked $inst
 }
-puts "Resized slice registers freed for legalization: [llength $freed]"
+puts "Resized slice registers held at their sites: [llength $grown], neighbours freed: $neighbours"
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
-}
-foreach inst $freed {
-  $inst setPlacementStatus FIRM
 }
 
 # Clear the wires of every touched net
