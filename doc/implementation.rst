@@ -392,15 +392,14 @@ and counters, and the applied configuration. The always-on branch feeds the
 slot sequencer, the strobe detectors, the synchronizers and the reset logic.
 The correlator's registers lie 700 um north of the trunk end, beside the
 trunk itself, so its root gate taps the trunk at their mean height, where a
-second buf_16 repeats the trunk towards its end. The lanes', the stream's
-and the configuration's loads each lie in two bands, with an empty stretch
-of 210 to 900 um between them. Where that stretch is wider than 150 um
-(``CTS_SPLIT_GAP``), the band farther from the trunk end gets a copy of its
-root gate, which shares the gate's enable and test enable and taps the
-trunk at that band's mean height. Otherwise the tree builder roots the
-branch between the bands and takes all of it to the far band's depth.
-Every root gate drives only a buf_16 one row above it, because the gate
-cell comes in one size and is too weak for a branch wire.
+second buf_16 repeats the trunk towards its end. Every root gate's loads
+are divided by the bands between the SRAM rows, and each band away from the
+gate gets a copy of the gate on the trunk at its own height (see *Branches
+and banks* below). Below the first tap, the trunk is shared among buf_16
+repeaters side by side, each on the port buffer, so that no trunk net
+passes the fanout limit and every tap stands two stages from the pin.
+Every root gate and copy drives only a buffer one row above it, because the
+gate cell comes in one size and is too weak for a branch wire.
 
 Synthesis adds fine gates for enabled registers of four or more flops. Each
 fine gate is cloned for every group of up to five of its registers within
@@ -464,9 +463,9 @@ balanced again after the SRAM pins hang, the routed leads came out at 0.81
 to 1.34 ns in the run of ``a73aed5`` (``runs/route_13.rst``), and every SRAM
 input met setup and hold. Hold repair adds the rest on the inputs whose lead
 is short, mostly at the fast corner, where the lead is about half as long.
-The SRAM clock pins are taken off the tree while it is built and then hung
-on the branch net whose arrival gives that lead, or on a buffer beside the
-macro fed from such a net.
+The SRAM clock pins are taken off the tree while it is built. Each then
+gets a buf_8 of its own beside the driver of the branch net whose arrival
+gives that lead (see *Branches and banks*).
 
 The stream gate's enable comes from the ``cnv_rx_valid`` and
 ``rpt_tx_valid`` pins, which arrive 3.3 and 3.6 ns into the period, while
@@ -544,24 +543,25 @@ with the SDC's derates, is given below beside the routed path of release
      - 0.70
    * - Level net into the leaf and the leaf buffer
      - 0.686
-     - 0.35
+     - 0.41
    * - Fine gate copy and its register wire
      - 0.314
      - 0.32
    * - Latest sink
      - 2.797 (2.757 with the platform Liberty of the own check)
-     - 2.35 to 2.55
+     - 2.42 to 2.62
 
 Branches that pass the trunk repeater add about 0.2 ns before their gate
 and take correspondingly fewer balancing stages. The balancing target is
-the latest subtree's mean, so the insertion delay is that mean plus the
-latest branch's spread above its own mean, 0.17 to 0.18 ns on the routed
-release 1.3. On trees t8 to t11 the latest sink came 0.10 to 0.15 ns earlier
+the latest subtree's mean, within the balancing tolerance of 60 ps, so the
+insertion delay is that mean plus the latest branch's spread above its own
+mean, 0.17 to 0.18 ns on the routed release 1.3. On trees t8 to t11 the latest sink came 0.10 to 0.15 ns earlier
 routed than at global route, and each branch's latest 0.03 to 0.15 ns
 earlier. A tree goes on to detailed routing only when every branch's latest
 sink at global route is at most 2.70 ns, the clock group of the workload at
-the tree stage at most 9.0 mW, and setup, hold, slew and port skew hold at
-global route.
+the tree stage at most 9.0 mW, its port registers within 0.35 ns of the
+mean at the tree stage, and setup and hold met at global route. The clock
+slew at the typical corner is judged at sign-off.
 
 Clock power
 ~~~~~~~~~~~
@@ -636,7 +636,9 @@ two clocks is sized from the deepest level up, one level at a time with
 fresh placement parasitics. Each takes the smallest of buf_1 to buf_16 for
 which its loads see at most 0.16 ns of slew at the slow corner (about
 0.10 ns typical, under the 150 ps limit with room for routing) and its
-latest sink stays 0.10 ns inside the clock's latest arrival before sizing.
+latest sink stays 0.10 ns inside the clock's latest arrival before sizing,
+or on ``core_clk`` within ``CTS_SIZE_CEILING`` (2.30 ns at global route)
+where that is later.
 The loads are read from a global route with the route stage's settings,
 made for the sizing, because the placement estimate missed the detours
 round the banks: a leaf sized on it for 24 fF of wire drove 157 fF once its
@@ -649,10 +651,14 @@ the insertion delay, while every earlier branch is sized down, which
 also leaves the balancing less to add. The port buffer, trunk repeater and
 gate drivers pass the same test. The tree builder adds no dummy loads
 (``-dont_use_dummy_load``), because the subtree balancing below does their
-work. Once the SRAM clock pins hang, each net that took one gets its
-driver's size from before the sizing back: a buf_1 that took two of them
-delayed its subtree by 0.25 ns, and the second balancing then delayed every
-other subtree as much.
+work. The ceiling came with the branches split by band. Their latest sink
+came 1.91 ns from the pin before sizing and the rest within 0.2 ns of it,
+so the margin alone kept 108 buf_16 and 154 buf_8, and the clock group read
+10.54 mW after the tree (tree t12 of ``runs/cts_04.rst``). With the
+ceiling, 21 buf_16 stay and the group reads 8.41 mW after the tree (tree
+t13). About 0.3 ns comes on top of the ceiling from the lead buffers, the
+balancing and the first global route, which leaves the latest sink about
+0.15 ns inside the limit at global route.
 
 Gating stays where it is. The four root gates at the trunk end make the
 idle figure, and each fine gate copy with up to five registers keeps the
