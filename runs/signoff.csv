@@ -1,19 +1,19 @@
 name,figure,value
 fbc,bench_rx_latency_cycles,3
 fbc,bench_slot_cycles,64
-fbc,cell_area_um2,598063
+fbc,cell_area_um2,595241
 fbc,core_area_um2,1.55473e+06
 fbc,die_area_um2,1.6176e+06
 fbc,excepted_endpoints,300
 fbc,exceptions,17
-fbc,hold_slack_ns,0.071576
+fbc,hold_slack_ns,0.071403
 fbc,max_delays_ns,7.2727
 fbc,period_ns,7.2727
-fbc,power_mw,51.8714
-fbc,setup_slack_ns,0.151677
+fbc,power_mw,50.8017
+fbc,setup_slack_ns,0.144339
 fbc,synth_cells,34386
-fbc,timed_endpoints,20897
-fbc,wire_length_um,2.69032e+06
+fbc,timed_endpoints,20913
+fbc,wire_length_um,2.67242e+06
 fbc_eco1,bench_rx_latency_cycles,3
 fbc_eco1,bench_slot_cycles,64
 fbc_eco1,cell_area_um2,627777
