@@ -563,6 +563,11 @@ the tree stage at most 9.0 mW, its port registers within 0.35 ns of the
 mean at the tree stage, and setup and hold met at global route. The clock
 slew at the typical corner is judged at sign-off.
 
+In release 1.4 (tree t13, ``runs/cts_04.rst``) the latest sink came
+2.546 ns from the pin at global route and 2.450 ns on the routed database,
+at ``u_core.u_lane2.product_sum_i_reg[9]`` in the lanes' band south of the
+history banks. The SRAM pins led their own flops by 0.77 to 0.87 ns routed.
+
 Clock power
 ~~~~~~~~~~~
 
@@ -678,7 +683,13 @@ internal power and the clock wire they add were what the target left no
 room for. The fewer copies cost insertion delay: every tree with copies of
 five or six registers came 2.73 to 2.78 ns from the pin, over the 2.7 ns
 limit, against 2.633 ns for t6, and the latest path in t8, t10 and t11 is
-the same correlator level net round the banks (README, *Open items*).
+the same correlator level net round the banks (``runs/cts_03.rst``).
+
+In release 1.4 (tree t13 of ``runs/cts_04.rst``) the tree has 21 buf_16,
+65 buf_8, 172 buf_4, 280 buf_2 and 124 buf_1 after the tree stage, with 770
+gate cells, 32,173 um2 in all. On the routed database the clock group is
+9.22 mW of 32.99 mW of standard-cell power, and the insertion delay
+2.450 ns.
 
 Latency budget
 ~~~~~~~~~~~~~~

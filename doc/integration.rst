@@ -8,12 +8,59 @@ TopMetal2 is left free for the chip's grid. The ports and registers are
 described in the *Antares-FBC interface*, and the behaviour in the
 *Antares-FBC specification*.
 
-Release 1.3 changes the clock tree and the power figures, as its section
-below gives. The other figures on this page come from the run of commit
+Releases 1.3 and 1.4 change the clock tree and the power figures, as their
+sections below give. The other figures on this page come from the run of commit
 ``9e04305``, release 1.1, whose record is ``runs/route_15.rst``. The
 hand-off figures are from its build folder and the sign-off figures from ``make signoff`` on that build.
 The build was made in steps at earlier commits whose inputs to those steps
 are unchanged at ``9e04305``, as the record describes.
+
+Changes in release 1.4
+----------------------
+
+Release 1.4 builds a new clock tree on the placement of release 1.3
+(*Antares-FBC implementation*, section *Clocking*). Its function, ports,
+outline, pins, pin order and supply straps are those of release 1.2, and the
+pin check holds the final abstract to release 1.2's table. Every other
+hand-off file is new, so take the views, the chain lengths and the flop
+order from the release 1.4 hand-off. The figures in this section come from
+the build described in the README (one uninterrupted ``make signoff`` of
+commit ``b6d1762``, ``runs/cts_04.rst``).
+
+The Liberty views give these clock latencies from the pin with an ideal
+edge (rising edges, release 1.3's figure in parentheses):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Liberty, earliest to latest
+   * - ``core_clk``
+     - slow
+     - 1.102 to 2.200 ns (0.952 to 2.460 ns)
+   * - ``core_clk``
+     - fast
+     - 0.454 to 0.980 ns (0.425 to 1.151 ns)
+   * - ``hclk``
+     - slow
+     - 0.486 to 0.717 ns (0.482 to 0.721 ns)
+   * - ``hclk``
+     - fast
+     - 0.215 to 0.311 ns (0.211 to 0.313 ns)
+
+The latest ``core_clk`` sink is ``u_core.u_lane2.product_sum_i_reg[9]/CLK``,
+2.450 ns from the pin at the slow corner in the project's insertion-delay
+check (2.757 ns in release 1.3), within the specification's 2.7 ns. Balance
+the converter neighbours to the Liberty figures above.
+
+Power on the bench's workload at the typical corner: sign-off gives
+50.80 mW for the block (51.87 mW in release 1.3), about 42 mA from the 1.2 V
+supply. The idle-power script gives 32.99 mW of standard cells, of which
+the clock network takes 9.22 mW (34.15 mW and 10.28 mW in release 1.3), and
+21.35 mW in the SRAMs. Idle power is 4.81% of the workload's standard-cell
+power. The static drop that sign-off reads inside the block is 0.055% on
+``VDD`` and 0.039% on ``VSS``.
 
 Changes in release 1.3
 ----------------------

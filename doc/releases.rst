@@ -15,6 +15,11 @@ command left OPEN, is not signed off.
      - ``THREADS`` of the recorded run
      - Sign-off
      - Run record
+   * - 1.4
+     - ``b6d1762``
+     - 10
+     - SIGNOFF PASS
+     - ``runs/cts_04.rst``
    * - 1.3
      - ``57754fd``
      - 14
@@ -40,12 +45,15 @@ Rebuilding a release
 --------------------
 
 To rebuild a release, check out its commit in a clean clone and run ``make
-signoff`` with the ``THREADS`` setting of its recorded run. For release 1.3:
+signoff`` with the ``THREADS`` setting of its recorded run. For release 1.4:
 
 .. code-block:: sh
 
-   git checkout 57754fd
-   make signoff THREADS=14
+   git checkout b6d1762
+   make signoff THREADS=10
+
+Release 1.3 is rebuilt the same way from ``57754fd`` with ``THREADS=14``.
+The flow's results do not depend on the thread count.
 
 In an empty build folder, ``make signoff`` rebuilds every stage, then runs
 the sign-off command of that commit and, beside it, the own checks on the
@@ -65,60 +73,103 @@ the figure.
    :header-rows: 1
 
    * - Figure
+     - Release 1.4
      - Release 1.3
      - Release 1.2
      - Release 1.1
      - Release 1.0
    * - ``make signoff``
+     - SIGNOFF PASS, 28 checks passed, every own check passing
      - SIGNOFF PASS, 28 checks passed
      - SIGNOFF PASS, 28 checks passed for ``fbc`` and 29 for ``fbc_eco1``
      - SIGNOFF PASS, 28 checks passed
      - SIGNOFF OPEN, 26 checks passed, slack and clocks open
    * - ``signoff run --release``
+     - SIGNOFF PASS, 30 checks passed (lock included)
      - SIGNOFF PASS, 29 checks passed
      - SIGNOFF PASS, 29 checks passed for ``fbc`` and 30 for ``fbc_eco1``
      -
      - SIGNOFF FAIL, 27 checks passed, slack and clocks failed
    * - Setup, slow corner
+     - +0.144 ns
      - +0.152 ns
      - +0.016 ns
      - +0.016 ns
      - -0.191 ns (6 endpoints miss)
    * - Hold, fast corner
+     - +0.071 ns
      - +0.072 ns
      - +0.050 ns
      - +0.055 ns
      - +0.078 ns
    * - Clock slew, typical corner
      - 127 ps
+     - 127 ps
      - 134 ps
      -
      - 158 ps (limit 150 ps)
    * - Core-clock insertion delay (own check, limit 2.7 ns)
+     - 2.450 ns
      - 2.757 ns (fails)
      - 2.654 ns
      - 2.583 ns (2.549 ns with the check of ``7ed5b92``)
      - 2.846 ns (fails)
    * - Idle power (own check)
+     - 4.81%
      - 4.35%
      - 5.64%
      - 5.65%
      - 5.33%
    * - Clock network at the workload (own check)
+     - 9.22 mW
      - 10.28 mW
      - 19.35 mW (on release 1.1's database)
      -
      -
    * - Power at the workload (``power_mw``)
+     - 50.80 mW
      - 51.87 mW
      - 61.16 mW
      - 61.07 mW
      - 63.437 mW
    * - Cell area
+     - 595,240 um2
      - 598,063 um2
      - 627,777 um2
      - 620,227 um2
      - 625,910 um2
+
+Release 1.4
+-----------
+
+Release 1.4 keeps the RTL of ``16e71fc``, the placement of release 1.3 and
+its outline, pins and pin order, and builds a new clock tree
+(``runs/cts_04.rst``). The core-clock insertion delay falls from 2.757 ns
+to 2.450 ns, within the 2.7 ns limit, and the clock network at the
+workload from 10.28 mW to 9.22 mW. The changes are these:
+
+* Every root gate's loads are divided by the bands between the SRAM rows,
+  and each band away from the gate gets a copy of the gate on the trunk at
+  its own height (``CTS_BAND_MIN``, tree t12, commit ``b49d418``).
+* Each SRAM clock pin hangs on a buf_8 of its own beside the driver of the
+  net that gives its lead, so that its wire leaves the level nets.
+* The trunk below the first tap is shared among repeaters side by side,
+  each within the fanout limit.
+* The ``core_clk`` buffers are sized down while their sinks stay within
+  2.30 ns at global route (``CTS_SIZE_CEILING``, tree t13, commit
+  ``7828413``).
+* The repair round on the routed database holds a resized slice register
+  at its site and frees its row neighbours for the legalization (commit
+  ``b6d1762``).
+
+The recorded run is ``make signoff THREADS=10 SIGNOFF_ARGS=--record`` of a
+clean clone of ``b6d1762`` with an empty build folder, which ran without a
+stop and exited 0 with every own check passing. ``signoff run
+signoff/fbc.toml -D build=build/fbc --release`` ran on the same build with
+the checkout at ``e359563``, which adds only the record and the emptied
+pending list after ``b6d1762``. The first run of tree t13, from ``32d7249``,
+stopped at the slice check of the hand-off, because its repair round had
+moved a resized slice register 11.38 um.
 
 Release 1.3
 -----------

@@ -181,6 +181,12 @@ gate-level items, equivalence with the final netlist, coverage (99.78% of
 lines and 99.74% of branches, the gap being the count's upper half) and the
 default mutant draw (27 of 30, and 20 of 20 control mutants, the same three
 survivors as in release 1.2).
+The recorded sign-off of release 1.4 (README, ``runs/cts_04.rst``, commit
+``b6d1762``) gave the same figures on its own final netlist: the twelve runs
+and the 24 gate-level items passed, equivalence held for every output,
+register and macro input, coverage read 99.78% of lines and 99.74% of
+branches, and the mutant draw caught 27 of 30 and 20 of 20 control
+mutants, with the same three survivors.
 
 State at release 1.1
 --------------------

@@ -349,3 +349,30 @@ first column.
      - 0
      - 0 markers; routing, antenna, DRC and LVS pass
      - 598,063
+   * - ``cts_04.rst`` (tree t12)
+     - ``b49d418``
+     - final database in a scratch folder (clock power 11.36 mW, over)
+     - +0.102 at global route
+     - 0
+     - +0.080 at global route
+     - 0
+     - 0 markers after the repair round
+     - see record
+   * - ``cts_04.rst`` (tree t13, first release run)
+     - ``32d7249``
+     - hand-off (slice check FAIL, 11.38 um)
+     - +0.137
+     - 0
+     - +0.081
+     - 0
+     - 0 markers; routing, antenna, DRC and LVS pass
+     - 595,220
+   * - ``cts_04.rst`` (release 1.4, tree t13, one uninterrupted run)
+     - ``b6d1762``
+     - sign-off (SIGNOFF PASS)
+     - +0.144
+     - 0
+     - +0.071
+     - 0
+     - 0 markers; routing, antenna, DRC and LVS pass
+     - 595,240

@@ -238,3 +238,133 @@ recorded figures, because this run was not recorded. Port skew read
 check read 2.450 ns at ``u_core.u_lane2.product_sum_i_reg[9]`` (0.096 ns
 earlier than at global route) and the idle-power check 9.22 mW for the
 clock network and 4.81% idle.
+
+Release 1.4
+-----------
+
+``make signoff THREADS=10 SIGNOFF_ARGS=--record`` of a clean clone of
+``b6d1762`` with an empty build folder ran without a stop. The tree and the
+routed database came out byte for byte those of the first release run
+(``4_cts.odb`` and ``5_route.odb`` have the same SHA-256), and only the
+repair round differed. It re-hung no leaf buffer, added 79 cells, held two
+resized slice registers at their sites with 15 neighbours freed, rerouted
+368 nets and left no marker. The stages took 33 s (synthesis), 10 s
+(floorplan), 160 s (placement), 1,476 s (tree), 423 s (global route),
+1,529 s (detailed route), 445 s (repair round) and 36 s (final database).
+
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed, 97 s
+   PASS  slack        42 of 42 items passed, 98 s
+   PASS  clocks       16 of 16 items passed, 185 s
+   PASS  routing      6 of 6 items passed, 307 s
+   PASS  power        4 of 4 items passed, 402 s
+   PASS  ir           2 of 2 items passed, 465 s
+   PASS  lvs          11 of 11 items passed, 498 s
+   PASS  drc          3 of 3 items passed, 1183 s
+   PASS  goals        5 of 5 items passed, 0 s
+   figures: ... cell_area_um2=5.9524e+05 wire_length_um=2.6724e+06 power_mw=50.802 period_ns=7.2727 setup_slack_ns=0.14434 hold_slack_ns=0.071403 ...
+   SIGNOFF PASS fbc: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+Port skew read 0.220 ns at the slow corner (``u_core.correlator_enable_reg``
+at 1.865 ns against a mean of 2.085 ns), clock slew 127 ps at the typical
+corner, and static drop 0.055% on ``VDD`` and 0.039% on ``VSS``. Every own
+check of the same run passed, and ``make signoff`` exited 0:
+
+.. code-block:: text
+
+   Distance from the scripted site over 1272 registers: median 0.00 um, max 0.00 um
+   Insertion delay at the slow corner: max 2.450 ns at u_core.u_lane2.product_sum_i_reg\[9\]/CLK
+   Insertion delay 2.450 ns is within 2.70 ns
+   Idle/workload standard-cell power: 4.81% (limit 15%)
+   Workload clock network: 9.22 mW (limit 11 mW)
+   SCAN SHIFT PASS
+   PASS: 227 pins, 259 shapes and the size match tests/cases/fbc_pins_release_1_2.csv
+
+Four-state on the RTL and on the final netlist passed as well. The SRAM
+clock pins lead their own flops by 0.77 to 0.87 ns at the slow corner on the
+routed database (insertion-delay check), against about 0.8 ns aimed at. On
+t12's routed database they led by 0.52 to 0.67 ns. The Liberty views give
+``core_clk`` latencies of 1.102 to 2.200 ns at the slow corner and 0.454 to
+0.980 ns at the fast corner.
+
+Before and after
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2
+     - Release 1.3 (t11)
+     - Release 1.4 (t13)
+   * - Insertion delay, routed (own check)
+     - 2.654 ns
+     - 2.757 ns (fails)
+     - 2.450 ns
+   * - Latest sink at global route
+     -
+     - 2.852 ns
+     - 2.546 ns
+   * - Clock cells after the tree stage (area)
+     - 1,707 (55,660 um2)
+     - 1,358 (32,743 um2)
+     - 1,432 (32,173 um2)
+   * - Clock network, workload, tree stage
+     -
+     - 8.73 mW (t8)
+     - 8.41 mW
+   * - Clock network, routed, workload (own check)
+     - 19.35 mW (release 1.1's database)
+     - 10.28 mW
+     - 9.22 mW
+   * - ``power_mw`` (sign-off)
+     - 61.16 mW
+     - 51.87 mW
+     - 50.80 mW
+   * - Idle power (own check)
+     - 5.64%
+     - 4.35%
+     - 4.81%
+   * - Setup, slow corner (sign-off)
+     - +0.016 ns
+     - +0.152 ns
+     - +0.144 ns
+   * - Hold, fast corner (sign-off)
+     - +0.050 ns
+     - +0.072 ns
+     - +0.071 ns
+   * - Port skew, slow corner (sign-off)
+     - passes
+     - 0.180 ns
+     - 0.220 ns
+   * - Clock slew, typical corner (sign-off)
+     - 134 ps
+     - 127 ps
+     - 127 ps
+   * - Cell area (sign-off)
+     - 627,777 um2
+     - 598,063 um2
+     - 595,240 um2
+
+The always-on branch is still one tree across three bands (design review
+B-3). It is not the latest branch, and its port registers stayed within
+the skew limit.
+
+``signoff run signoff/fbc.toml -D build=build/fbc --release`` on the same
+build, with the project's checkout at ``e359563`` (the record and the
+emptied pending list added, no flow file changed) and its own output
+folder, gave:
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 1 s
+   PASS  record       17 of 17 items passed, 0 s
+   figures: ... power_mw=50.802 period_ns=7.2727 setup_slack_ns=0.14434 hold_slack_ns=0.0714 ...
+   SIGNOFF PASS fbc: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The hand-off views (GDS, LEF, netlist, Liberty and SPEF at the slow and
+fast corners, the SDC of both modes, slice sites and script, the idle and
+clock-power report and the view check) are those of this run's
+``build/fbc/handoff``, and ``doc/fbc_layout.png`` is drawn from its final
+database (``make picture PICTURE_DB=build/fbc/6_final.odb``).
