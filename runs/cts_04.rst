@@ -368,3 +368,6 @@ fast corners, the SDC of both modes, slice sites and script, the idle and
 clock-power report and the view check) are those of this run's
 ``build/fbc/handoff``, and ``doc/fbc_layout.png`` is drawn from its final
 database (``make picture PICTURE_DB=build/fbc/6_final.odb``).
+
+``.ci/run`` on a clean clone of ``7ce18ca`` with an empty ``HOME`` passed in
+441 s (``ci: 5 passed, 0 failed``).
