@@ -211,7 +211,7 @@ run-tcl:
 # Continuous integration
 # Each step prints its own verdict, and the closing line counts the steps.
 CI_OUT := build/ci
-CI_STEPS := ci-model ci-function ci-place ci-early ci-floorplan ci-eco2
+CI_STEPS := ci-model ci-function ci-place ci-early ci-floorplan ci-eco2 ci-eco3
 .PHONY: ci $(CI_STEPS)
 
 ci:
@@ -239,44 +239,54 @@ ci-early: place
 ci-floorplan: place
 	$(MAKE) --no-print-directory -f checks/checks.mk check-floorplan FBC_BUILD=$(BUILD)
 
-# The ECO's lock, design and bench on the patched RTL, and its early check on
-# the base's placed database, which holds every cell and place of the ECO. On
-# the resynthesized netlist the scan-input exceptions match nothing, because
-# the chains are stitched only after placement. Its mutants and coverage run
-# in make signoff.
+# Each ECO's lock, design and bench on its patched RTL, and its early check
+# on the base's placed database, which holds every cell and place of the
+# ECOs. On the resynthesized netlist the scan-input exceptions match nothing,
+# because the chains are stitched only after placement. Their mutants and
+# coverage run in make signoff.
 ci-eco2: eco2-synth place
 	signoff run signoff/fbc_eco2.toml --only lock,design,bench -j $(THREADS) --out $(CI_OUT)/eco2_function
 	signoff run signoff/fbc_eco2.toml --early $(BUILD)/3_place.odb -j $(THREADS) --out $(CI_OUT)/eco2_early
 
+ci-eco3: eco3-synth place
+	signoff run signoff/fbc_eco3.toml --only lock,design,bench -j $(THREADS) --out $(CI_OUT)/eco3_function
+	signoff run signoff/fbc_eco3.toml --early $(BUILD)/3_place.odb -j $(THREADS) --out $(CI_OUT)/eco3_early
+
 # Clock tree, routing, final views and ECO
 include flow/backend.mk
-include flow/eco2.mk
+include flow/eco.mk
 
-# Sign-off of the base and of ECO 2
+# Sign-off of the base and of every ECO
 # Every stage runs from a clean checkout. The sign-off command and the own
-# checks of both databases run side by side, whatever the others give.
+# checks of every database run side by side, whatever the others give. Each
+# ECO is judged against the database that it changed.
 # SIGNOFF_ARGS adds options of the command (make signoff SIGNOFF_ARGS=--record).
-# Both configurations run at once, each on SIGNOFF_JOBS cores.
+# The three configurations run at once, each on SIGNOFF_JOBS cores.
 SIGNOFF_ARGS ?=
-SIGNOFF_JOBS ?= 7
+SIGNOFF_JOBS ?= 5
 .PHONY: signoff own-checks
-signoff: hand-off eco2-hand-off
+signoff: hand-off eco2-hand-off eco3-hand-off
 	status=0
+	runs=""
 	$(MAKE) --no-print-directory own-checks > $(LOGS_DIR)/8_own_checks.log 2>&1 &
-	checks=$$!
+	runs="$$runs $$!"
 	$(MAKE) --no-print-directory eco2-own-checks > $(ECO2_BUILD)/logs/8_own_checks.log 2>&1 &
-	eco_checks=$$!
+	runs="$$runs $$!"
+	$(MAKE) --no-print-directory eco3-own-checks > $(ECO3_BUILD)/logs/8_own_checks.log 2>&1 &
+	runs="$$runs $$!"
 	signoff run signoff/fbc.toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(LOGS_DIR)/8_signoff.log 2>&1 &
-	base_run=$$!
+	runs="$$runs $$!"
 	signoff run signoff/fbc_eco2.toml -D build=$(ECO2_BUILD) -D base=$(BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) \
 	  > $(ECO2_BUILD)/logs/8_signoff.log 2>&1 &
-	eco_run=$$!
-	wait $$base_run || status=1
-	wait $$eco_run || status=1
-	wait $$checks || status=1
-	wait $$eco_checks || status=1
-	cat $(LOGS_DIR)/8_signoff.log $(ECO2_BUILD)/logs/8_signoff.log
-	cat $(LOGS_DIR)/8_own_checks.log $(ECO2_BUILD)/logs/8_own_checks.log
+	runs="$$runs $$!"
+	signoff run signoff/fbc_eco3.toml -D build=$(ECO3_BUILD) -D base=$(ECO2_BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) \
+	  > $(ECO3_BUILD)/logs/8_signoff.log 2>&1 &
+	runs="$$runs $$!"
+	for run in $$runs; do
+	  wait $$run || status=1
+	done
+	cat $(LOGS_DIR)/8_signoff.log $(ECO2_BUILD)/logs/8_signoff.log $(ECO3_BUILD)/logs/8_signoff.log
+	cat $(LOGS_DIR)/8_own_checks.log $(ECO2_BUILD)/logs/8_own_checks.log $(ECO3_BUILD)/logs/8_own_checks.log
 	exit $$status
 
 # Every own check runs, so that one miss does not hide the others.

@@ -583,18 +583,19 @@ handshake between the domains never takes a reset for a request.
 .. list-table::
    :header-rows: 1
 
-   * - ``core_clk`` edge that samples ``core_rst_n``
+   * - ``core_clk`` edge after ``core_rst_n`` falls
      - Effect
-   * - first and second low
-     - the two-flop synchronizer takes the reset
-   * - third low
+   * - first to third
+     - the two-flop synchronizer takes the reset. A pulse that is sampled
+       low at fewer than three consecutive edges has no effect.
+   * - fifth, when the first three sampled the pin low
+     - the core's internal registers are reset, whatever the pin does after
+       the third edge
+   * - sixth
      - every output valid and data register clears
-   * - fifth low
-     - the core's internal registers are reset
-   * - second high
-     - the output clear ends
-   * - third high
-     - the internal reset ends, and the memory clear of 256 cycles starts
+   * - third that samples the pin high
+     - the internal reset and the output clear end, and the memory clear of
+       256 cycles starts
 
 ``core_clk`` must run while ``core_rst_n`` is low, and the pulse must last at
 least 100 ns with ``hclk`` running too, so that the fabric domain sees it.

@@ -100,8 +100,9 @@ Sample streams
    * - Receive and transmit strobes at the same edge
      - both accepted, independently. Their order is free.
    * - ``core_rst_n`` asserted while outputs are active
-     - output valids and data clear on the third ``core_clk`` edge that
-       samples the reset low, never between edges
+     - output valids and data clear on the sixth ``core_clk`` edge after the
+       first that samples the reset low, when the reset lasts three edges
+       (*Antares-FBC specification*, section *Resets*), never between edges
 
 Registers
 ---------
@@ -351,7 +352,7 @@ A reset changes the mute as follows.
        when its memory clear ends, and is ready from the next edge. Every
        sample after the reset is therefore zero, and the mute returns
        without a write.
-   * - ``core_rst_n`` alone, shorter
+   * - ``core_rst_n`` alone, shorter, when it resets the core
      - The configuration need not be sent again. The core then applies the
        last word that crossed once more, or it stays not ready until the next
        configuration write. No live sample leaves in either case.
@@ -372,8 +373,23 @@ Resets at the AHB port
 ----------------------
 
 ``core_rst_n`` must stay low for at least 100 ns with both clocks running, so
-that the fabric domain sees the core reset. A shorter pulse resets the core,
-but the configuration is then not sent again until the next register write.
+that the fabric domain sees the core reset. A shorter pulse resets the core
+only when three consecutive ``core_clk`` edges sample it low, and has no
+effect otherwise (*Antares-FBC specification*, section *Resets*). A short
+pulse that resets the core can pass unseen by the fabric domain, and the
+configuration is then not sent again until the next register write.
+
+After every core reset, however short, STATUS reads ``core_ready`` as 0 until
+the core is ready again, and a readback in progress ends with ``rb_error``.
+An RB_ADDR write whose address phase follows a STATUS read of ``core_ready``
+as 1 and ``rb_busy`` as 0 starts the readback.
+
+.. admonition:: Changed in release 1.6
+
+   In release 1.5 a core reset that the fabric domain misses, after an odd
+   number of readbacks, can leave RB_ADDR writes refused with ERROR while
+   STATUS reads ``core_ready`` as 1 and ``rb_busy`` as 0, until the core has
+   served a readback of the last address written.
 
 While ``hresetn`` is low, ``ahb_hreadyout`` is high and ``ahb_hresp`` low, and
 no transfer is taken. A transfer whose address phase is in the first cycle
@@ -390,7 +406,8 @@ ends.
 
 A core reset alone does not stop the slave. Registers stay readable and
 writable, ``core_ready`` reads 0, and every RB_ADDR write gets ERROR until
-the core is ready again. ``cfg_busy`` reads 1 while the core is in reset,
+the core is ready again. For a reset that the fabric domain sees, ``cfg_busy``
+reads 1 while the core is in reset,
 because the register file holds its word until the core leaves reset. The
 core's internal reset ends on the third ``core_clk`` edge that samples
 ``core_rst_n`` high, and the slave sees this on the second ``hclk`` edge

@@ -15,7 +15,8 @@ AHB-Lite slave on ``hclk`` at 50 MHz, which is asynchronous to the core.
 Ports and registers are listed in the *Antares-FBC interface*. This document
 gives the behaviour bit for bit. The reference model (``model/fbc_model.py``)
 and the testbench implement and check the behaviour of releases 1.2 to 1.4,
-and the patches of release 1.5 in ``eco/`` add its change to both.
+the patches of release 1.5 in ``eco/`` add its change to both, and those of
+release 1.6 add its change to the testbench.
 
 The RTL is frozen at ``LANES`` = 4 from commit ``dae9547`` on. Its synthesized
 netlist at 54% starting utilization and a 3:2 outline gives a die of
@@ -38,6 +39,14 @@ RTL in ``rtl/`` stays that of release 1.4. Each place that the mute changes
 is marked "Changed in release 1.5" and states what release 1.4 does. The
 rest of this document holds for both releases. With ``rx_mute`` clear,
 release 1.5 behaves as release 1.4 at every port and register except ID.
+
+Release 1.6 is the third ECO, a metal-only change of release 1.5's
+database. Its patch (``eco/fbc_eco3_rtl.patch``) changes the core reset. A
+``core_rst_n`` pulse now clears the output registers only when it resets the
+core, and the fabric domain clears its end of the readback handshake while
+the core is not ready. Each place that it changes is marked "Changed in
+release 1.6" and states what release 1.5 does. The ID register reads
+0x4642_4302 in both releases.
 
 Sizes and arithmetic
 --------------------
@@ -353,13 +362,24 @@ Resets
 
 ``core_rst_n`` is synchronized into the core clock domain on assertion and on
 release, so the clock must run while it is low. A two-flop synchronizer
-samples the pin. On the third edge that samples it low, every output valid and
-data register clears, and it stays clear while the reset lasts. Two edges
-later the core's internal registers are reset. On release the port clear
-ends on the second edge that samples the pin high and the internal reset on
-the third, and the memory clear starts. The output ports therefore change
-only on ``core_clk`` edges, and a reset cannot cut a sample in half. In scan
-test mode (``test_mode`` = 1) the pin resets the core directly.
+samples the pin, and the core is reset when three consecutive edges sample it
+low. Counting the first of them as edge 1, the core's internal registers are
+reset at edge 5, whatever the pin does after edge 3, and every output valid
+and data register clears at edge 6 and stays clear while the reset lasts. A
+pulse sampled low at one or two edges has no effect. A pulse that spans more
+than three ``core_clk`` periods (21.8 ns) therefore always resets the core,
+and one shorter than two periods (14.5 ns) never does. On release the
+internal reset and the output clear end on the third edge that samples the
+pin high, and the memory clear starts. The output ports change only on
+``core_clk`` edges, so a reset cannot cut a sample in half. In scan test mode
+(``test_mode`` = 1) the pin resets the core directly.
+
+.. admonition:: Changed in release 1.6
+
+   In release 1.5 the output registers clear at edge 3, and their clear ends
+   on the second edge that samples the pin high. A pulse sampled low at one
+   or two edges clears the output register that loads at edge 3, and the
+   core runs on without a reset.
 
 ``hresetn`` resets the fabric domain directly, as the AHB protocol allows,
 because it is released on an ``hclk`` edge. The first transfer after its
@@ -367,7 +387,12 @@ release is served normally.
 
 Each domain's reset is synchronized into the other. While either domain is in
 reset, both ends of every handshake are held in reset, by a synchronous clear
-in the domain that keeps running. The effects are:
+in the domain that keeps running. A core reset of one or two cycles can fall
+between two ``hclk`` edges and pass unseen by the fabric domain, which then
+does not send the configuration again. The fabric domain therefore also
+clears its end of the readback handshake while it reads ``core_ready`` as 0,
+which it does after every core reset, because the memory clear keeps the core
+not ready for at least 256 cycles (changed in release 1.6). The effects are:
 
 .. list-table::
    :header-rows: 1
@@ -376,9 +401,10 @@ in the domain that keeps running. The effects are:
      - Effect
    * - ``core_rst_n`` alone
      - Core state, counters, taps and history clear. STATUS.core_ready falls.
-       A pending readback ends with ``rb_error``. When the core leaves
-       reset the register file sends its whole configuration again, and the
-       core is ready once it applies it after the memory clear. The core's
+       A pending readback ends with ``rb_error``. When the core leaves a
+       reset that the fabric domain has seen, the register file sends its
+       whole configuration again, and the core is ready once it applies it
+       after the memory clear. The core's
        ``rx_mute`` clears with the reset, but CTRL keeps its value, so a mute
        returns with that configuration before the first sample (changed in
        release 1.5).

@@ -11,6 +11,7 @@ import openroad
 from openroad import Design, Tech
 
 env = os.environ
+NAME = env["ECO_NAME"]
 MAX_FANOUT = 8
 CLOCK_REACH = float(env.get("ECO_CLOCK_REACH", "120"))
 KINDS = {
@@ -370,9 +371,9 @@ new_pins = " ".join(f"{chosen[cell['name']].getName()}/{pin}" for cell in change
 tcl("estimate_parasitics -placement")
 report_dir = env["REPORTS_DIR"]
 tcl(f"report_checks -through [get_pins {{{new_pins}}}] -path_delay max -corner slow -group_path_count 20 "
-    f"-digits 3 -fields {{slew cap fanout}} > {report_dir}/eco2_placed_setup.rpt")
+    f"-digits 3 -fields {{slew cap fanout}} > {report_dir}/{NAME}_placed_setup.rpt")
 tcl(f"report_checks -through [get_pins {{{new_pins}}}] -path_delay min -corner fast -group_path_count 20 "
-    f"-digits 3 -fields {{slew cap fanout}} > {report_dir}/eco2_placed_hold.rpt")
+    f"-digits 3 -fields {{slew cap fanout}} > {report_dir}/{NAME}_placed_hold.rpt")
 tcl("report_worst_slack -max -digits 3")
 tcl("report_worst_slack -min -digits 3")
 
@@ -456,8 +457,8 @@ def add_antenna_loads(report):
     tcl("global_route -end_incremental -allow_congestion")
 
 
-drc_report = f"{report_dir}/eco2_drc.rpt"
-antenna_report = f"{report_dir}/eco2_antennas.rpt"
+drc_report = f"{report_dir}/{NAME}_drc.rpt"
+antenna_report = f"{report_dir}/{NAME}_antennas.rpt"
 route = f"detailed_route -output_drc {drc_report} -verbose 1 -droute_end_iter {env.get('ECO_END_ITER', '8')}"
 unmark_guides()
 tcl(route)
@@ -480,7 +481,7 @@ added = sorted(set(after) - set(before))
 removed = sorted(set(before) - set(after))
 resized = sorted(name for name in before if name in after and after[name][0] != before[name][0])
 moved = sorted(name for name in before if name in after and after[name][1:] != before[name][1:])
-with open(f"{report_dir}/eco2_changes.txt", "w") as report:
+with open(f"{report_dir}/{NAME}_changes.txt", "w") as report:
     report.write(f"cells added {len(added)}\ncells removed {len(removed)}\n")
     report.write(f"cells resized {len(resized)}\ncells moved {len(moved)}\n")
     report.write(f"nets routed {len(touched)}\nroute markers {markers}\nantenna nets {violations}\n")
@@ -488,11 +489,11 @@ with open(f"{report_dir}/eco2_changes.txt", "w") as report:
         report.write(f"cell {name} {kind} {spare} {gap} um\n")
     for name, load, gap in antenna_loads:
         report.write(f"antenna load {load} on {name}, {gap} um from the failing pin\n")
-with open(f"{report_dir}/eco2_cells.csv", "w", newline="") as channel:
+with open(f"{report_dir}/{NAME}_cells.csv", "w", newline="") as channel:
     writer = csv.writer(channel)
     writer.writerow(["cell", "kind", "spare", "distance_um"])
     writer.writerows(records)
-print(open(f"{report_dir}/eco2_changes.txt").read())
+print(open(f"{report_dir}/{NAME}_changes.txt").read())
 if added or removed or resized or moved:
     fail(f"cells changed: added {added[:3]}, removed {removed[:3]}, resized {resized[:3]}, moved {moved[:3]}")
 if markers or violations:
