@@ -23,7 +23,8 @@ from a review of the spare-cell and metal-only ECO plan of release 1.5
 from the specification, the implementation guide and the change, with the
 placement script's first output and release 1.4's database as working
 material. Cases S-7 and S-8 are failing cases that the attempts of ECO 2's
-stage met.
+stage met. Cases F-1 and F-2 are failing cases of release 1.5 at its ports,
+which ECO 3 mends.
 
 Each row gives the failing case, its severity, the fix now in the
 specification (or the reason for none), and the bench run or flow run that
@@ -157,16 +158,16 @@ checks it. Bench runs are named by their ``+test=`` argument
        never completed and could hang the AHB.
      - serious
      - Readback is polled through STATUS with zero-wait transfers, served
-       within four cycles in receive idle, and ends with ``rb_error`` when
-       the core resets.
+       in receive idle from the edge after the core takes the request, and
+       ends with ``rb_error`` when the core resets.
      - ``registers`` (readback with strobes stopped) and ``core_reset``
    * - R2-3
      - An asynchronous reset assertion was sampled by the running output
        and handshake flops.
      - serious
-     - The core reset is synchronized on assertion: output registers clear
-       first, on an edge, and the internal reset follows two edges later.
-       Cross-domain handshake ends are cleared synchronously.
+     - The core reset is synchronized on assertion, and the internal reset
+       and the output clear follow one register, on an edge. Cross-domain
+       handshake ends are cleared synchronously.
      - ``reset_edges`` and ``core_reset``
    * - R2-4
      - After hot standby the canceller subtracted echoes of samples sent
@@ -605,3 +606,22 @@ checks it. Bench runs are named by their ``+test=`` argument
      - moderate
      - A fix takes constant 1 from a tie net of the base with room.
      - frozen item and goals of ECO 2's sign-off (``runs/eco2_01.rst``)
+   * - F-1
+     - A ``core_rst_n`` pulse sampled low at one or two edges cleared the
+       output register that loaded two edges after the first low sample,
+       while the core ran on without a reset, so one sample was lost. The
+       port clear came from the synchronizer's second stage alone.
+     - moderate
+     - The port clear comes from the internal reset register, so a pulse
+       either resets the core and clears the ports, or does neither.
+     - ``reset_edges`` of ECO 3's bench (``runs/eco3_01.rst``)
+   * - F-2
+     - A pulse sampled low at three or four edges gives an internal reset of
+       one or two cycles, which the fabric domain can miss. After an odd
+       number of readbacks the readback handshake was then left unsettled,
+       and RB_ADDR got ERROR while STATUS read ``core_ready`` 1 and
+       ``rb_busy`` 0.
+     - moderate
+     - The fabric domain also clears its readback request toggle while it
+       reads ``core_ready`` as 0, which follows every core reset.
+     - ``reset_edges`` of ECO 3's bench (``runs/eco3_01.rst``)

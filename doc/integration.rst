@@ -607,9 +607,10 @@ the reset asserts.
 ``hresetn`` resets the fabric domain directly, as the AHB protocol allows.
 It may assert at any time and must be released on an ``hclk`` edge, within
 the AHB input budget. While it is low, ``ahb_hreadyout`` is high and
-``ahb_hresp`` low. The first transfer after its release is served, and
-STATUS reads ``core_ready`` as 0 for the first two ``hclk`` cycles. After
-the release the register file sends its reset values to the core, which
+``ahb_hresp`` low. The first transfer after its release is served, and the
+cycles in which STATUS reads ``core_ready`` as 0 are given in the
+*Antares-FBC interface*, section *Resets at the AHB port*. After the
+release the register file sends its reset values to the core, which
 applies them at its next slot start.
 
 A set ``rx_mute`` survives a core reset alone, because CTRL keeps it and the

@@ -175,7 +175,9 @@ PROBE_LEVEL, WINDOW or RB_ADDR. Such a write takes one wait state
 registered before it is checked. An ERROR response takes the two cycles that
 AHB-Lite prescribes, with ``ahb_hreadyout`` low and ``ahb_hresp`` high in the
 first and both high in the second. It follows the wait state where there is
-one. A transfer that is refused changes nothing.
+one. A transfer refused for its size, its alignment, its offset or a write to
+a read-only register gets the ERROR response at once, without a wait state.
+A transfer that is refused changes nothing.
 
 .. list-table::
    :header-rows: 1
@@ -333,8 +335,9 @@ When STATUS reads ``cfg_busy`` as 1, the word waits for the crossing in
 progress and leaves on the fourth or fifth ``hclk`` edge after the core has
 taken the earlier word. Edges are then counted from that ``hclk`` edge
 instead of H. For two configuration writes back to back, the later word
-leaves on the fourth or fifth ``hclk`` edge after H, and RTL simulation gives
-the fourth.
+leaves on the fifth ``hclk`` edge after H. The core takes the earlier word
+about 10 ns or more before the second ``hclk`` edge after H, so this count
+does not vary.
 
 A reset changes the mute as follows.
 
@@ -395,20 +398,20 @@ While ``hresetn`` is low, ``ahb_hreadyout`` is high and ``ahb_hresp`` low, and
 no transfer is taken. A transfer whose address phase is in the first cycle
 after ``hresetn`` rises is taken at the first ``hclk`` edge after the rise
 and served normally, with the wait states and response of the tables above.
-``core_ready`` passes through a two-flop synchronizer, so STATUS reads it as
-0 for the first two ``hclk`` cycles after ``hresetn`` rises, and an RB_ADDR
-write then gets ERROR. The register file sends the reset values on the third
-``hclk`` edge after the rise. A configuration write whose address phase is in
-the first or second cycle after the rise changes its register and goes out in
-that same word, so a write of CTRL[3] = 1 there keeps a mute on without a
-gap. A write one cycle later goes out when the crossing of the reset values
-ends.
+``core_ready`` passes through a two-flop synchronizer, so a STATUS read or
+RB_ADDR write whose address phase is in the first cycle after the rise sees
+``core_ready`` as 0, and the write gets ERROR. From the second cycle on, both
+see the core. The register file sends the reset values on the third ``hclk``
+edge after the rise. A CTRL or SHIFT write whose address phase is in the
+first or second cycle after the rise, or a PROBE_LEVEL or WINDOW write in the
+first, changes its register and goes out in that same word, so a write of
+CTRL[3] = 1 there keeps a mute on without a gap. A later configuration write
+goes out when the crossing of the reset values ends.
 
 A core reset alone does not stop the slave. Registers stay readable and
 writable, ``core_ready`` reads 0, and every RB_ADDR write gets ERROR until
-the core is ready again. For a reset that the fabric domain sees, ``cfg_busy``
-reads 1 while the core is in reset,
-because the register file holds its word until the core leaves reset. The
+the core is ready again. For a reset that the fabric domain sees,
+``cfg_busy`` reads 1 while the core is in reset, because the register file holds its word until the core leaves reset. The
 core's internal reset ends on the third ``core_clk`` edge that samples
 ``core_rst_n`` high, and the slave sees this on the second ``hclk`` edge
 after it. A transfer in the first ``hclk`` cycle after ``core_rst_n`` rises

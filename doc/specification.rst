@@ -60,7 +60,8 @@ lane covers 48 lags, so the canceller spans lags 2 to 1 + 48 ``LANES``.
    * - Item
      - Value
    * - Lanes
-     - ``LANES`` = 4 (3 to 5 accepted), so 192 taps and lags 2 to 193
+     - ``LANES`` = 4, or 3. Five lanes are not provided, and the RTL does
+       not reject other values. Four lanes give 192 taps and lags 2 to 193.
    * - Sample
      - 12-bit I and Q, two's complement
    * - Tap
@@ -103,10 +104,13 @@ at edge t" drives its new value from edge t until edge t + 1.
 Readiness
 ---------
 
-After its reset ends, the core clears its six memories (256 cycles) and then
-waits for a configuration from the register file. The core is *ready* from the
-edge after the one at which it applies its first configuration after the
-clear, so a strobe at the applying edge itself is ignored. While the core is
+After its reset ends, the core clears its six memories and then waits for a
+configuration from the register file. The clear takes the 256 edges after the
+one that ends the internal reset. The core is *ready* from the edge after the
+one at which it applies its first configuration after the clear, so a strobe
+at the applying edge itself is ignored. A configuration that is already
+waiting is applied at the next edge, so the first strobe that can be accepted
+is at the 258th edge after the internal reset ends. While the core is
 not ready, every strobe is ignored and not counted, the output valids are low,
 and a readback is refused.
 
@@ -321,9 +325,16 @@ derived in the *Antares-FBC interface*, section *Receive mute*.
 Readback and counters
 ---------------------
 
-A readback reads one tap or one counter in the core. It is served in cycles 51
-to 63 of a slot, or within four cycles in receive idle, so it completes within
-128 core cycles while the core is ready. A tap read in the same slot as that
+A readback reads one tap or one counter in the core. The core takes the
+request at the fifth edge after the ``hclk`` edge that ends the RB_ADDR write,
+or at the sixth when the first comes too soon after that ``hclk`` edge. A
+readback starts at cycle 51 of a slot when the core has taken its request by
+cycle 50, and otherwise at cycle 51 of the next slot or at the first edge
+with no receive strobe accepted at the 127 edges before it, whichever comes
+first. In receive idle it therefore starts at the edge after the core takes
+the request, and it finishes even if a receive strobe starts a slot meanwhile.
+While the core is ready, ``rb_busy`` clears within 146 core cycles (53
+``hclk`` cycles) of the end of the RB_ADDR write. A tap read in the same slot as that
 row's update returns the value from before the update.
 
 .. list-table::
@@ -366,9 +377,9 @@ samples the pin, and the core is reset when three consecutive edges sample it
 low. Counting the first of them as edge 1, the core's internal registers are
 reset at edge 5, whatever the pin does after edge 3, and every output valid
 and data register clears at edge 6 and stays clear while the reset lasts. A
-pulse sampled low at one or two edges has no effect. A pulse that spans more
-than three ``core_clk`` periods (21.8 ns) therefore always resets the core,
-and one shorter than two periods (14.5 ns) never does. On release the
+pulse sampled low at one or two edges has no effect. With the period of
+7.27 ns, a pulse of 25 ns or longer therefore always resets the core, and one
+shorter than 14 ns never does. On release the
 internal reset and the output clear end on the third edge that samples the
 pin high, and the memory clear starts. The output ports change only on
 ``core_clk`` edges, so a reset cannot cut a sample in half. In scan test mode
@@ -414,7 +425,9 @@ not ready for at least 256 cycles (changed in release 1.6). The effects are:
        the reset values, sent after the release, are applied at the next slot
        start. Registers and core therefore agree again within one slot. A
        mute set before the reset lasts until the reset values are applied
-       (changed in release 1.5).
+       (changed in release 1.5). A configuration word that is crossing when
+       ``hresetn`` asserts may be applied or dropped. The reset values
+       replace it either way.
 
 Standby
 -------
