@@ -1,6 +1,6 @@
 {
   "expect": [
-    {"cell": "_33642_", "master": "sg13g2_a21oi_1"},
+    {"cell": "_33642_", "master": "sg13g2_a21oi_2"},
     {"cell": "_33463_", "master": "sg13g2_inv_1"},
     {"cell": "_33665_", "master": "sg13g2_o21ai_1"}
   ],

@@ -151,13 +151,33 @@ for entry in change.get("expect", []):
 
 
 # Collect the free spares by kind
+# A spare that an earlier ECO used drives a load or reads a net other than a
+# tie cell's, as an antenna load does, and is left alone.
+def is_free(inst):
+    for iterm in inst.getITerms():
+        net = iterm.getNet()
+        if net is None:
+            continue
+        if iterm.isOutputSignal() and loads(net):
+            return False
+        if iterm.isInputSignal():
+            source = driver(net)
+            if source is None or not source.getInst().getMaster().getName().startswith("sg13g2_tie"):
+                return False
+    return True
+
+
 spares = {}
+taken = 0
 for inst in block.getInsts():
     match = re.match(r"spare_(\d+)_([a-z]+)\d+$", inst.getName())
-    if match:
+    if match and is_free(inst):
         spares.setdefault(inst.getMaster().getName(), []).append(inst)
+    elif match and not inst.getMaster().getName().startswith("sg13g2_tie"):
+        taken += 1
 if not spares:
     fail("the base has no spare cells")
+print(f"ECO: {taken} spares used before")
 print("ECO: spares " + ", ".join(f"{master} {len(cells)}" for master, cells in sorted(spares.items())))
 
 
