@@ -13,6 +13,8 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CHECKS = os.path.join(ROOT, "checks")
 DESIGN_FILE = ["design.json"]
 CORE_PERIOD_NS = 7.2727
+CORNERS = {"typical": "typ_1p20V_25C", "slow": "slow_1p08V_125C"}
+SRAM_MACROS = ("RM_IHPSG13_1P_64x64_c2_bm_bist", "RM_IHPSG13_2P_256x32_c2_bm_bist")
 
 # Each run's measured phase, from the bench's own progress lines
 WINDOWS = {
@@ -51,13 +53,16 @@ def kit_paths():
     refs = os.path.join(pdk, "ihp-sg13g2", "libs.ref")
     paths = {
         "stdcell_typ": os.path.join(refs, "sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"),
-        "sram_libs": [os.path.join(refs, "sg13g2_sram/lib/%s_typ_1p20V_25C.lib" % macro)
-                      for macro in ("RM_IHPSG13_1P_64x64_c2_bm_bist", "RM_IHPSG13_2P_256x32_c2_bm_bist")],
+        "power_libs": {
+            corner: [os.path.join(refs, "sg13g2_stdcell/lib/sg13g2_stdcell_%s.lib" % suffix)]
+            + [os.path.join(refs, "sg13g2_sram/lib/%s_%s.lib" % (macro, suffix)) for macro in SRAM_MACROS]
+            for corner, suffix in CORNERS.items()},
         "sram_models": [os.path.join(refs, "sg13g2_sram/verilog", name) for name in (
             "RM_IHPSG13_1P_64x64_c2_bm_bist.v", "RM_IHPSG13_1P_core_behavioral_bm_bist.v",
             "RM_IHPSG13_2P_256x32_c2_bm_bist.v", "RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v")],
     }
-    for path in [paths["stdcell_typ"]] + paths["sram_libs"] + paths["sram_models"]:
+    power_libs = [path for corner in CORNERS for path in paths["power_libs"][corner]]
+    for path in [paths["stdcell_typ"]] + power_libs + paths["sram_models"]:
         if not os.path.isfile(path):
             raise CheckError("missing kit file %s" % path)
     return paths
@@ -270,10 +275,8 @@ foreach {run saif} $saifs {
 """
 
 
-def measure_power(args, saifs, work):
-    kit = kit_paths()
-    libraries = [kit["stdcell_typ"]] + kit["sram_libs"]
-    script = os.path.join(work, "power.tcl")
+def measure_power(args, saifs, work, corner, libraries):
+    script = os.path.join(work, "power_%s.tcl" % corner)
 
     def tcl_list(items):
         return "{" + " ".join("{%s}" % item for item in items) + "}"
@@ -288,10 +291,11 @@ def measure_power(args, saifs, work):
         out.write("set saifs %s\n" % tcl_list([item for pair in saifs for item in pair]))
         out.write(POWER_TCL)
     tool = ["openroad", "-no_init", "-no_splash", "-threads", str(args.threads), "-exit", script] if args.database else ["sta", "-no_init", "-no_splash", "-exit", script]
-    print("Reporting power at the typical corner (%s)" % ("database " + os.path.relpath(args.database, ROOT) if args.database else "netlist, no parasitics"))
-    code, text = run(tool, os.path.join(work, "power.log"), 3600)
+    print("Reporting power at the %s corner, %s (%s)" % (
+        corner, CORNERS[corner], "database " + os.path.relpath(args.database, ROOT) if args.database else "netlist, no parasitics"))
+    code, text = run(tool, os.path.join(work, "power_%s.log" % corner), 3600)
     if code != 0:
-        raise CheckError("power analysis failed (see the log)")
+        raise CheckError("power analysis at the %s corner failed (see the log)" % corner)
 
     # Read each run's annotation and power groups
     results = {}
@@ -301,14 +305,15 @@ def measure_power(args, saifs, work):
         start = section.find("{")
         end = section.rfind("}")
         if start < 0 or end < 0:
-            raise CheckError("no power report for the %s run" % run_name)
+            raise CheckError("no power report for the %s run at the %s corner" % (run_name, corner))
         try:
             report = json.loads(section[start:end + 1])
         except ValueError as error:
-            raise CheckError("cannot read the power report of the %s run: %s" % (run_name, error))
+            raise CheckError("cannot read the power report of the %s run at the %s corner: %s" % (run_name, corner, error))
         results[run_name] = {"report": report, "annotation": annotation, "text": section[:start]}
     if set(results) != {run_name for run_name, _ in saifs}:
-        raise CheckError("power reports missing for %s" % ", ".join(sorted({run_name for run_name, _ in saifs} - set(results))))
+        missing = sorted({run_name for run_name, _ in saifs} - set(results))
+        raise CheckError("power reports missing at the %s corner for %s" % (corner, ", ".join(missing)))
     return results
 
 
@@ -332,8 +337,9 @@ def main():
     parser.add_argument("--sdc", help="constraints (default: the two clocks alone)")
     parser.add_argument("--work", default=os.path.join(ROOT, "build", "checks", "idle_power"))
     parser.add_argument("--design", default="design.json", help="design file whose bench gives the runs")
-    parser.add_argument("--limit", type=float, default=15.0, help="largest idle/workload ratio, percent")
-    parser.add_argument("--clock-limit", type=float, default=11.0, help="largest clock-group power of the workload, mW")
+    parser.add_argument("--limit", type=float, default=15.0, help="largest idle/workload ratio at the slow corner, percent")
+    parser.add_argument("--clock-limit", type=float, default=11.0,
+                        help="largest clock-group power of the workload at the typical corner, mW")
     parser.add_argument("--report-clock", action="store_true",
                         help="report the clock group against its limit without judging it (the hand-off's report)")
     parser.add_argument("--threads", type=int, default=4)
@@ -406,41 +412,65 @@ def main():
             raise CheckError("the SAIF covers %.1f ns, not the window's %.1f ns" % (duration, window[1] - window[0]))
         saifs.append((test, saif))
 
-    results = measure_power(args, saifs, args.work)
+    results = {corner: measure_power(args, saifs, args.work, corner, kit["power_libs"][corner]) for corner in CORNERS}
 
-    # Compare standard-cell power
+    # Compare standard-cell power at each corner
     failures = []
     cell_power = {}
+    annotation = {}
+    for corner, suffix in CORNERS.items():
+        print("Power at the %s corner (%s)" % (corner, suffix))
+        cell_power[corner] = {}
+        for test, _ in saifs:
+            report = results[corner][test]["report"]
+            total = group_power(report, "total")
+            macro = group_power(report, "macro")
+            pad = group_power(report, "pad")
+            cell_power[corner][test] = total - macro - pad
+            print("%-8s standard cells %.4f mW (clock %.4f, sequential %.4f, combinational %.4f), macros %.4f mW" % (
+                test, cell_power[corner][test] * 1e3, group_power(report, "clock") * 1e3,
+                group_power(report, "sequential") * 1e3, group_power(report, "combinational") * 1e3, macro * 1e3))
+            section = results[corner][test]["text"]
+            counts = {kind: int(count) for kind, count in re.findall(r"^(saif|unannotated)\s+(\d+)\s*$", section, re.MULTILINE)}
+            if "saif" not in counts:
+                raise CheckError("no activity annotation count for the %s run at the %s corner" % (test, corner))
+            annotation[corner, test] = counts
+            coverage = 100.0 * counts["saif"] / max(1, counts["saif"] + counts.get("unannotated", 0))
+            print("    %.1f%% of the pins have activity from the simulation" % coverage)
+            if coverage < args.coverage:
+                failures.append("the %s run annotates %.1f%% of the pins at the %s corner, below %.0f%%: "
+                                "does the netlist match the database?" % (test, coverage, corner, args.coverage))
+            for line in section.splitlines():
+                if re.match(r"^\s*(Annotated|Unannotated|Total|Type|Primary|Clock|Internal|Sequential|Combinational|Macro|Pad|Port|-)", line) and line.strip():
+                    print("    " + line.rstrip())
+        if cell_power[corner]["workload"] <= 0:
+            raise CheckError("workload standard-cell power is not positive at the %s corner" % corner)
+
+    # Hold both corners to the same activity
     for test, _ in saifs:
-        report = results[test]["report"]
-        total = group_power(report, "total")
-        macro = group_power(report, "macro")
-        pad = group_power(report, "pad")
-        cell_power[test] = total - macro - pad
-        print("%-8s standard cells %.4f mW (clock %.4f, sequential %.4f, combinational %.4f), macros %.4f mW" % (
-            test, cell_power[test] * 1e3, group_power(report, "clock") * 1e3, group_power(report, "sequential") * 1e3,
-            group_power(report, "combinational") * 1e3, macro * 1e3))
-        counts = {kind: int(count) for kind, count in re.findall(r"^(saif|unannotated)\s+(\d+)\s*$", results[test]["text"], re.MULTILINE)}
-        if "saif" not in counts:
-            raise CheckError("no activity annotation count for the %s run" % test)
-        coverage = 100.0 * counts["saif"] / max(1, counts["saif"] + counts.get("unannotated", 0))
-        print("    %.1f%% of the pins have activity from the simulation" % coverage)
-        if coverage < args.coverage:
-            failures.append("the %s run annotates %.1f%% of the pins, below %.0f%%: does the netlist match the database?" % (test, coverage, args.coverage))
-        for line in results[test]["text"].splitlines():
-            if re.match(r"^\s*(Annotated|Unannotated|Total|Type|Primary|Clock|Internal|Sequential|Combinational|Macro|Pad|Port|-)", line) and line.strip():
-                print("    " + line.rstrip())
-    if cell_power["workload"] <= 0:
-        raise CheckError("workload standard-cell power is not positive")
-    ratio = 100.0 * cell_power["idle"] / cell_power["workload"]
-    print("Idle/workload standard-cell power: %.2f%% (limit %g%%)" % (ratio, args.limit))
-    if ratio > args.limit:
-        failures.append("idle power is %.2f%% of the workload's, above %g%%" % (ratio, args.limit))
-    clock_mw = group_power(results["workload"]["report"], "clock") * 1e3
-    print("Workload clock network: %.2f mW (limit %g mW%s)" % (
-        clock_mw, args.clock_limit, ", judged by the own check, not here" if args.report_clock else ""))
-    if clock_mw > args.clock_limit and not args.report_clock:
-        failures.append("the workload's clock network takes %.2f mW, above %g mW" % (clock_mw, args.clock_limit))
+        if annotation["typical", test] != annotation["slow", test]:
+            failures.append("the %s run annotates different pins at the two corners (%s against %s)" % (
+                test, annotation["typical", test], annotation["slow", test]))
+
+    # Judge the ratio at the slow corner
+    print()
+    ratio = {corner: 100.0 * cell_power[corner]["idle"] / cell_power[corner]["workload"] for corner in CORNERS}
+    for corner, note in (("typical", "not judged"), ("slow", "limit %g%%" % args.limit)):
+        print("Idle/workload standard-cell power at the %s corner (%s): %.2f%% (%.3f mW against %.3f mW, %s)" % (
+            corner, CORNERS[corner], ratio[corner], cell_power[corner]["idle"] * 1e3,
+            cell_power[corner]["workload"] * 1e3, note))
+    if ratio["slow"] > args.limit:
+        failures.append("idle power is %.2f%% of the workload's at the slow corner, above %g%%" % (ratio["slow"], args.limit))
+
+    # Judge the clock network at the typical corner
+    clock_mw = {corner: group_power(results[corner]["workload"]["report"], "clock") * 1e3 for corner in CORNERS}
+    print("Workload clock network at the typical corner (%s): %.2f mW (limit %g mW%s)" % (
+        CORNERS["typical"], clock_mw["typical"], args.clock_limit,
+        ", judged by the own check, not here" if args.report_clock else ""))
+    print("Workload clock network at the slow corner (%s): %.2f mW (not judged)" % (CORNERS["slow"], clock_mw["slow"]))
+    if clock_mw["typical"] > args.clock_limit and not args.report_clock:
+        failures.append("the workload's clock network takes %.2f mW at the typical corner, above %g mW" % (
+            clock_mw["typical"], args.clock_limit))
     if not args.spef:
         print("note: no SPEF given, so wire loads are %s" % ("estimated from placement" if args.database else "left out"))
     print()
