@@ -42,13 +42,13 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# The stage routes the nets of the one spare it uses, the tie nets that the
-# spare leaves and the two rewired pins, and detailed routing moves some
-# neighbours' wires too. The bound is about twice the count of the
-# development run.
+# The stage routes six nets: the three that the spare's pins join, the tie
+# net that the spare leaves and the two that the rewired pin leaves and
+# joins. Detailed routing moved one neighbour's wires too (7 nets in all on
+# the development build). The bound is about twice that.
 [[goal]]
 figure = "nets_rerouted"
-max = 40
+max = 15
 
 # Bit 17 of the held configuration word, rx_mute, on a spare register of ECO 2
 [[crossing]]
