@@ -44,3 +44,18 @@ fbc_eco2,setup_slack_ns,0.10607
 fbc_eco2,synth_cells,34467
 fbc_eco2,timed_endpoints,20932
 fbc_eco2,wire_length_um,2.71229e+06
+fbc_eco3,bench_rx_latency_cycles,3
+fbc_eco3,bench_slot_cycles,64
+fbc_eco3,cell_area_um2,608720
+fbc_eco3,core_area_um2,1.55473e+06
+fbc_eco3,die_area_um2,1.6176e+06
+fbc_eco3,excepted_endpoints,300
+fbc_eco3,exceptions,17
+fbc_eco3,hold_slack_ns,0.059051
+fbc_eco3,max_delays_ns,7.2727
+fbc_eco3,period_ns,7.2727
+fbc_eco3,power_mw,50.7926
+fbc_eco3,setup_slack_ns,0.10607
+fbc_eco3,synth_cells,34262
+fbc_eco3,timed_endpoints,20932
+fbc_eco3,wire_length_um,2.71314e+06
