@@ -929,8 +929,13 @@ change of RTL, model and testbench is a set of patches in ``eco/`` that
 ``make`` applies to a copy. The patched RTL is synthesized there with the
 base's synthesis script, and that netlist is the reference for equivalence.
 
+A later ECO is made the same way on the final database of the ECO before
+it, with the patches of every earlier ECO applied first (``flow/eco.mk``).
+ECO 3 changes ECO 2's database.
+
 No tool maps a change onto spare cells, so the change is written by hand as
-a small netlist of spare kinds (``eco/fbc_eco2_change.json`` for ECO 2).
+a small netlist of spare kinds (``eco/fbc_eco2_change.json`` for ECO 2 and
+``eco/fbc_eco3_change.json`` for ECO 3).
 Each new cell names its kind and, for each pin, a new net or a net of the
 base. A net of the base is named by a pin on it (``pin:``), a port
 (``port:``, the net behind its input buffer), or a pin below a buffer tree
@@ -946,7 +951,9 @@ takes these steps on the base's final database:
    what a later name means.
 #. Give each new cell the unused spare of its kind nearest to the base
    cells and the new cells already placed on its nets. A register also
-   weighs its distance to the nearest clock net with room.
+   weighs its distance to the nearest clock net with room. A spare is
+   unused while its outputs drive nothing and its inputs sit on tie nets,
+   so the spares and antenna loads of an earlier ECO are left alone.
 #. Clear ``dont_touch`` on the cells that it uses and on the tie nets that
    it changes, because the database refuses a connection to a
    ``dont_touch`` cell (ODB-0369) and a disconnection from a ``dont_touch``

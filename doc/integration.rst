@@ -8,34 +8,36 @@ TopMetal2 is left free for the chip's grid. The ports and registers are
 described in the *Antares-FBC interface*, and the behaviour in the
 *Antares-FBC specification*.
 
-This page describes release 1.5. The release is built in two levels from one
-commit. The level ``fbc`` is the spare-cell base. It is the RTL of commit
-``16e71fc`` built by the flow of release 1.4, with 45 groups of spare cells
-placed before global placement. The level ``fbc_eco2`` is ECO 2, a
-metal-only change on the base's final database. It sets the ID register to
-0x4642_4302 and adds the receive mute, CTRL bit 3 (``rx_mute``). No cell is
-added, moved, removed or resized by it, and only wires and vias on Metal1 to
-Metal5 differ from the base. Every hand-off file comes from ECO 2's final
-database.
+This page describes release 1.6. The release is built in three levels from
+one commit. The level ``fbc`` is the spare-cell base. It is the RTL of
+commit ``16e71fc`` built by the flow of release 1.4, with 45 groups of spare
+cells placed before global placement. The level ``fbc_eco2`` is ECO 2, a
+metal-only change on the base's final database, which sets the ID register
+to 0x4642_4302 and adds the receive mute, CTRL bit 3 (``rx_mute``). The
+level ``fbc_eco3`` is ECO 3, a metal-only change on ECO 2's final database,
+which changes what short ``core_rst_n`` pulses do (section `ECO 3`_). No
+cell is added, moved, removed or resized by either ECO, and only wires and
+vias on Metal1 to Metal5 differ from the base. Every hand-off file comes
+from ECO 3's final database.
 
-The figures on this page come from the recorded run of release 1.5, one
-``make signoff THREADS=10 SIGNOFF_ARGS=--record`` of commit
-``6717cf8`` from a clean checkout with an empty build folder
-(``runs/eco2_01.rst``). Hand-off figures are from its build folder
-``build/fbc_eco2``, sign-off figures from its sign-off of
-``signoff/fbc_eco2.toml``, and own-check figures from its project checks on
-the same folder. Earlier releases and
-their figures are in the *Antares-FBC releases*.
+The figures on this page come from the recorded run of release 1.6, one
+``make signoff THREADS=10 SIGNOFF_ARGS=--record`` of commit ``0f76cad``
+(``runs/eco3_01.rst``). Hand-off figures are from its build folder
+``build/fbc_eco3``, sign-off figures from its sign-off of
+``signoff/fbc_eco3.toml``, and own-check figures from its project checks on
+the same folder. Earlier releases and their figures are in the
+*Antares-FBC releases*.
 
 Hand-off files
 --------------
 
-``make signoff`` builds the base in ``build/fbc`` and then ECO 2 in
-``build/fbc_eco2``. ``make eco2-hand-off`` runs the base's final stages on
-ECO 2's database and fills ``build/fbc_eco2/handoff/``. Every view comes from
-that one routed database, and the Liberty views and the SDC are written from
-it with its extracted parasitics loaded. The base's database is signed off
-as well, but its folder ``build/fbc/handoff/`` is not delivered.
+``make signoff`` builds the base in ``build/fbc``, ECO 2 in
+``build/fbc_eco2`` and ECO 3 in ``build/fbc_eco3``. ``make eco3-hand-off``
+runs the base's final stages on ECO 3's database and fills
+``build/fbc_eco3/handoff/``. Every view comes from that one routed database,
+and the Liberty views and the SDC are written from it with its extracted
+parasitics loaded. The base's and ECO 2's databases are signed off as well,
+but their ``handoff/`` folders are not delivered.
 
 .. list-table::
    :header-rows: 1
@@ -47,7 +49,7 @@ as well, but its folder ``build/fbc/handoff/`` is not delivered.
    * - ``fbc.gds``
      - all
      - the finish stage
-     - sign-off DRC and LVS, and the frozen check against the base's final
+     - sign-off DRC and LVS, and the frozen check against ECO 2's final
        database
    * - ``fbc.lef``
      - all
@@ -57,7 +59,7 @@ as well, but its folder ``build/fbc/handoff/`` is not delivered.
    * - ``fbc.v``
      - all
      - the finish stage
-     - sign-off equivalence with the resynthesized RTL of ECO 2 and with its
+     - sign-off equivalence with the resynthesized RTL of ECO 3 and with its
        RTL, the gate-level bench, and the project's scan shift check
    * - ``fbc_slow.lib``
      - slow_1p08V_125C, ``func``
@@ -86,7 +88,7 @@ as well, but its folder ``build/fbc/handoff/`` is not delivered.
    * - ``scan_chains.csv``
      - ``shift``
      - the base's placement stage
-     - the project's scan shift check on ECO 2's database
+     - the project's scan shift check on ECO 3's database
    * - ``slice_sites.csv``, ``check_slices.py``
      - all
      - the base's placement stage
@@ -96,7 +98,7 @@ as well, but its folder ``build/fbc/handoff/`` is not delivered.
      - the hand-off
      - the slice check on the final database
    * - ``idle_power.txt``
-     - typical, ``func``
+     - slow and typical, ``func``
      - the hand-off
      - the idle-power check on the final database
    * - ``view_check.txt``
@@ -132,8 +134,7 @@ gave the worst slack below.
 Sign-off reads the source SDC once for each corner and picks each budget's
 reference register at that corner alone. The hand-off SDC picks one register
 for both corners, so the two can differ by a few picoseconds. Sign-off gave
-setup +0.106 ns at the slow corner and hold +0.059 ns at
-the fast corner.
+setup +0.106 ns at the slow corner and hold +0.059 ns at the fast corner.
 
 The view check compares each Liberty view with the timing of the netlist at
 the view's corner, for input setup and hold and for clock-to-output at the
@@ -155,11 +156,12 @@ hand-off, and its output is then left in the build folder's ``logs/``.
    * - slice registers against their scripted sites
      - 1,272 registers, largest distance 0.00 um
      - 5 um
-   * - idle power of the standard cells against the workload, typical
-       corner
-     - 4.85% (1.602 mW against
-       32.994 mW)
+   * - idle power of the standard cells against the workload, slow corner
+     - 4.86% (1.287 mW against 26.463 mW)
      - 15%
+   * - the same at the typical corner, not judged
+     - 4.85% (1.602 mW against 32.994 mW)
+     -
 
 The slice registers are the lanes' capture, operand, product and accumulator
 registers, placed in bit order beside the SRAM pins that feed them. If the
@@ -189,7 +191,7 @@ bus, from the table ``tests/cases/fbc_pins_release_1_2.csv`` that
 ``checks/pin_reference.py`` wrote from the hand-off LEF of release 1.2
 (commit ``6999caf``). ``flow/pin_table.py`` prints the same tables from an
 abstract
-(``$PYTHON_EXE flow/pin_table.py --rst --edge north build/fbc_eco2/handoff/fbc.lef``).
+(``$PYTHON_EXE flow/pin_table.py --rst --edge north build/fbc_eco3/handoff/fbc.lef``).
 Every signal pin is a 0.24 x 0.8 um rectangle at the die edge. No pin is on
 the south edge.
 
@@ -366,10 +368,10 @@ Two checks hold the abstract in place. The pin check compares the final
 abstract with release 1.2's table and fails on any pin that is missing,
 added or on another layer, side or rectangle, and on a change of the block's
 size. You run it with
-``make -f checks/checks.mk check-pins FBC_BUILD=build/fbc_eco2``, which reads
-``6_final.lef`` there and ends with PASS or FAIL. ECO 2's sign-off also
-holds its pins, pin order, outline and base layers to the base's final
-database (the frozen check). In the recorded run the pin check passed, with
+``make -f checks/checks.mk check-pins FBC_BUILD=build/fbc_eco3``, which reads
+``6_final.lef`` there and ends with PASS or FAIL. Each ECO's sign-off also
+holds its pins, pin order, outline and base layers to the database that it
+changed (the frozen check). In the recorded run the pin check passed, with
 227 pins, 259 shapes and the size equal to
 ``tests/cases/fbc_pins_release_1_2.csv``.
 
@@ -388,10 +390,11 @@ the chip's.
 On the bench's workload at the typical corner, sign-off gives
 50.79 mW for the block, about 42 mA from the
 1.2 V supply. Of the workload's standard-cell power in the hand-off's
-idle-power report, the clock network takes 9.09 mW, and the
-SRAMs take 21.35 mW besides. The spare cells have their inputs
-tied and no clock, so they add only leakage. The cells that ECO 2 uses
-switch with the configuration writes and the receive path.
+idle-power report, the clock network takes 9.09 mW at the typical corner
+(7.08 mW at the slow corner), and the SRAMs take 21.35 mW besides. The spare
+cells have their inputs tied and no clock, so they add only leakage. The
+cells that ECO 2 uses switch with the configuration writes and the receive
+path, and the one that ECO 3 uses only when the core leaves reset.
 
 Sign-off checks the static drop inside the block against 3% of the supply on
 each rail, with ideal supplies at the 17 strap pins of each net.
@@ -724,7 +727,7 @@ input tied low and every output open. The mix and the grid are given in the
 *Antares-FBC implementation*, section *Spare cells*, and the place of every
 spare in ``build/fbc/reports/spare_cells.csv``.
 
-A later fix of function is made the way ECO 2 was made
+A later fix of function is made the way ECO 2 and ECO 3 were made
 (*Antares-FBC implementation*, section *Metal-only ECO*). It rewires free
 spares on the base's final database and changes only Metal1 to Metal5 wires
 and vias, and its sign-off holds the outline, pins, pin order and base
@@ -739,12 +742,13 @@ layers to the base. For you this means the following:
 * New registers of a fix stay off the scan chains, as ECO 2's do, and are
   listed with it.
 
-This holds for fixes on the base of release 1.5 only. The base has a
-placement of its own, so its layers below Metal1 differ from those of
+This holds for fixes on the base of releases 1.5 and 1.6 only. The base
+has a placement of its own, so its layers below Metal1 differ from those of
 release 1.4.
 
-ECO 2 uses 15 spares, given below by kind. Their places are in
-``build/fbc_eco2/reports/eco2_cells.csv``.
+ECO 2 uses 15 spares and ECO 3 one, given below by kind. Their places are
+in ``build/fbc_eco2/reports/eco2_cells.csv`` and
+``build/fbc_eco3/reports/eco3_cells.csv``.
 
 .. list-table::
    :header-rows: 1
@@ -752,37 +756,46 @@ ECO 2 uses 15 spares, given below by kind. Their places are in
    * - Kind
      - In the base
      - Used by ECO 2
+     - Used by ECO 3
      - Free
    * - ``sg13g2_sdfrbpq_1``
      - 90
      - 5
+     - 0
      - 85
    * - ``sg13g2_mux2_1``
      - 90
      - 1
+     - 0
      - 89
    * - ``sg13g2_or2_1``
      - 45
      - 3
+     - 0
      - 42
    * - ``sg13g2_and2_1``
      - 45
      - 2
-     - 43
+     - 1
+     - 42
    * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
      - 45 each
      - 1 each
+     - 0
      - 44 each
    * - ``sg13g2_inv_1``
      - 90
      - 1
+     - 0
      - 89
    * - ``sg13g2_buf_2``
      - 45
      - 1
+     - 0
      - 44
    * - ``sg13g2_xnor2_1``, ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
      - 45 each
+     - 0
      - 0
      - 45 each
 
@@ -817,6 +830,31 @@ does not change. The ECO stage rewired 47 nets, and
 sign-off's frozen comparison counts 63 nets whose routes differ from the
 base's, because the detailed router also moved some neighbours. The timing
 figures of this page include the new paths.
+
+ECO 3
+-----
+
+ECO 3 changes two things around ``core_rst_n`` pulses shorter than the
+100 ns that the block asks for. A pulse clears the output registers only
+when it resets the core, which takes three consecutive ``core_clk`` edges
+that sample it low, and the outputs then clear one edge after the internal
+reset (section `Resets`_). A pulse sampled low at one or two edges has no
+effect. After any core reset, an RB_ADDR write whose address phase follows
+a STATUS read of ``core_ready`` 1 and ``rb_busy`` 0 starts the readback.
+For a pulse of 100 ns or more, the only change at the ports is that the
+outputs carry samples for three more edges after the reset asserts. Your
+reset controller needs no change if it already holds ``core_rst_n`` low
+for 100 ns.
+
+The ID register reads 0x4642_4302 as in release 1.5, so software cannot
+tell the two releases apart. Nothing that software does needs to change.
+
+The port clear now comes from the internal reset register, which was one
+pin moved on the base's gate ``_33642_``. The fabric's readback request is
+also cleared while the synchronized ``core_ready`` is 0, through one spare
+AND gate. The ECO stage routed 6 nets, and sign-off's frozen comparison
+counts 7 nets whose routes differ from ECO 2's. The timing figures
+of this page include the changed paths.
 
 What the models leave out
 -------------------------
@@ -853,20 +891,21 @@ with the same scaling.
 What was not run or not checked
 -------------------------------
 
-- The sign-off of ECO 2 in the recorded run gave SIGNOFF PASS (29 checks
-  passed), and that of the base SIGNOFF PASS (28 checks passed). ``signoff run
-  --release`` on the same build gave SIGNOFF PASS (31 checks passed) for ECO 2
-  and SIGNOFF PASS (30 checks passed) for the base.
-- ECO 2's frozen check found no cell added, removed, moved or resized
-  against the base's final database, and 63 nets rerouted.
-- The project's own checks on ECO 2's database passed, all eight of them.
+- The sign-off of ECO 3 in the recorded run gave SIGNOFF PASS (30 checks
+  passed), that of ECO 2 SIGNOFF PASS (30 checks passed) and that of the
+  base SIGNOFF PASS (29 checks passed). ``signoff run --release`` on the same
+  build gave SIGNOFF PASS for the three, with 30 checks passed for ``fbc``,
+  31 for ``fbc_eco2`` and 31 for ``fbc_eco3``.
+- ECO 3's frozen check found no cell added, removed, moved or resized
+  against ECO 2's final database, and 7 nets rerouted.
+- The project's own checks on ECO 3's database passed, all eight of them.
   These are the floorplan and chains, the slices, the pins, the insertion
-  delay against 2.7 ns, the idle power against 15% with the clock network
-  against 11 mW, four-state simulation of ECO 2's RTL and of its final
-  netlist, and scan shift.
-- Equivalence of the final netlist with the resynthesized RTL of ECO 2 gave
-  PASS (6 of 6 items), as did the comparison with ECO 2's RTL. Both were run
-  with ``scan_en`` at 0 only.
+  delay against 2.7 ns, the idle power against 15% at the slow corner with
+  the clock network against 11 mW at the typical corner, four-state
+  simulation of ECO 3's RTL and of its final netlist, and scan shift.
+- Equivalence of the final netlist with the resynthesized RTL of ECO 3 gave
+  PASS (6 of 6 items), as did the comparison with ECO 3's RTL. Both were run with
+  ``scan_en`` at 0 only.
 - The LEF abstract is not compared with the GDS by any check.
 - The Liberty views are compared with the netlist's timing only at the
   ports of the block on its own, not in a wrapper or chip context, and no

@@ -214,7 +214,7 @@ A readback is started by a write of RB_ADDR. While ``core_ready`` is set and
 
    * - Address written to RB_ADDR
      - Release 1.1
-     - Releases 1.2 to 1.5
+     - Releases 1.2 to 1.6
    * - 0 to 48 ``LANES`` - 1 (taps)
      - readback starts
      - readback starts
@@ -231,8 +231,9 @@ A readback is started by a write of RB_ADDR. While ``core_ready`` is set and
      - ERROR
      - ERROR
 
-The ID register tells release 1.5 from the releases before it, which share
-one ID. To tell release 1.1 from releases 1.2 to 1.4, write 262 to RB_ADDR
+The ID register tells releases 1.5 and 1.6 from the releases before them,
+which share one ID. Releases 1.5 and 1.6 share 0x4642_4302, and differ only
+in the reset behaviour marked "Changed in release 1.6". To tell release 1.1 from releases 1.2 to 1.4, write 262 to RB_ADDR
 while the core is ready and no readback is in progress. Release 1.1 answers
 ERROR and changes nothing, and the later releases start the readback.
 
@@ -251,7 +252,7 @@ ERROR and changes nothing, and the later releases start the readback.
      - 0x4642_4301
      - readback starts
      - unused
-   * - 1.5
+   * - 1.5 and 1.6
      - 0x4642_4302 (changed in release 1.5)
      - readback starts
      - ``rx_mute`` (changed in release 1.5)

@@ -1,8 +1,9 @@
 Antares-FBC releases
 ====================
 
-Antares-FBC is released as the hardened level ``fbc``, and from release 1.5
-as the spare-cell base ``fbc`` with the metal-only ECO ``fbc_eco2`` on top.
+Antares-FBC is released as the hardened level ``fbc``, from release 1.5 as
+the spare-cell base ``fbc`` with the metal-only ECO ``fbc_eco2`` on top, and
+from release 1.6 with the metal-only ECO ``fbc_eco3`` on ECO 2.
 Every release is one commit of this repository, from which ``make signoff``
 rebuilds the block in an empty build folder and signs off every level that
 the commit builds. Only ``SIGNOFF PASS`` of the sign-off command counts as
@@ -17,6 +18,11 @@ signed off.
      - ``THREADS`` of the recorded run
      - Sign-off
      - Run record
+   * - 1.6
+     - ``0f76cad``
+     - 10
+     - SIGNOFF PASS for ``fbc`` (29 checks passed), ``fbc_eco2`` (30) and ``fbc_eco3`` (30)
+     - ``runs/eco3_01.rst``
    * - 1.5
      - ``6717cf8``
      - 10
@@ -53,19 +59,20 @@ Rebuilding a release
 --------------------
 
 To rebuild a release, check out its commit in a clean clone and run ``make
-signoff`` with the ``THREADS`` setting of its recorded run. For release 1.5:
+signoff`` with the ``THREADS`` setting of its recorded run. For release 1.6:
 
 .. code-block:: sh
 
-   git checkout 6717cf8
+   git checkout 0f76cad
    make signoff THREADS=10
 
-This builds the base in ``build/fbc`` and ECO 2 in ``build/fbc_eco2``, then
-runs both sign-off configurations side by side, each with ``SIGNOFF_JOBS``
-cores (7 by default), and the own checks of both databases beside them. The
-ECO stage routes at ``ECO2_THREADS`` (8 by default) whatever ``THREADS``
-says, because its incremental route repeats exactly only at a fixed thread
-count. Use the recorded ``THREADS`` for the rest of the flow as well, because
+This builds the base in ``build/fbc``, ECO 2 in ``build/fbc_eco2`` and ECO 3
+in ``build/fbc_eco3``, then runs the three sign-off configurations side by
+side, each with ``SIGNOFF_JOBS`` cores (5 by default), and the own checks of
+the three databases beside them. The ECO stages route at ``ECO_THREADS`` (8
+by default) whatever ``THREADS`` says, because their incremental route
+repeats exactly only at a fixed thread count. Release 1.5's commit names
+the same setting ``ECO2_THREADS``. Use the recorded ``THREADS`` for the rest of the flow as well, because
 only a run at the same thread count is known to give the same layout.
 
 In an empty build folder, ``make signoff`` rebuilds every stage, then runs
@@ -75,13 +82,14 @@ records the run in ``runs/signoff.csv``. In a clone outside the project's
 checkout the lock item is not applicable, because the locked copy cannot be
 reached there. The lock is compared in the project's checkout.
 
-To run ``signoff run --release`` on a build made elsewhere, give the base's
-and ECO 2's folders with ``-D build=`` and ``-D base=``, and run it from a
-checkout whose ``build/fbc_eco2`` is that same ECO 2 folder (a link will
-do). ECO 2's design file names the patched sources under
-``build/fbc_eco2/source`` relative to the checkout, so from any other
-checkout the function, power and mutant checks of ``fbc_eco2`` find no
-source and fail.
+To run ``signoff run --release`` on a build made elsewhere, give the ECO's
+folder with ``-D build=`` and the folder of the database that it changed
+with ``-D base=``, and run it from a checkout whose ``build/fbc_eco2`` or
+``build/fbc_eco3`` is that same ECO folder (a link will do). An ECO's design
+file names its patched sources under ``build/fbc_eco2/source`` or
+``build/fbc_eco3/source`` relative to the checkout, so from any other
+checkout the function, power and mutant checks of the ECO find no source
+and fail.
 
 Rebuilding release 1.4
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -195,6 +203,72 @@ the figure.
      - 627,777 um2
      - 620,227 um2
      - 625,910 um2
+
+Release 1.6
+-----------
+
+Release 1.6 is commit ``0f76cad`` and consists of three levels. The base
+``fbc`` and ECO 2 ``fbc_eco2`` are those of release 1.5, rebuilt from the
+same inputs. ECO 3 (``fbc_eco3``) is a metal-only change on ECO 2's final
+database. Its patches in ``eco/`` make a ``core_rst_n`` pulse clear the
+output registers only when it resets the core, and clear the fabric's
+readback request while the core is not ready (*Antares-FBC specification*
+and *Antares-FBC interface*, places marked "Changed in release 1.6"). Its
+change netlist ``eco/fbc_eco3_change.json`` moves one pin of the base and
+puts one AND gate on a spare, and ``signoff/fbc_eco3.toml`` holds its base
+layers, pins, pin order and outline to ECO 2's final database with no cell
+added, moved, removed or resized. The hand-off views are those of ECO 3's
+final database. The idle-power check judges its 15% limit at the slow
+corner from this release on, and prints the typical figure beside it.
+
+The build folder was started empty at ``ff292a2``, and ``make`` filled it
+stage by stage while the commits up to ``0f76cad`` landed. No input of the
+base's stages changed in that time. ECO 2's stage ran once, with the stage
+script of ``b820ae0``, and ECO 3's once. The recorded run is ``make signoff
+THREADS=10 SIGNOFF_ARGS=--record`` of ``0f76cad`` in that checkout. It
+rebuilt no stage, because every stage's inputs matched by content, wrote
+the three hand-off folders again and ran the three sign-off configurations
+and the own checks (``runs/eco3_01.rst``). ``signoff run --release`` on the
+same build gave SIGNOFF PASS for the three levels (30, 31 and 31 checks
+passed). ECO 2's stage on the rebuilt
+base chose the same 15 spares at the same distances and routed the same 47
+nets as in release 1.5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base ``fbc``
+     - ECO 2 ``fbc_eco2``
+     - ECO 3 ``fbc_eco3``
+   * - Setup, slow corner (sign-off)
+     - +0.110 ns
+     - +0.106 ns
+     - +0.106 ns
+   * - Hold, fast corner (sign-off)
+     - +0.079 ns
+     - +0.059 ns
+     - +0.059 ns
+   * - Power at the workload (sign-off)
+     - 50.79 mW
+     - 50.79 mW
+     - 50.79 mW
+   * - Core-clock insertion delay (own check)
+     - 2.467 ns
+     - 2.467 ns
+     - 2.467 ns
+   * - Idle power, slow corner (own check)
+     - 4.86%
+     - 4.86%
+     - 4.86%
+   * - Clock network at the workload, typical corner (own check)
+     - 9.09 mW
+     - 9.09 mW
+     - 9.09 mW
+   * - Cell area (sign-off)
+     - 608,720 um2
+     - 608,720 um2
+     - 608,720 um2
 
 Release 1.5
 -----------

@@ -10,12 +10,15 @@ the bench compares every output sample, every tap and every counter. The
 sign-off command runs the bench on the RTL, on the synthesized netlist and on
 the final netlist, and measures coverage and mutants.
 
-Release 1.5 is verified at both of its levels. The base ``fbc`` has the RTL,
+Release 1.6 is verified at its three levels. The base ``fbc`` has the RTL,
 bench and model of release 1.4 in ``rtl/``, ``tb/`` and ``model/``, and its
 sign-off runs them as they stand. ECO 2 (``fbc_eco2``) changes copies of all
-three with the patches in ``eco/``, which ``make eco2-source`` applies in
-``build/fbc_eco2/source``. Its sign-off runs the patched bench on the
-patched RTL, on that RTL resynthesized and on ECO 2's final netlist.
+three with its patches in ``eco/``, which ``make eco2-source`` applies in
+``build/fbc_eco2/source``. ECO 3 (``fbc_eco3``) applies ECO 2's patches and
+then its own to the RTL and bench in ``build/fbc_eco3/source`` (``make
+eco3-source``), and leaves the model as ECO 2 has it. Each ECO's sign-off
+runs its patched bench on its patched RTL, on that RTL resynthesized and on
+its final netlist.
 
 Bench runs
 ----------
@@ -137,15 +140,59 @@ model's taps, accumulators and counters under a mute equal those without
 it. Run the patched model's checks with ``python3 -m pytest -q
 build/fbc_eco2/source/tests/model`` after ``make eco2-source``.
 
+ECO 3 checks
+------------
+
+``eco/fbc_eco3_tb.patch`` moves the edges of the existing reset checks to
+the rule of release 1.6, in which the output registers clear at the sixth
+edge after ``core_rst_n`` is first sampled low, and adds two checks to the
+``reset_edges`` run, as ``eco/fbc_eco3_tests.txt`` records. It adds no run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - ECO 3 checks
+   * - ``reset_edges``
+     - Pulses sampled low at exactly one edge and at two, falling and rising
+       half a period from the edges, with a receive strobe at the first low
+       edge and a transmit strobe at the second, both due on their ports at
+       the third. Both samples must leave with their values, STATUS must
+       read 0x1 after the pulse and a slot later, the next strobes must be
+       accepted, and ``rx_overrun`` and ``tx_overrun`` must read back their
+       counts from before the pulses. Then eight pulses sampled low at three
+       or four edges, with both streams running and an odd number of
+       readbacks since the last reset, each placed so that an ``hclk`` edge
+       falls inside the internal reset or not. After each, STATUS is polled
+       until it reads ``core_ready`` 1 and ``rb_busy`` 0, with CTRL written
+       once if the core is still not ready 280 edges after the release, and
+       an RB_ADDR write of 257 follows in the next address phase. It must
+       get OKAY after its wait state and start the readback, which must end
+       without ``rb_error``. The episodes at the existing three-edge pulses
+       now expect a transmit strobe at the fourth edge to leave at the
+       fifth, and the episodes across the reset's assertion expect the
+       outputs due at the fifth edge and none at the sixth.
+   * - ``core_reset``, ``saturation``
+     - The traffic expected around every ``core_rst_n`` assertion now
+       includes the outputs that load by the fifth edge.
+
+On ECO 2's RTL the patched bench fails ``reset_edges``, ``core_reset`` and
+``saturation``. In ``reset_edges`` the samples of the one- and two-edge
+pulses are missing, and the RB_ADDR write gets ERROR after four of the
+eight pulses (``runs/eco3_01.rst``).
+
 Coverage and mutants
 --------------------
 
-On the base's RTL the twelve runs of the recorded run of release 1.5
-covered 99.78% of lines and 99.74% of branches,
+On the base's RTL the twelve runs of the recorded runs of releases 1.5 and
+1.6 covered 99.78% of lines and 99.74% of branches,
 and the mutant draw caught 27 of 30 over all modules and
 20 of 20 in control logic. On ECO 2's RTL the patched bench
 covered 99.78% of lines and 99.74% of branches,
-and the draw caught 27 of 30 and 20 of 20. The base's
+and the draw caught 27 of 30 and 20 of 20. On ECO 3's RTL the patched bench
+covered 99.78% of lines and 99.74% of branches, and the draw caught 27 of
+30 and 18 of 20. These figures come from the recorded run of release 1.6
+(``runs/eco3_01.rst``), which gave the base's and ECO 2's again. The base's
 RTL and bench are those of release 1.4, whose runs left only the upper-half
 step of ``rx_saturated`` uncovered. That step needs 65,536 clipped samples,
 far more than the sign-off's 40 s for all runs allows (*Antares-FBC
@@ -201,9 +248,23 @@ or that these checks catch.
 ECO 2's draw left the same three survivors as the base's, in the same
 modules: counter readback bit 31 stuck at 0 (mutant 0), the test enable of
 the lanes root clock gate stuck at 1 (mutant 20) and ``push_previous`` never
-reset (mutant 22). None of the drawn mutants touches the mute. To repeat a
-mutant's last run, use ``mutants/runs/NUMBER.log.cmd`` in the sign-off
-output folder (``build/signoff/fbc`` or ``build/signoff/fbc_eco2``).
+reset (mutant 22). None of the drawn mutants touches the mute.
+
+ECO 3's draw left those three and two control mutants that the base's bench
+catches: ``residual_valid`` never reset (mutant 95) and the transmit
+``in_valid`` never reset (mutant 97). In ECO 3's RTL the port clear comes
+from the internal reset register, so the output registers clear at the
+edge after the reset asserts and stay clear until the edge after it ends.
+At that first edge in reset both registers load from their input stage,
+which the reset has cleared, and every other register that reads them is
+held in reset, so a stale value reaches no port. The base's bench catches
+them only because its port clear ends one edge before its internal reset.
+No test can reach them in ECO 3's RTL. This is reasoned from the RTL, and
+the sign-off command's prover did not decide them.
+
+To repeat a mutant's last run, use ``mutants/runs/NUMBER.log.cmd`` in the
+sign-off output folder (``build/signoff/fbc``, ``build/signoff/fbc_eco2``
+or ``build/signoff/fbc_eco3``).
 
 Project checks
 --------------
@@ -230,8 +291,8 @@ it failing on a bad input.
        most 2.7 ns
      - ``insertion_delay.tcl``
      - ``check-insertion-delay-final``
-   * - Idle power at most 15% of the workload's, and the clock network at
-       the workload at most 11 mW
+   * - Idle power at most 15% of the workload's at the slow corner, and the
+       clock network at the workload at most 11 mW at the typical corner
      - ``idle_power.py``
      - ``check-idle-power``
    * - No control output unknown after reset (Icarus, four-state)
@@ -248,12 +309,13 @@ it failing on a bad input.
      - ``check-views``
 
 ``make signoff`` runs every check but the view check on each level's final
-database, ``make own-checks`` on ``build/fbc`` and ``make eco2-own-checks``
-on ``build/fbc_eco2``. For ECO 2 the four-state run and the idle-power
-check take ECO 2's design file (``build/fbc_eco2/design.json``), so they run
-the patched RTL and bench. The slice and scan shift checks read the base's
-slice sites and chain list, which the ECO stage copies, because ECO 2 moves
-no register and changes no chain. The spare registers are left out of the
+database, ``make own-checks`` on ``build/fbc``, ``make eco2-own-checks``
+on ``build/fbc_eco2`` and ``make eco3-own-checks`` on ``build/fbc_eco3``.
+For each ECO the four-state run and the idle-power check take the ECO's
+design file (``build/fbc_eco3/design.json`` for ECO 3), so they run the
+patched RTL and bench. The slice and scan shift checks read the base's
+slice sites and chain list, which the ECO stage copies, because no ECO
+moves a register or changes a chain. The spare registers are left out of the
 chains and out of the floorplan check's chain count. The hand-off runs the
 view check.
 
@@ -274,24 +336,26 @@ Continuous integration
 
 ``make ci`` runs the model's self-checks, the sign-off function checks on
 the base's RTL, the flow through placement, ``signoff run --early`` on the
-placed database, the floorplan check, and ECO 2's step ``ci-eco2``. That
-step patches and synthesizes the copy (``make eco2-synth``), runs
+placed database, the floorplan check, and the steps ``ci-eco2`` and
+``ci-eco3``, one for each ECO. ECO 2's step patches and synthesizes the copy
+(``make eco2-synth``), runs
 ``signoff run signoff/fbc_eco2.toml --only lock,design,bench``, which runs
 the patched bench on the patched RTL, and runs ``signoff run
 signoff/fbc_eco2.toml --early`` on the base's placed database. That
 database holds every cell and place of ECO 2. The resynthesized netlist
 would not serve, because its scan-input exceptions match nothing before the
-chains are stitched after placement. ECO 2's mutants, coverage and
+chains are stitched after placement. ECO 3's step does the same with
+``signoff/fbc_eco3.toml`` on its own copy. The ECOs' mutants, coverage and
 gate-level runs are left to ``make signoff``, and CI runs the self-checks of
 the base's model only.
 
-Results of release 1.5
+Results of release 1.6
 ----------------------
 
-The figures come from the recorded run of release 1.5
-(``runs/eco2_01.rst``), the sign-off items from each level's sign-off
-and the project checks from ``make own-checks`` and ``make
-eco2-own-checks`` in the same run.
+The figures come from the recorded run of release 1.6
+(``runs/eco3_01.rst``), the sign-off items from each level's sign-off and
+the project checks from ``make own-checks``, ``make eco2-own-checks`` and
+``make eco3-own-checks`` in the same run.
 
 .. list-table::
    :header-rows: 1
@@ -299,42 +363,57 @@ eco2-own-checks`` in the same run.
    * - Check
      - Base ``fbc``
      - ECO 2 ``fbc_eco2``
+     - ECO 3 ``fbc_eco3``
    * - Bench, twelve runs on the RTL
+     - PASS (16 of 16 items)
      - PASS (16 of 16 items)
      - PASS (16 of 16 items)
    * - Gate-level bench on the synthesized and the final netlist
      - PASS (24 of 24 items)
      - PASS (24 of 24 items)
+     - PASS (24 of 24 items)
    * - Equivalence with the synthesized netlist
+     - PASS (6 of 6 items)
      - PASS (6 of 6 items)
      - PASS (6 of 6 items)
    * - Comparison with the RTL
      - PASS (6 of 6 items)
      - PASS (6 of 6 items)
-   * - Frozen layers, pins and outline against the base
+     - PASS (6 of 6 items)
+   * - Frozen layers, pins and outline against the database changed
      - not applicable
-     - no cell added, removed, moved or resized, and 63 nets rerouted
+     - no cell added, removed, moved or resized against the base, and 63 nets
+       rerouted
+     - no cell added, removed, moved or resized against ECO 2, and 7 nets
+       rerouted
    * - Floorplan and scan chains
      - PASS (54.21% starting utilization, 13 chains)
      - PASS (54.27% starting utilization, 13 chains)
+     - PASS (54.16% starting utilization, 13 chains)
    * - Slice registers, largest distance
+     - 0.00 um
      - 0.00 um
      - 0.00 um
    * - Pins
      - PASS, 227 pins and 259 shapes as release 1.2
-     - PASS, 227 pins and 259 shapes as release 1.2
+     - PASS, the same
+     - PASS, the same
    * - Insertion delay
      - 2.467 ns at ``u_core.u_taps.rb_data_reg[7]``
-     - 2.467 ns at ``u_core.u_taps.rb_data_reg[7]``
-   * - Idle power and clock network
-     - 4.85%, 9.09 mW
-     - 4.85%, 9.09 mW
+     - 2.467 ns, the same register
+     - 2.467 ns, the same register
+   * - Idle power, slow corner (typical), and clock network, typical corner
+     - 4.86% (4.85%), 9.09 mW
+     - 4.86% (4.85%), 9.09 mW
+     - 4.86% (4.85%), 9.09 mW
    * - Four-state run after reset, RTL and final netlist
-     - PASS on the RTL and on the final netlist
-     - PASS on the RTL and on the final netlist
+     - PASS on both
+     - PASS on both
+     - PASS on both
    * - Scan shift
      - PASS through all 13 chains (3,650 flops)
-     - PASS through all 13 chains (3,650 flops)
+     - PASS, the same
+     - PASS, the same
 
 Equivalence and the RTL comparison hold ``scan_en`` at 0. ECO 2's used
 spares keep their instance names, such as ``spare_31_flop0``, where the

@@ -413,3 +413,21 @@ first column.
      - 0
      - 0 markers; routing, antenna, DRC and LVS pass
      - 608,720
+   * - ``eco3_01.rst`` (development build, attempt 1)
+     - ``f048843``
+     - ECO 3 stage on the base, dry run (an ECO 2 spare taken as free)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 608,720
+   * - ``eco3_01.rst`` (release 1.6 ECO 3)
+     - ``0f76cad``
+     - sign-off of ``fbc_eco3`` (SIGNOFF PASS)
+     - +0.106 nsN
+     - 0
+     - +0.059 nsN
+     - 0
+     - 0 markers; routing, antenna, DRC and LVS pass
+     - 608,720
