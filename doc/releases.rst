@@ -232,7 +232,11 @@ and the own checks (``runs/eco3_01.rst``). ``signoff run --release`` on the
 same build gave SIGNOFF PASS for the three levels (30, 31 and 31 checks
 passed). ECO 2's stage on the rebuilt
 base chose the same 15 spares at the same distances and routed the same 47
-nets as in release 1.5.
+nets as in release 1.5. The commits after ``0f76cad`` add the record, the
+documents and a fallback in ``.ci/run`` that installs pytest from the
+distribution. None of them changes an input of a build stage or of
+sign-off. ``.ci/run`` on a clean clone of the last of them, with a bare
+``PATH`` and an empty ``HOME``, passed its seven steps in 699 s.
 
 .. list-table::
    :header-rows: 1
