@@ -235,8 +235,9 @@ base chose the same 15 spares at the same distances and routed the same 47
 nets as in release 1.5. The commits after ``0f76cad`` add the record, the
 documents and a fallback in ``.ci/run`` that installs pytest from the
 distribution. None of them changes an input of a build stage or of
-sign-off. ``.ci/run`` on a clean clone of the last of them, with a bare
-``PATH`` and an empty ``HOME``, passed its seven steps in 699 s.
+sign-off. ``.ci/run`` on a clean clone of the commit that adds the fallback,
+with a bare ``PATH`` and an empty ``HOME``, passed its seven steps in
+699 s.
 
 .. list-table::
    :header-rows: 1
