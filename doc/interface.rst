@@ -100,9 +100,10 @@ Sample streams
    * - Receive and transmit strobes at the same edge
      - both accepted, independently. Their order is free.
    * - ``core_rst_n`` asserted while outputs are active
-     - output valids and data clear on the sixth ``core_clk`` edge after the
-       first that samples the reset low, when the reset lasts three edges
-       (*Antares-FBC specification*, section *Resets*), never between edges
+     - output valids and data clear at the sixth ``core_clk`` edge, counting
+       the first that samples the reset low as the first, when three
+       consecutive edges sample it low (*Antares-FBC specification*, section
+       *Resets*), never between edges
 
 Registers
 ---------
