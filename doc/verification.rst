@@ -144,9 +144,9 @@ ECO 3 checks
 ------------
 
 ``eco/fbc_eco3_tb.patch`` moves the edges of the existing reset checks to
-the rule of release 1.6, in which the output registers clear at the sixth
-edge after ``core_rst_n`` is first sampled low, and adds two checks to the
-``reset_edges`` run, as ``eco/fbc_eco3_tests.txt`` records. It adds no run.
+the reset rule of release 1.6 (*Antares-FBC specification*, section
+*Resets*), and adds two checks to the ``reset_edges`` run, as
+``eco/fbc_eco3_tests.txt`` records. It adds no run.
 
 .. list-table::
    :header-rows: 1
